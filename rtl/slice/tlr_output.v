@@ -1,0 +1,277 @@
+module tlr_output (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         test_enable,
+
+  input  wire         commit_valid,
+  input  wire [7:0]   commit_triangle,
+  input  wire [15:0]  commit_primitive,
+  input  wire         commit_last,
+  input  wire         commit_empty,
+  output wire         slot_available,
+
+  output reg  [7:0]   head_triangle,
+  input  wire         head_pending,
+
+  input  wire         vertex_fill_valid,
+  input  wire [8:0]   vertex_fill_position,
+  input  wire [7:0]   vertex_fill_triangle,
+  input  wire         vertex_fill_error,
+  input  wire [63:0]  vertex_fill_data,
+
+  input  wire [1:0]   bin_group,
+  input  wire [3:0]   bin_number,
+  output wire         bin_advance,
+
+  output reg          tri_valid,
+  output reg  [215:0] tri_data,
+  input  wire         tri_ready,
+
+  output reg          done,
+  output reg  [1:0]   done_group
+);
+
+  localparam TRIANGLES = 170;
+  localparam META_BITS = 18;
+  localparam [7:0] LAST_TRIANGLE = 8'd169;
+  localparam [8:0] LAST_POSITION = 9'd507;
+
+  genvar triangle_index;
+  genvar bank_index;
+
+  // Metadata is written the cycle after commit. This is safe because a new head is read
+  // two cycles after its commit at the earliest.
+  reg                 write_valid;
+  reg [7:0]           write_triangle;
+  reg [META_BITS-1:0] write_meta;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= commit_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_triangle <= commit_triangle;
+    write_meta <= {commit_primitive, commit_last, commit_empty};
+  end
+
+  wire [TRIANGLES*META_BITS-1:0] meta_flat;
+
+  generate
+    for (triangle_index = 0; triangle_index < TRIANGLES; triangle_index = triangle_index + 1) begin : g_meta
+      wire                 meta_clk;
+      reg  [META_BITS-1:0] meta;
+
+      tlr_clock_gate u_gate (
+        .clk        (clk),
+        .enable     ((write_valid & (write_triangle == triangle_index)) | reset),
+        .test_enable(test_enable),
+        .gated_clk  (meta_clk)
+      );
+
+      always @(posedge meta_clk) begin
+        meta <= write_meta;
+      end
+
+      assign meta_flat[META_BITS*triangle_index +: META_BITS] = meta;
+    end
+  endgenerate
+
+  // head of the ring
+  reg [8:0]           head_position;
+  reg [7:0]           occupancy;
+  reg [TRIANGLES-1:0] vertex_error;
+
+  wire [1:0] head_rotation = head_position[1:0];
+  wire [6:0] head_row = head_position[8:2];
+  wire [6:0] head_row_next = head_row + 7'd1;
+  wire [1:0] unused_bank = head_rotation - 2'd1;
+
+  reg slot_free;
+
+  assign slot_available = slot_free;
+
+  // A one-hot copy of the head pointer selects the metadata, to keep a 170-way decoder
+  // off the issue path.
+  reg [TRIANGLES-1:0] head_select;
+  reg [META_BITS-1:0] head_meta;
+  reg                 head_error;
+
+  always @(*) begin
+    head_meta = {META_BITS{1'b0}};
+    head_error = 1'b0;
+    for (int triangle = 0; triangle < TRIANGLES; triangle = triangle + 1) begin
+      if (head_select[triangle]) begin
+        head_meta = head_meta | meta_flat[META_BITS*triangle +: META_BITS];
+        head_error = head_error | vertex_error[triangle];
+      end
+    end
+  end
+
+  // write before read
+  wire [1:0] write_bank = vertex_fill_position[1:0];
+  wire       bank_conflict = vertex_fill_valid & (write_bank != unused_bank);
+
+  reg        stage_valid;
+  reg [15:0] stage_primitive;
+  reg        stage_last;
+  reg        stage_empty;
+  reg [1:0]  stage_rotation;
+  reg        skid_valid;
+
+  reg [7:0]  stage_triangle;
+  reg        pending;
+  reg        pending_known;
+
+  // The pending flag is registered. It is trusted only for a head that was already committed
+  // a cycle ago and has not moved since.
+  wire       buffer_space = !(tri_valid & skid_valid) & !(stage_valid & (tri_valid | skid_valid));
+  wire       issue = (occupancy != 8'd0) & pending_known & !pending & !bank_conflict & buffer_space;
+  wire [7:0] occupancy_next = occupancy + {7'd0, commit_valid} - {7'd0, issue};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      head_triangle <= 8'd0;
+      head_select <= {{(TRIANGLES-1){1'b0}}, 1'b1};
+      head_position <= 9'd0;
+      occupancy <= 8'd0;
+      slot_free <= 1'b1;
+      pending <= 1'b0;
+      pending_known <= 1'b0;
+      vertex_error <= {TRIANGLES{1'b0}};
+      stage_valid <= 1'b0;
+    end else begin
+      if (issue) begin
+        head_triangle <= (head_triangle == LAST_TRIANGLE) ? 8'd0 : head_triangle + 8'd1;
+        head_select <= {head_select[TRIANGLES-2:0], head_select[TRIANGLES-1]};
+        head_position <= (head_position == LAST_POSITION) ? 9'd0 : head_position + 9'd3;
+      end
+
+      occupancy <= occupancy_next;
+      slot_free <= occupancy_next != 8'd170;
+      pending <= head_pending;
+      pending_known <= (occupancy != 8'd0) & !issue;
+
+      // The error bit of a freed slot is cleared a cycle late. This is safe because the first new
+      // read of the slot is issued two edges later at the earliest.
+      for (int triangle = 0; triangle < TRIANGLES; triangle = triangle + 1) begin
+        if (vertex_fill_valid && vertex_fill_error && (vertex_fill_triangle == triangle[7:0])) begin
+          vertex_error[triangle] <= 1'b1;
+        end else if (stage_valid && (stage_triangle == triangle[7:0])) begin
+          vertex_error[triangle] <= 1'b0;
+        end
+      end
+
+      stage_valid <= issue;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (issue) begin
+      stage_primitive <= head_meta[17:2];
+      stage_last <= head_meta[1];
+      stage_empty <= head_meta[0] | head_error;
+      stage_rotation <= head_rotation;
+      stage_triangle <= head_triangle;
+    end
+  end
+
+  // vertex banks
+  wire [255:0] bank_read_data;
+
+  generate
+    for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin : g_bank
+      wire       bank_write = vertex_fill_valid & (write_bank == bank_index);
+      wire       bank_read = issue & (unused_bank != bank_index);
+      wire [6:0] read_address = (bank_index < head_rotation) ? head_row_next : head_row;
+
+      tlr_sram_vertex u_sram (
+        .clk       (clk),
+        .enable    (bank_write | bank_read),
+        .write     (bank_write),
+        .address   (bank_write ? vertex_fill_position[8:2] : read_address),
+        .write_data(vertex_fill_data),
+        .read_data (bank_read_data[64*bank_index +: 64])
+      );
+    end
+  endgenerate
+
+  // rotate records to vertex order
+  reg [191:0] stage_vertices;
+
+  always @(*) begin
+    for (int bank = 0; bank < 3; bank = bank + 1) begin
+      case ((stage_rotation + bank[1:0]) & 2'd3)
+        2'd0: stage_vertices[64*bank +: 64] = bank_read_data[63:0];
+        2'd1: stage_vertices[64*bank +: 64] = bank_read_data[127:64];
+        2'd2: stage_vertices[64*bank +: 64] = bank_read_data[191:128];
+        default: stage_vertices[64*bank +: 64] = bank_read_data[255:192];
+      endcase
+    end
+  end
+
+  wire [191:0] push_vertices = stage_empty ? 192'd0 : stage_vertices;
+  wire [215:0] push_data = {stage_last, stage_empty, bin_group, bin_number, stage_primitive, push_vertices};
+  wire         push = stage_valid;
+
+  assign bin_advance = push & stage_last;
+
+  // two-entry skid buffer
+  reg  [215:0] skid_data;
+  wire         output_open = !tri_valid | tri_ready;
+  wire         output_load = output_open & (skid_valid | push);
+  wire         skid_load = push & (skid_valid ? tri_ready : (tri_valid & !tri_ready));
+  wire         output_clk;
+  wire         skid_clk;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      tri_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      done <= 1'b0;
+      done_group <= 2'd0;
+    end else begin
+      if (output_open) begin
+        tri_valid <= skid_valid | push;
+      end
+
+      if (skid_valid) begin
+        skid_valid <= !tri_ready | push;
+      end else begin
+        skid_valid <= push & tri_valid & !tri_ready;
+      end
+
+      done <= tri_valid & tri_ready & tri_data[215];
+
+      if (tri_valid & tri_ready & tri_data[215]) begin
+        done_group <= tri_data[213:212];
+      end
+    end
+  end
+
+  tlr_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (output_load | reset),
+    .test_enable(test_enable),
+    .gated_clk  (output_clk)
+  );
+
+  tlr_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load | reset),
+    .test_enable(test_enable),
+    .gated_clk  (skid_clk)
+  );
+
+  always @(posedge output_clk) begin
+    tri_data <= skid_valid ? skid_data : push_data;
+  end
+
+  always @(posedge skid_clk) begin
+    skid_data <= push_data;
+  end
+
+endmodule
