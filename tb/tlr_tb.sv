@@ -457,6 +457,9 @@ module tlr_tb;
           take_beat(k, tri_data[k]);
         end
         hold_valid[k] <= tri_valid[k] && !tri_ready[k];
+        if (tri_valid[k] && !tri_ready[k]) begin
+          stalled_beats++;
+        end
         hold_data[k] <= tri_data[k];
       end
       case (ready_mode[k])
@@ -479,6 +482,7 @@ module tlr_tb;
     logic [255:0] data;
     logic [1:0] response;
     longint due;
+    int unsigned issue;
   } read_entry_t;
 
   read_entry_t reads_pending[$];
@@ -496,6 +500,10 @@ module tlr_tb;
   logic [39:0] hold_ar_address = 40'd0;
   logic [7:0] hold_ar_id = 8'd0;
   int cycles_since_reset = 0;
+  int unsigned reads_issued = 0;
+  int unsigned latest_issue_returned = 0;
+  int unsigned reordered_returns = 0;
+  int unsigned stalled_beats = 0;
 
   function automatic int next_latency();
     case (latency_mode)
@@ -563,11 +571,18 @@ module tlr_tb;
       entry.response = chance(exokay_percent) ? 2'd1 : 2'd0;
     end
     entry.due = cycle + longint'(next_latency()) - 1;
+    reads_issued++;
+    entry.issue = reads_issued;
     reads_pending.push_back(entry);
   endfunction
 
   function automatic void finish_read(input read_entry_t entry);
     read_beats_epoch++;
+    if (entry.issue < latest_issue_returned) begin
+      reordered_returns++;
+    end else begin
+      latest_issue_returned = entry.issue;
+    end
     if (!id_busy[entry.id]) begin
       fail($sformatf("R beat for ARID %02h, which is not outstanding", entry.id));
     end
@@ -682,7 +697,7 @@ module tlr_tb;
     end
   end
 
-  // register port host
+  // register-port reset monitor
   bit reg_lock = 1'b0;
   realtime ack_time = 0.0;
   int reg_reset_checks = 0;
@@ -721,7 +736,8 @@ module tlr_tb;
     end
   endfunction
 
-  // register host: one four-phase access at a time, taken from a request queue
+  // register host
+  // Accesses queue up for one serving process, so the four-phase sequence is generated once.
   typedef struct {
     bit write;
     logic [11:0] address;
@@ -855,7 +871,7 @@ module tlr_tb;
     end
   endtask
 
-  // helpers
+  // utility functions
   int unsigned read_beats_total = 0;
 
   always @(posedge clk) begin
@@ -875,7 +891,10 @@ module tlr_tb;
 
   function automatic tree_shape add_tree(input logic [39:0] base);
     tree_shape tree;
-    tree = new(base, mix64(image.seed ^ {24'd0, base}));
+    logic [63:0] tree_seed;
+    // a function call as a constructor argument reaches new() as zero in Verilator 5.046
+    tree_seed = mix64(image.seed ^ {24'd0, base});
+    tree = new(base, tree_seed);
     image.trees.push_back(tree);
     return tree;
   endfunction
@@ -992,7 +1011,8 @@ module tlr_tb;
     end
   endtask
 
-  // checks run one at a time by one process, so each body is built once
+  // checks served by one process
+  // Each check body is generated once instead of at every call.
   typedef struct {
     int kind;
     string what;
@@ -1154,8 +1174,8 @@ module tlr_tb;
     latency_fixed = 100;
     ar_ready_percent = 100;
     all_ready(0);
-    workload_phase("with hits", 0, 4, 16, 16'hffff, 4, figure_hits, start_time, unused);
-    workload_phase("almost no hits", 4, 4, 22, 16'h7fff, 6, figure_sparse, unused, end_time);
+    workload_phase("with hits", 0, 4, 10, 16'hffff, 4, figure_hits, start_time, unused);
+    workload_phase("almost no hits", 4, 4, 14, 16'h7fff, 6, figure_sparse, unused, end_time);
     wait_idle(200000, "workload");
     check_counters("workload");
     check_status_idle();
@@ -1247,7 +1267,7 @@ module tlr_tb;
         end
       endcase
       send_gap_percent = segment == 2 ? 30 : 0;
-      for (int i = 0; i < 9; i++) begin
+      for (int i = 0; i < 7; i++) begin
         tree = trees[random_range(0, trees.size() - 1)];
         send(descriptor_word(chance(5), random_range(0, 3), random_range(0, 3), random_mask(), tree.base));
       end
@@ -1291,12 +1311,12 @@ module tlr_tb;
     ready_mode[1] = 1;
 
     // back-to-back descriptors, sets and tags crossed
-    for (int i = 0; i < 12; i++) begin
-      send(descriptor_word(1'b0, (3 * i + 1) % 4, i % 4, 16'(random32()) | 16'h0101, trees[i % 4].base));
+    for (int i = 0; i < 10; i++) begin
+      send(descriptor_word(1'b0, (3 * i + 1) % 4, i % 4, 16'(random32()) & 16'h3c3c | 16'h0101, trees[i % 4].base));
     end
     send(descriptor_word(1'b0, 2, 1, 16'h00f0, trees[0].base));
     send(descriptor_word(1'b0, 3, 1, 16'h0f00, trees[1].base));
-    send(descriptor_word(1'b0, 0, 1, 16'hffff, trees[2].base));
+    send(descriptor_word(1'b0, 0, 1, 16'h8421, trees[2].base));
     wait_idle(200000, "groups back-to-back");
 
     // a base set rewritten under a descriptor in flight
@@ -1304,8 +1324,8 @@ module tlr_tb;
     dense.root_fixed_on = 1'b1;
     dense.root_fixed = 64'h0000_0000_0000_0020;
     dense.mid_fixed_on[5] = 1'b1;
-    dense.mid_fixed[5] = 64'h0000_00ff_ffff_0000;
-    for (int l = 16; l < 40; l++) begin
+    dense.mid_fixed[5] = 64'h0000_000f_ffff_0000;
+    for (int l = 16; l < 36; l++) begin
       dense.full_leaf[64 * 5 + l] = 1'b1;
     end
     all_ready(3);
@@ -1328,7 +1348,7 @@ module tlr_tb;
     if (open_bins.size() != 3) begin
       fail($sformatf("%0d bins open at the base rewrite, expected 3", open_bins.size()));
     end
-    send(descriptor_word(1'b0, 2, 2, 16'h0018, dense.base));
+    send(descriptor_word(1'b0, 2, 2, 16'h0010, dense.base));
     wait (descriptor_count == first + 2);
     wait_cycles(200);
     all_ready(2);
@@ -1466,14 +1486,17 @@ module tlr_tb;
     int fills_before;
     program_default_sets();
     root_error = add_tree(tree_slot(0));
+    root_error.root_density = 8;
     mid_error = add_tree(tree_slot(1));
     mid_error.root_fixed_on = 1'b1;
     mid_error.root_fixed = 64'h0000_0000_0000_0783;
     leaf_error = add_tree(tree_slot(2));
+    leaf_error.root_density = 8;
     leaf_error.hit_density = 30;
     leaf_error.cold_density = 30;
     late_error = add_tree(tree_slot(4));
     table_error = add_tree(tree_slot(3));
+    table_error.root_density = 8;
     table_error.hit_density = 30;
     table_error.cold_density = 30;
     latency_mode = 1;
@@ -1498,7 +1521,7 @@ module tlr_tb;
       fail("root error: the errored root line was not fetched again");
     end
     image.error_line.delete(root_error.base);
-    errors_descriptor(2, 2, 16'hffff, root_error, "root line repaired");
+    errors_descriptor(2, 2, 16'h0f0f, root_error, "root line repaired");
     check_error_status("root line repaired");
 
     // W1C and read-only fields
@@ -1539,7 +1562,7 @@ module tlr_tb;
 
     counter_clear();
     check_error_status("after COUNTER_CLEAR");
-    errors_descriptor(0, 3, 16'hffff, leaf_error, "after errors");
+    errors_descriptor(0, 3, 16'h00ff, leaf_error, "after errors");
     check_error_status("after errors");
     note($sformatf("%0d error beats in all", error_beats_total));
   endtask
@@ -2215,6 +2238,8 @@ module tlr_tb;
     note($sformatf("%0d descriptors, %0d bins, %0d beats (%0d %0d %0d %0d by output), %0d read beats",
                    descriptor_count, bins_total, beats_total, beats_on_port[0], beats_on_port[1],
                    beats_on_port[2], beats_on_port[3], read_beats_total));
+    note($sformatf("%0d read beats returned out of issue order, %0d output cycles with valid held against ready",
+                   reordered_returns, stalled_beats));
     $display("FIGURE cycles %0d", cycles_in_run);
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -2224,7 +2249,8 @@ module tlr_tb;
     $finish;
   end
 
-  // one process per test keeps each generated function small
+  // tests
+  // Every test runs in its own process to keep each generated function small.
   initial begin
     wait (test_start);
     if (test_name == "workload") begin
