@@ -31,27 +31,59 @@ module tlr_gather (
   localparam [7:0] LAST_TRIANGLE = 8'd169;
   localparam [8:0] LAST_POSITION = 9'd507;
 
-  // retired triangle
+  // Two triangles are held, the one being gathered and the next retired one, so the reorder
+  // buffer can retire while the current triangle still issues its reads.
   reg        triangle_valid;
   reg [15:0] triangle_primitive;
   reg [47:0] triangle_vertices;
   reg        triangle_last;
   reg        triangle_empty;
+  reg        waiting_valid;
+  reg [15:0] waiting_primitive;
+  reg [47:0] waiting_vertices;
+  reg        waiting_last;
+  reg        waiting_empty;
   reg [1:0]  vertex_number;
+  wire       commit;
   wire       triangle_clk;
+  wire       waiting_clk;
+
+  wire triangle_load = (commit | !triangle_valid) & (waiting_valid | retire_valid);
+  wire waiting_load = retire_valid & (waiting_valid | (triangle_valid & !commit));
 
   tlr_clock_gate u_triangle_gate (
     .clk        (clk),
-    .enable     (retire_valid | reset),
+    .enable     (triangle_load | reset),
     .test_enable(test_enable),
     .gated_clk  (triangle_clk)
   );
 
+  tlr_clock_gate u_waiting_gate (
+    .clk        (clk),
+    .enable     (waiting_load | reset),
+    .test_enable(test_enable),
+    .gated_clk  (waiting_clk)
+  );
+
   always @(posedge triangle_clk) begin
-    triangle_primitive <= retire_primitive;
-    triangle_vertices <= retire_vertices;
-    triangle_last <= retire_last;
-    triangle_empty <= retire_empty;
+    if (waiting_valid) begin
+      triangle_primitive <= waiting_primitive;
+      triangle_vertices <= waiting_vertices;
+      triangle_last <= waiting_last;
+      triangle_empty <= waiting_empty;
+    end else begin
+      triangle_primitive <= retire_primitive;
+      triangle_vertices <= retire_vertices;
+      triangle_last <= retire_last;
+      triangle_empty <= retire_empty;
+    end
+  end
+
+  always @(posedge waiting_clk) begin
+    waiting_primitive <= retire_primitive;
+    waiting_vertices <= retire_vertices;
+    waiting_last <= retire_last;
+    waiting_empty <= retire_empty;
   end
 
   // Triangle t owns records 3t to 3t+2 of a 510-record ring, and record r sits in bank r mod 4,
@@ -73,9 +105,11 @@ module tlr_gather (
   end
 
   // commit
-  wire commit = triangle_valid & slot_available & (triangle_empty | (vertex_grant & (vertex_number == 2'd2)));
+  assign commit = triangle_valid & slot_available & (triangle_empty | (vertex_grant & (vertex_number == 2'd2)));
 
-  assign gather_ready = !triangle_valid;
+  // A retire reaches this stage two edges after it is granted, and at most one is in flight,
+  // so a free waiting entry is enough.
+  assign gather_ready = !waiting_valid;
   assign bin_advance = commit & triangle_last;
   assign commit_valid = commit;
   assign commit_triangle = alloc_triangle;
@@ -86,15 +120,13 @@ module tlr_gather (
   always @(posedge clk) begin
     if (reset) begin
       triangle_valid <= 1'b0;
+      waiting_valid <= 1'b0;
       vertex_number <= 2'd0;
       alloc_triangle <= 8'd0;
       alloc_position <= 9'd0;
     end else begin
-      if (retire_valid) begin
-        triangle_valid <= 1'b1;
-      end else if (commit) begin
-        triangle_valid <= 1'b0;
-      end
+      triangle_valid <= triangle_load | (triangle_valid & !commit);
+      waiting_valid <= waiting_load | (waiting_valid & !commit);
 
       if (commit) begin
         vertex_number <= 2'd0;

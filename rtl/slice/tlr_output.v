@@ -82,13 +82,19 @@ module tlr_output (
 
   // head of the ring
   reg [8:0]           head_position;
+  reg [7:0]           head_number;
+  reg [7:0]           next_number;
+  reg [7:0]           after_next_number;
+  reg [7:0]           waiting;
+  reg                 waiting_one;
+  reg                 waiting_two;
   reg [7:0]           occupancy;
   reg [TRIANGLES-1:0] vertex_error;
 
   wire [1:0] head_rotation = head_position[1:0];
   wire [6:0] head_row = head_position[8:2];
   wire [6:0] head_row_next = head_row + 7'd1;
-  wire [1:0] unused_bank = head_rotation - 2'd1;
+  wire [1:0] head_unused_bank = head_rotation - 2'd1;
 
   reg slot_free;
 
@@ -111,52 +117,106 @@ module tlr_output (
     end
   end
 
-  // write before read
-  wire [1:0] write_bank = vertex_fill_position[1:0];
-  wire       bank_conflict = vertex_fill_valid & (write_bank != unused_bank);
+  // The pending check is asked about the head until it is complete, then about the triangle after
+  // it, so a new head is known complete when it takes over. A triangle is trusted only if it was
+  // committed before the cycle of the check.
+  reg  head_ready;
+  reg  next_ready;
+  wire query_known = head_ready ? waiting_two : waiting_one;
+  wire query_complete = query_known & !head_pending;
+  wire head_ready_after_issue = next_ready | query_complete;
 
+  // stage and buffer state
   reg        stage_valid;
+  reg        stage_loaded;
+  reg        stage_fresh;
   reg [15:0] stage_primitive;
   reg        stage_last;
   reg        stage_empty;
   reg [1:0]  stage_rotation;
-  reg        skid_valid;
-
+  reg [6:0]  stage_row;
+  reg [6:0]  stage_row_next;
   reg [7:0]  stage_triangle;
-  reg        pending;
-  reg        pending_known;
+  reg [1:0]  stage_group;
+  reg [3:0]  stage_bin;
+  reg        skid_valid;
+  reg        slot_release;
 
-  // The pending flag is registered. It is trusted only for a head that was already committed
-  // a cycle ago and has not moved since.
-  wire       buffer_space = !(tri_valid & skid_valid) & !(stage_valid & (tri_valid | skid_valid));
-  wire       issue = (occupancy != 8'd0) & pending_known & !pending & !bank_conflict & buffer_space;
-  wire [7:0] occupancy_next = occupancy + {7'd0, commit_valid} - {7'd0, issue};
+  wire [1:0] stage_unused_bank = stage_rotation - 2'd1;
+
+  // write before read
+  wire [1:0] write_bank = vertex_fill_position[1:0];
+  wire       head_conflict = vertex_fill_valid & (write_bank != head_unused_bank);
+  wire       stage_conflict = vertex_fill_valid & (write_bank != stage_unused_bank);
+
+  // While the skid buffer is full, the staged triangle is read again every cycle, so its records
+  // are there in the cycle the buffer frees. This keeps tri_ready off the bank enables.
+  wire buffer_full = tri_valid & skid_valid;
+  wire push = stage_valid & stage_loaded;
+  wire stage_leaving = push & !buffer_full;
+  wire push_accept = push & (!buffer_full | tri_ready);
+  wire reread = stage_valid & !stage_leaving;
+  wire stage_read = reread & !stage_conflict;
+  wire issue = head_ready & !reread & !head_conflict;
+
+  wire [7:0] waiting_next = waiting + {7'd0, commit_valid} - {7'd0, issue};
+  wire [7:0] occupancy_next = occupancy + {7'd0, commit_valid} - {7'd0, slot_release};
 
   always @(posedge clk) begin
     if (reset) begin
       head_triangle <= 8'd0;
+      head_number <= 8'd0;
+      next_number <= 8'd1;
+      after_next_number <= 8'd2;
       head_select <= {{(TRIANGLES-1){1'b0}}, 1'b1};
       head_position <= 9'd0;
+      head_ready <= 1'b0;
+      next_ready <= 1'b0;
+      waiting <= 8'd0;
+      waiting_one <= 1'b0;
+      waiting_two <= 1'b0;
       occupancy <= 8'd0;
       slot_free <= 1'b1;
-      pending <= 1'b0;
-      pending_known <= 1'b0;
+      slot_release <= 1'b0;
       vertex_error <= {TRIANGLES{1'b0}};
       stage_valid <= 1'b0;
+      stage_loaded <= 1'b0;
+      stage_fresh <= 1'b0;
     end else begin
       if (issue) begin
-        head_triangle <= (head_triangle == LAST_TRIANGLE) ? 8'd0 : head_triangle + 8'd1;
+        head_number <= next_number;
+        next_number <= after_next_number;
+        after_next_number <= (after_next_number == LAST_TRIANGLE) ? 8'd0 : after_next_number + 8'd1;
         head_select <= {head_select[TRIANGLES-2:0], head_select[TRIANGLES-1]};
         head_position <= (head_position == LAST_POSITION) ? 9'd0 : head_position + 9'd3;
       end
 
+      // completion of the head and the triangle after it
+      if (issue) begin
+        head_ready <= head_ready_after_issue;
+        next_ready <= 1'b0;
+        head_triangle <= head_ready_after_issue ? after_next_number : next_number;
+      end else if (head_ready) begin
+        next_ready <= next_ready | query_complete;
+      end else begin
+        head_ready <= query_complete;
+        if (query_complete) begin
+          head_triangle <= next_number;
+        end
+      end
+
+      waiting <= waiting_next;
+      waiting_one <= waiting_next != 8'd0;
+      waiting_two <= waiting_next > 8'd1;
+
+      // A slot is freed a cycle after its triangle enters the skid buffer, to keep tri_ready
+      // off the occupancy count.
       occupancy <= occupancy_next;
       slot_free <= occupancy_next != 8'd170;
-      pending <= head_pending;
-      pending_known <= (occupancy != 8'd0) & !issue;
+      slot_release <= push_accept;
 
-      // The error bit of a freed slot is cleared a cycle late. This is safe because the first new
-      // read of the slot is issued two edges later at the earliest.
+      // The error bit of an issued slot is cleared a cycle late. This is safe because the slot
+      // stays allocated until its triangle has entered the skid buffer.
       for (int triangle = 0; triangle < TRIANGLES; triangle = triangle + 1) begin
         if (vertex_fill_valid && vertex_fill_error && (vertex_fill_triangle == triangle[7:0])) begin
           vertex_error[triangle] <= 1'b1;
@@ -165,7 +225,9 @@ module tlr_output (
         end
       end
 
-      stage_valid <= issue;
+      stage_valid <= issue | (stage_valid & !push_accept);
+      stage_loaded <= issue | stage_read;
+      stage_fresh <= issue;
     end
   end
 
@@ -175,7 +237,17 @@ module tlr_output (
       stage_last <= head_meta[1];
       stage_empty <= head_meta[0] | head_error;
       stage_rotation <= head_rotation;
-      stage_triangle <= head_triangle;
+      stage_row <= head_row;
+      stage_row_next <= head_row_next;
+      stage_triangle <= head_number;
+    end
+  end
+
+  // The bin queue moves on in the first cycle of a staged triangle, so its bin is kept here.
+  always @(posedge clk) begin
+    if (stage_fresh) begin
+      stage_group <= bin_group;
+      stage_bin <= bin_number;
     end
   end
 
@@ -185,12 +257,15 @@ module tlr_output (
   generate
     for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin : g_bank
       wire       bank_write = vertex_fill_valid & (write_bank == bank_index);
-      wire       bank_read = issue & (unused_bank != bank_index);
-      wire [6:0] read_address = (bank_index < head_rotation) ? head_row_next : head_row;
+      wire       bank_read = issue & (head_unused_bank != bank_index);
+      wire       bank_reread = stage_read & (stage_unused_bank != bank_index);
+      wire [6:0] head_address = (bank_index < head_rotation) ? head_row_next : head_row;
+      wire [6:0] stage_address = (bank_index < stage_rotation) ? stage_row_next : stage_row;
+      wire [6:0] read_address = reread ? stage_address : head_address;
 
       tlr_sram_vertex u_sram (
         .clk       (clk),
-        .enable    (bank_write | bank_read),
+        .enable    (bank_write | bank_read | bank_reread),
         .write     (bank_write),
         .address   (bank_write ? vertex_fill_position[8:2] : read_address),
         .write_data(vertex_fill_data),
@@ -214,10 +289,11 @@ module tlr_output (
   end
 
   wire [191:0] push_vertices = stage_empty ? 192'd0 : stage_vertices;
-  wire [215:0] push_data = {stage_last, stage_empty, bin_group, bin_number, stage_primitive, push_vertices};
-  wire         push = stage_valid;
+  wire [1:0]   push_group = stage_fresh ? bin_group : stage_group;
+  wire [3:0]   push_bin = stage_fresh ? bin_number : stage_bin;
+  wire [215:0] push_data = {stage_last, stage_empty, push_group, push_bin, stage_primitive, push_vertices};
 
-  assign bin_advance = push & stage_last;
+  assign bin_advance = stage_fresh & stage_last;
 
   // two-entry skid buffer
   reg  [215:0] skid_data;
