@@ -29,8 +29,8 @@ module tlr_mask_cache (
 
   genvar k;
 
-  // Any fill takes the lookup slot, so a lookup never reads a line in the
-  // cycle it is written. The arbiter sees this before its grant.
+  // any fill takes the lookup slot, so a lookup never reads a line in the
+  // cycle it is written. the arbiter sees this before its grant.
   wire fill_write;
 
   assign lookup_block = fill_valid;
@@ -126,7 +126,7 @@ module tlr_mask_cache (
   assign match_filling = |(entry_match & fill_now);
   assign tag_hit       = line_valid[read_line[7:0]] & (tag_read[26:0] == read_line[34:8]);
 
-  // A line with a miss entry is never read from the macros: the lookup
+  // a line with a miss entry is never read from the macros: the lookup
   // joins the entry, or the fill answering in this same cycle.
   assign hit        = read_valid & ~any_match & tag_hit;
   assign allocate   = read_valid & ~any_match & ~tag_hit;
@@ -236,7 +236,7 @@ module tlr_mask_cache (
         end
       end
 
-      // Every fill is captured while no answer is held, so the load enable
+      // every fill is captured while no answer is held, so the load enable
       // does not wait for the late match of the lookup in the read cycle.
       always @(posedge clk) begin
         if (fill_valid && !pending) begin

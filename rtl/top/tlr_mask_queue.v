@@ -10,8 +10,8 @@ module tlr_mask_queue #(
   output wire [WIDTH-1:0] head_data
 );
 
-  // Four entries kept in order with the head in entry 0, so the head reaches
-  // the grant muxes straight from a flop. Occupancy is a thermometer code.
+  // four entries kept in order with the head in entry 0, so the head reaches
+  // the grant muxes straight from a flop. occupancy is a thermometer code.
   reg  [WIDTH-1:0] entry0;
   reg  [WIDTH-1:0] entry1;
   reg  [WIDTH-1:0] entry2;

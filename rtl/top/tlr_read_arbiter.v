@@ -209,15 +209,17 @@ module tlr_read_arbiter (
   reg  [1:0]  buffer_valid;
   reg         write_pointer;
   reg         read_pointer;
-  reg  [7:0]  buffer_id [0:1];
-  reg  [34:0] buffer_line [0:1];
+  reg  [7:0]  buffer_id0;
+  reg  [7:0]  buffer_id1;
+  reg  [34:0] buffer_line0;
+  reg  [34:0] buffer_line1;
   wire        buffer_full;
   wire        stage2_ready;
   wire        stage1_ready;
   wire        push;
   wire        pop;
 
-  // Stalls come only from the registered buffer state, never from ARREADY,
+  // stalls come only from the registered buffer state, never from ARREADY,
   // so the grant and the queue pops do not wait on the port input.
   assign buffer_full  = &buffer_valid;
   assign stage2_ready = ~stage2_valid | ~buffer_full;
@@ -304,18 +306,18 @@ module tlr_read_arbiter (
 
   always @(posedge clk) begin
     if (push && !write_pointer) begin
-      buffer_id[0]   <= stage2_id;
-      buffer_line[0] <= stage2_line;
+      buffer_id0   <= stage2_id;
+      buffer_line0 <= stage2_line;
     end
     if (push && write_pointer) begin
-      buffer_id[1]   <= stage2_id;
-      buffer_line[1] <= stage2_line;
+      buffer_id1   <= stage2_id;
+      buffer_line1 <= stage2_line;
     end
   end
 
   assign m_axi_arvalid = buffer_valid[read_pointer];
-  assign m_axi_araddr  = {buffer_line[read_pointer], 5'd0};
-  assign m_axi_arid    = buffer_id[read_pointer];
+  assign m_axi_araddr  = {(read_pointer ? buffer_line1 : buffer_line0), 5'd0};
+  assign m_axi_arid    = read_pointer ? buffer_id1 : buffer_id0;
 
   // R input register, ready whenever out of reset
   reg         ready;

@@ -10,7 +10,7 @@ module tlr_read_queue #(
   output wire [WIDTH-1:0] head_data
 );
 
-  // Four entries addressed by pointers, so a pop moves only the read
+  // four entries addressed by pointers, so a pop moves only the read
   // pointer and the grant does not fan out to the entries.
   reg [WIDTH-1:0] entry [0:3];
   reg [1:0]       write_pointer;

@@ -45,7 +45,7 @@ module tlr_regs (
   wire        done_sync;
   wire        start;
 
-  // A new request starts only once the previous done has been seen low, so a
+  // a new request starts only once the previous done has been seen low, so a
   // done left over from before a port reset is never taken as this one's.
   assign start = reg_req & ~request & ~reg_ack & ~done_sync;
 
@@ -92,7 +92,7 @@ module tlr_regs (
     .sync_out(request_sync)
   );
 
-  assign access = request_sync & ~done;
+  assign access = request_sync & ~done & ~reset;
 
   always @(posedge clk) begin
     if (reset) begin

@@ -5,6 +5,7 @@ module tlr_reset (
   input  wire       reg_rst_n,
   input  wire       test_mode,
   output wire       core_active,
+  output wire       port_active,
   output reg  [3:0] slice_rst_n,
   output reg        dispatch_rst_n,
   output reg        arbiter_rst_n,
@@ -46,12 +47,14 @@ module tlr_reset (
   assign core_released = test_mode ? rst_n : core_sync2;
   assign port_released = test_mode ? reg_rst_n : port_sync2;
 
-  // Falls together with rst_n, because the second synchronizer flop clears
-  // asynchronously. The handshake outputs are gated with it so that they drop
-  // before the registers behind them see the synchronous reset.
+  // these fall together with rst_n and reg_rst_n, because the second
+  // synchronizer flop clears asynchronously. the handshake outputs are gated
+  // with them so that they drop before the registers behind them see the
+  // synchronous reset.
   assign core_active = core_released;
+  assign port_active = port_released;
 
-  // One register per slice and per unit, placed near its loads. The keep
+  // one register per slice and per unit, placed near its loads. the keep
   // attribute stops synthesis from merging the equal copies.
   genvar k;
 

@@ -41,6 +41,7 @@ module tlr_top (
 
   // resets
   wire       core_active;
+  wire       port_active;
   wire [3:0] slice_rst_n;
   wire       dispatch_rst_n;
   wire       arbiter_rst_n;
@@ -55,6 +56,7 @@ module tlr_top (
     .reg_rst_n      (reg_rst_n),
     .test_mode      (test_mode),
     .core_active    (core_active),
+    .port_active    (port_active),
     .slice_rst_n    (slice_rst_n),
     .dispatch_rst_n (dispatch_rst_n),
     .arbiter_rst_n  (arbiter_rst_n),
@@ -63,7 +65,7 @@ module tlr_top (
     .regs_port_rst_n(regs_port_rst_n)
   );
 
-  // slice interface nets, slice k in bits of slice k
+  // slice interface, per-slice fields packed by slice number
   wire [3:0]   asg_valid;
   wire [3:0]   asg_bin;
   wire [1:0]   asg_group;
@@ -410,6 +412,8 @@ module tlr_top (
   );
 
   // register port
+  wire regs_ack;
+
   tlr_regs u_regs (
     .clk                 (clk),
     .rst_n               (regs_core_rst_n),
@@ -420,7 +424,7 @@ module tlr_top (
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),
     .reg_wdata           (reg_wdata),
-    .reg_ack             (reg_ack),
+    .reg_ack             (regs_ack),
     .reg_rdata           (reg_rdata),
     .slice_enable        (slice_enable),
     .index_base_sets     (index_base_sets),
@@ -439,5 +443,7 @@ module tlr_top (
     .error_fill          (error_fill),
     .error_line          (fill_line)
   );
+
+  assign reg_ack = regs_ack & port_active;
 
 endmodule
