@@ -1,5 +1,3 @@
--- mask cache lookup and fill pipeline of Mittenwald-TLR, one rule firing per clock edge
-
 const
   SLICES: 2;
   ENTRIES: 2;
@@ -26,9 +24,9 @@ type
   assign_count_t: 0..ASSIGN_DEPTH;
   done_stage_t: 0..2;
 
-  entry_state_t: enum {ISSUE, FLIGHT, ARRIVED, REPLAYING};
-  hold_state_t: enum {IDLE, QUEUED, PIPE, WAIT_FILL, WAIT_INDEX, REPLAY};
-  op_kind_t: enum {NONE, LOOKUP, FILL_WRITE, FILL_ERROR};
+  entry_state_t: enum {ISSUE, FLIGHT, ARRIVED};
+  hold_state_t: enum {IDLE, QUEUED, PIPE, WAITING, HELD};
+  op_kind_t: enum {NONE, LOOKUP};
   walker_state_t: enum {W_IDLE, W_PORT, W_WAIT, W_GOT};
 
   sram_line_t: record
@@ -40,7 +38,6 @@ type
     used: boolean;
     state: entry_state_t;
     line: line_t;
-    requesters: array [slice_t] of boolean;
     version: version_t;
   end;
 
@@ -48,14 +45,14 @@ type
     state: hold_state_t;
     line: line_t;
     entry: entry_t;
-    merged: boolean;
+    failed: boolean;
+    version: version_t;
   end;
 
   op_t: record
     kind: op_kind_t;
     slice: slice_t;
     line: line_t;
-    entry: entry_t;
   end;
 
   answer_t: record
@@ -117,8 +114,8 @@ var
   flush_since_bins: boolean;
   need_flush: boolean;
 
--- lines A (0) and C (1) share index 0, line B (2) has index 1;
--- a bin of tree 0 looks up A then B, a bin of tree 1 looks up C
+-- lines A (0) and C (1) share index 0 and line B (2) has index 1.
+-- A bin of tree 0 looks up A and then B, a bin of tree 1 looks up C.
 
 function index_of(line: line_t): index_t;
 begin
@@ -143,27 +140,21 @@ begin
   return ENTRIES;
 end;
 
-function entry_with_index(index: index_t): entry_choice_t;
-begin
-  for e: entry_t do
-    if entries[e].used & index_of(entries[e].line) = index then return e; endif;
-  endfor;
-  return ENTRIES;
-end;
-
 function any_entry_used(): boolean;
 begin
   return exists e: entry_t do entries[e].used endexists;
 end;
 
-function lookup_ready(s: slice_t): boolean;
+function waiting_on(e: entry_t): 0..SLICES;
+var count: 0..SLICES;
 begin
-  return holds[s].state = QUEUED | holds[s].state = REPLAY;
-end;
-
-function has_requesters(e: entry_t): boolean;
-begin
-  return exists s: slice_t do entries[e].requesters[s] endexists;
+  count := 0;
+  for s: slice_t do
+    if holds[s].state = WAITING then
+      if holds[s].entry = e then count := count + 1; endif;
+    endif;
+  endfor;
+  return count;
 end;
 
 function finished(): boolean;
@@ -178,35 +169,41 @@ begin
   answer.valid := false;
 end;
 
-procedure free_entry(e: entry_t);
-begin
-  for s: slice_t do
-    if holds[s].state = WAIT_INDEX then
-      if holds[s].entry = e then
-        holds[s].state := REPLAY;
-        undefine holds[s].entry;
-      endif;
-    endif;
-  endfor;
-  undefine entries[e];
-  entries[e].used := false;
-end;
-
 procedure answer_slice(var answer: answer_t; s: slice_t; failed: boolean; version: version_t);
 begin
-  if !answer.valid then
-    answer.valid := true;
-    for k: slice_t do answer.targets[k] := false; endfor;
-    answer.failed := failed;
-    if !failed then answer.version := version; endif;
-  endif;
-  assert answer.failed = failed "two kinds of answer in one cycle";
-  answer.targets[s] := true;
+  assert !answer.valid "two answers in one register";
+  answer.valid := true;
+  for k: slice_t do answer.targets[k] := (k = s); endfor;
+  answer.failed := failed;
+  if !failed then answer.version := version; endif;
+end;
+
+procedure hold_beat(s: slice_t; beat: beat_t);
+begin
+  undefine holds[s];
+  holds[s].state := HELD;
+  holds[s].failed := beat.failed;
+  if !beat.failed then holds[s].version := beat.version; endif;
+end;
+
+procedure send_held(var answer: answer_t; s: slice_t);
+begin
+  assert !answer.valid "two answers in one register";
+  answer.valid := true;
+  for k: slice_t do answer.targets[k] := (k = s); endfor;
+  answer.failed := holds[s].failed;
+  if !holds[s].failed then answer.version := holds[s].version; endif;
   undefine holds[s];
   holds[s].state := IDLE;
 end;
 
--- one edge of clk; every step reads the registers as they were before the edge
+procedure release_hold(s: slice_t);
+begin
+  undefine holds[s];
+  holds[s].state := IDLE;
+end;
+
+-- one edge of clk, every step reading the registers as they were before the edge
 
 ruleset address_issue: entry_choice_t; returning: entry_choice_t; failed: boolean do
   rule "clock"
@@ -219,15 +216,23 @@ ruleset address_issue: entry_choice_t; returning: entry_choice_t; failed: boolea
       arriving: answer_t;
       result: answer_t;
       ready: array [slice_t] of boolean;
+      held_before: array [slice_t] of boolean;
+      waiting_before: array [slice_t] of boolean;
       e: entry_choice_t;
       candidate: slice_t;
       chosen: boolean;
       flushing: boolean;
+      entries_before: boolean;
   begin
     read_op := stage_read;
     beat := fill_beat;
     arriving := stage_broadcast;
-    for s: slice_t do ready[s] := lookup_ready(s); endfor;
+    for s: slice_t do
+      ready[s] := holds[s].state = QUEUED;
+      held_before[s] := holds[s].state = HELD;
+      waiting_before[s] := holds[s].state = WAITING;
+    endfor;
+    entries_before := any_entry_used();
     clear_answer(result);
 
     -- slices: walker, done pulse and assignment port register
@@ -245,7 +250,6 @@ ruleset address_issue: entry_choice_t; returning: entry_choice_t; failed: boolea
           assert holds[s].state = IDLE "request while one is outstanding";
           holds[s].state := QUEUED;
           holds[s].line := walker.line;
-          holds[s].merged := false;
           walker.state := W_WAIT;
         case W_GOT:
           walker.step := walker.step + 1;
@@ -303,97 +307,62 @@ ruleset address_issue: entry_choice_t; returning: entry_choice_t; failed: boolea
       endfor;
     endif;
 
-    -- compare stage: valid, tag and miss entries against the op read at the last edge
-    switch read_op.kind
-    case LOOKUP:
+    -- compare stage: miss entries first, then valid bit and tag, against the op read at the last edge
+    if read_op.kind = LOOKUP then
       alias s: read_op.slice; line: read_op.line do
-        if valid[index_of(line)] & sram[index_of(line)].tag = line then
-          if holds[s].merged then
-            e := holds[s].entry;
-            entries[e].requesters[s] := false;
-            if entries[e].state = REPLAYING & !has_requesters(e) then
-              free_entry(e);
-            endif;
-          endif;
-          cover "replayed requester hits" holds[s].merged;
-          cover "hit on a line whose index another line is filling" entry_with_index(index_of(line)) != ENTRIES & entry_with_line(line) = ENTRIES;
-          answer_slice(result, s, false, sram[index_of(line)].version);
-        else
-          if holds[s].merged then
-            error "replay of a filled line missed";
-          endif;
-          e := entry_with_line(line);
-          if e != ENTRIES then
-            -- the fill write and its valid bit land before any later lookup reads the index
-            if entries[e].state = REPLAYING then
-              error "lookup missed a line that is being replayed";
-            endif;
-            cover "lookup merges into a fill in flight" true;
-            entries[e].requesters[s] := true;
-            holds[s].entry := e;
-            holds[s].merged := true;
-            holds[s].state := WAIT_FILL;
+        e := entry_with_line(line);
+        if e != ENTRIES then
+          if beat.valid & beat.entry = e then
+            cover "lookup meets its fill in the compare cycle" true;
+            hold_beat(s, beat);
           else
-            e := entry_with_index(index_of(line));
-            if e != ENTRIES then
-              cover "lookup waits for a miss entry on its index" true;
-              holds[s].state := WAIT_INDEX;
-              holds[s].entry := e;
-            else
-              for k: entry_t do
-                if !entries[k].used then e := k; endif;
-              endfor;
-              if e = ENTRIES then
-                error "miss with no free miss entry";
-              endif;
-              entries[e].used := true;
-              entries[e].state := ISSUE;
-              entries[e].line := line;
-              for k: slice_t do entries[e].requesters[k] := (k = s); endfor;
-              holds[s].state := WAIT_FILL;
-              holds[s].entry := e;
-              holds[s].merged := true;
-            endif;
+            cover "lookup merges into a fill in flight" true;
+            holds[s].state := WAITING;
+            holds[s].entry := e;
           endif;
+        elsif valid[index_of(line)] & sram[index_of(line)].tag = line then
+          cover "hit on a line whose index another line is filling"
+            exists k: entry_t do entries[k].used & index_of(entries[k].line) = index_of(line) endexists;
+          answer_slice(result, s, false, sram[index_of(line)].version);
+          release_hold(s);
+        else
+          for k: entry_t do
+            if !entries[k].used then e := k; endif;
+          endfor;
+          if e = ENTRIES then
+            error "miss with no free miss entry";
+          endif;
+          entries[e].used := true;
+          entries[e].state := ISSUE;
+          entries[e].line := line;
+          holds[s].state := WAITING;
+          holds[s].entry := e;
         endif;
       endalias;
-    case FILL_WRITE:
-      e := read_op.entry;
-      entries[e].state := REPLAYING;
-      for s: slice_t do
-        if entries[e].requesters[s] then
-          assert holds[s].state = WAIT_FILL & holds[s].entry = e "merged requester not waiting";
-          holds[s].state := REPLAY;
-        endif;
-      endfor;
-    case FILL_ERROR:
-      e := read_op.entry;
-      cover "error fill answers two requesters" forall k: slice_t do entries[e].requesters[k] endforall;
-      for s: slice_t do
-        if entries[e].requesters[s] then
-          assert holds[s].state = WAIT_FILL & holds[s].entry = e "merged requester not waiting";
-          answer_slice(result, s, true, 0);
-        endif;
-      endfor;
-      free_entry(e);
-    case NONE:
-    endswitch;
+    endif;
 
-    -- single SRAM port: a returned fill takes it, otherwise one lookup by round robin
+    -- fill beat: takes the SRAM port, answers its requesters into their hold registers, frees the entry
     undefine stage_read;
     stage_read.kind := NONE;
     if beat.valid then
       e := beat.entry;
-      stage_read.entry := e;
-      if beat.failed then
-        stage_read.kind := FILL_ERROR;
-      else
-        stage_read.kind := FILL_WRITE;
-        cover "fill replaces another valid line" valid[index_of(entries[e].line)] & sram[index_of(entries[e].line)].tag != entries[e].line;
+      cover "error fill answers two requesters" beat.failed & waiting_on(e) = SLICES;
+      for s: slice_t do
+        if waiting_before[s] then
+          if holds[s].entry = e then
+            hold_beat(s, beat);
+          endif;
+        endif;
+      endfor;
+      if !beat.failed then
+        cover "fill replaces another valid line"
+          valid[index_of(entries[e].line)] & sram[index_of(entries[e].line)].tag != entries[e].line;
         sram[index_of(entries[e].line)].tag := entries[e].line;
         sram[index_of(entries[e].line)].version := beat.version;
         valid[index_of(entries[e].line)] := true;
       endif;
+      undefine entries[e];
+      entries[e].used := false;
     else
       chosen := false;
       for k: slice_t do
@@ -428,7 +397,7 @@ ruleset address_issue: entry_choice_t; returning: entry_choice_t; failed: boolea
     flushing := false;
     if held.valid & held.flush & !held.flushed then
       cover "flush waits for a bin in flight" exists s: slice_t do bins_in_flight[s] > 0 endexists;
-      if (forall s: slice_t do bins_in_flight[s] = 0 endforall) & !any_entry_used() then
+      if (forall s: slice_t do bins_in_flight[s] = 0 endforall) & !entries_before then
         cover "flush clears a line older than memory" exists i: index_t do valid[i] & sram[i].version < memory[sram[i].tag] endexists;
         flushing := true;
         held.flushed := true;
@@ -456,7 +425,20 @@ ruleset address_issue: entry_choice_t; returning: entry_choice_t; failed: boolea
       for i: index_t do valid[i] := false; endfor;
     endif;
 
-    stage_broadcast := stage_result;
+    -- broadcast register: a hit first, otherwise one held answer, lowest slice first
+    if stage_result.valid then
+      stage_broadcast := stage_result;
+    else
+      clear_answer(stage_broadcast);
+      chosen := false;
+      for s: slice_t do
+        if !chosen & held_before[s] then
+          chosen := true;
+          send_held(stage_broadcast, s);
+        endif;
+      endfor;
+    endif;
+    cover "held answer waits for a hit" stage_result.valid & (exists s: slice_t do held_before[s] endexists);
     stage_result := result;
   end;
 endruleset;
@@ -535,18 +517,13 @@ invariant "one miss entry per line"
     (e != f & entries[e].used & entries[f].used) -> entries[e].line != entries[f].line
   endforall endforall;
 
-invariant "one miss entry per index"
-  forall e: entry_t do forall f: entry_t do
-    (e != f & entries[e].used & entries[f].used) -> index_of(entries[e].line) != index_of(entries[f].line)
-  endforall endforall;
 
 invariant "a waiting slice is held in the pipeline, a miss entry or an answer"
   forall s: slice_t do
     walkers[s].state = W_WAIT ->
-      (holds[s].state = QUEUED | holds[s].state = REPLAY
+      (holds[s].state = QUEUED | holds[s].state = HELD
        | (holds[s].state = PIPE & stage_read.kind = LOOKUP & stage_read.slice = s)
-       | (holds[s].state = WAIT_FILL & entries[holds[s].entry].used & entries[holds[s].entry].requesters[s])
-       | (holds[s].state = WAIT_INDEX & entries[holds[s].entry].used)
+       | (holds[s].state = WAITING & entries[holds[s].entry].used)
        | (holds[s].state = IDLE & ((stage_result.valid & stage_result.targets[s])
                                   | (stage_broadcast.valid & stage_broadcast.targets[s]))))
   endforall;
@@ -557,3 +534,8 @@ invariant "no bin in flight leaves no miss entry"
   (forall s: slice_t do bins_in_flight[s] = 0 endforall) -> !any_entry_used();
 
 liveness "every descriptor finishes" finished();
+
+cover "two fills in flight on one index"
+  exists e: entry_t do exists f: entry_t do
+    e != f & entries[e].used & entries[f].used & index_of(entries[e].line) = index_of(entries[f].line)
+  endexists endexists;

@@ -1,12 +1,10 @@
--- read protocol between the slices and the top of Mittenwald-TLR
-
 const
   SLICES: 2;
   TAGS: 2;
   LEAF_SLOTS: 2;
   ROB_ENTRIES: 2;
   TRIANGLE_SLOTS: 2;
-  VERTEX_READS: 2;
+  VERTEX_READS: 1;
   QUEUE_DEPTH: 2;
   ASSIGN_DEPTH: 2;
   GROUPS: 2;
@@ -161,7 +159,6 @@ type
     dropped: array [mid_t] of boolean;
     emptied: array [mid_t] of boolean;
     next: mid_count_t;
-    finished: boolean;
   end;
 
   order_check_t: record
@@ -183,8 +180,8 @@ var
   bin_checks: array [instance_t] of bin_check_t;
   order_checks: array [slice_t] of order_check_t;
 
--- workload: descriptor 0 (group 0, set 0, bins 0 and 1), descriptor 1 (group 1, set 1, bin 0),
--- descriptor 2 (group 0 again, set 1, bin 0); bin 0 hits primitive m in leaf m, bin 1 hits nothing
+-- workload: descriptor 0 (group 0, set 0, bins 0 and 1), descriptor 1 (group 1, set 1, bin 0)
+-- and descriptor 2 (group 0 again, set 1, bin 0). Bin 0 hits primitive m in leaf m, bin 1 hits nothing.
 
 function first_instance(d: descriptor_t): instance_t;
 begin
@@ -833,7 +830,6 @@ ruleset s: slice_t do
           endif;
         endif;
         if triangle.last then
-          check.finished := true;
           order.head := order.head + 1;
           bin_done(instance_group(i));
         endif;
@@ -899,7 +895,6 @@ begin
       bin_checks[i].emptied[m] := false;
     endfor;
     bin_checks[i].next := 0;
-    bin_checks[i].finished := false;
   endfor;
 end;
 

@@ -9,7 +9,6 @@ ADDRESS_BITS = 40
 ADDRESS_MASK = (1 << ADDRESS_BITS) - 1
 BEAT_BYTES = 32
 LEAF_OFFSET = 1024
-MASK_WORDS = 65
 BINS = 16
 
 # register map
@@ -34,13 +33,6 @@ COUNTER_CLEAR_BIT = 1 << 8
 WORD_MASK = 0xFFFFFFFF
 BASE_LO_MASK = 0xFFFFFFE0
 BASE_HI_MASK = 0xFF
-
-# read kinds
-ROOT = "root"
-MID = "mid"
-LEAF = "leaf"
-INDEX = "index"
-VERTEX = "vertex"
 
 
 def beat_address(address):
@@ -92,9 +84,6 @@ class MaskCache:
     def __init__(self):
         self.tags = [None] * self.LINES
         self.data = [0] * self.LINES
-        self.hits = 0
-        self.misses = 0
-        self.fills = 0
 
     @staticmethod
     def index(line_address):
@@ -104,20 +93,18 @@ class MaskCache:
         self.tags = [None] * self.LINES
 
     def lookup(self, line_address, memory):
+        """Return (data, error, hit); a miss fills the line from memory."""
         slot = self.index(line_address)
         if self.tags[slot] == line_address:
-            self.hits += 1
-            return self.data[slot], False
-        self.misses += 1
-        self.fills += 1
+            return self.data[slot], False, True
         data, error = memory.read_beat(line_address)
 
         # an error fill writes nothing, so the index keeps what it held
         if error:
-            return 0, True
+            return 0, True, False
         self.tags[slot] = line_address
         self.data[slot] = data
-        return data, False
+        return data, False, False
 
 
 @dataclass
@@ -169,18 +156,6 @@ class Beat:
             | self.vertices[0]
         )
 
-    @classmethod
-    def unpack(cls, value):
-        mask = (1 << 64) - 1
-        return cls(
-            last=(value >> 215) & 1,
-            empty=(value >> 214) & 1,
-            group_tag=(value >> 212) & 3,
-            bin=(value >> 208) & 0xF,
-            primitive=(value >> 192) & 0xFFFF,
-            vertices=(value & mask, (value >> 64) & mask, (value >> 128) & mask),
-        )
-
 
 @dataclass
 class BinResult:
@@ -211,7 +186,6 @@ class TileListReader:
         self.bins_done = 0
         self.triangles = 0
         self.slice_reads = 0
-        self.counted_fills = 0
         self.counted_hits = 0
         self.counted_misses = 0
         self.pending = []
@@ -279,18 +253,22 @@ class TileListReader:
 
         # fills and hits depend on how lookups of the slices overlap
         if address == REG_READ_BEATS:
-            return (self.slice_reads + self.counted_fills) & WORD_MASK, 0
+            return (self.slice_reads + self.counted_misses) & WORD_MASK, 0
         if address == REG_CACHE_HITS:
             return self.counted_hits & WORD_MASK, 0
         if address == REG_CACHE_MISSES:
             return self.counted_misses & WORD_MASK, 0
         return 0, full
 
+    @property
+    def mask_lookups(self):
+        """CACHE_HITS plus CACHE_MISSES, which does not depend on timing."""
+        return self.counted_hits + self.counted_misses
+
     def clear_counters(self):
         self.bins_done = 0
         self.triangles = 0
         self.slice_reads = 0
-        self.counted_fills = 0
         self.counted_hits = 0
         self.counted_misses = 0
         self.error_count = 0
@@ -348,14 +326,11 @@ class TileListReader:
 
     def mask_word(self, tree_base, word):
         line_address = (tree_base + BEAT_BYTES * (word >> 2)) & ADDRESS_MASK
-        fills = self.cache.fills
-        hits = self.cache.hits
-        data, error = self.cache.lookup(line_address, self.memory)
-        if self.cache.hits != hits:
+        data, error, hit = self.cache.lookup(line_address, self.memory)
+        if hit:
             self.counted_hits += 1
         else:
             self.counted_misses += 1
-        self.counted_fills += self.cache.fills - fills
         if error:
             self.record_error(line_address)
             return None
@@ -437,29 +412,29 @@ def number(text):
     return text if isinstance(text, int) else int(text, 0)
 
 
-def expected_beat(spec, descriptor, bin_number, final):
-    if "raw" in spec:
-        return number(spec["raw"])
+def expected_beat(fields, descriptor, bin_number, final):
+    if "raw" in fields:
+        return number(fields["raw"])
     beat = Beat(
-        last=int(spec.get("last", final)),
-        empty=int(spec.get("empty", False)),
+        last=int(fields.get("last", final)),
+        empty=int(fields.get("empty", False)),
         group_tag=descriptor.group_tag,
         bin=bin_number,
-        primitive=number(spec.get("primitive", 0)),
-        vertices=tuple(number(v) for v in spec.get("vertex", (0, 0, 0))),
+        primitive=number(fields.get("primitive", 0)),
+        vertices=tuple(number(v) for v in fields.get("vertex", (0, 0, 0))),
     )
     return beat.pack()
 
 
-def descriptor_data(spec):
-    if "bin_data" in spec:
-        return number(spec["bin_data"])
+def descriptor_data(fields):
+    if "bin_data" in fields:
+        return number(fields["bin_data"])
     return Descriptor(
-        flush=number(spec.get("flush", 0)),
-        base_set=number(spec.get("base_set", 0)),
-        group_tag=number(spec.get("group_tag", 0)),
-        bin_mask=number(spec["bin_mask"]),
-        tree_base=number(spec["tree_base"]),
+        flush=number(fields.get("flush", 0)),
+        base_set=number(fields.get("base_set", 0)),
+        group_tag=number(fields.get("group_tag", 0)),
+        bin_mask=number(fields["bin_mask"]),
+        tree_base=number(fields["tree_base"]),
     ).encode()
 
 
@@ -503,8 +478,8 @@ def run_case(path):
             continue
         for entry, got in zip(expect, result.bins):
             beats = [
-                expected_beat(spec, result.descriptor, entry["bin"], k == len(entry["beats"]) - 1)
-                for k, spec in enumerate(entry["beats"])
+                expected_beat(fields, result.descriptor, entry["bin"], k == len(entry["beats"]) - 1)
+                for k, fields in enumerate(entry["beats"])
             ]
             packed = [beat.pack() for beat in got.beats]
             if beats != packed:
