@@ -81,11 +81,11 @@ in the slice's input register.
    * - Edge
      - Register loaded
    * - 1
-     - the top's request register, at the end of one cycle of band wire
+     - an entry of the slice's mask-request queue in the top, at the end of one cycle of band wire
    * - 2
-     - the address of the tag and data macros, after arbitration
+     - the address of the tag and data macros, after the round-robin grant
    * - 3
-     - the hit register, after the macro read, the tag compare and the word select
+     - the hit register, after the macro read, the miss-entry match, the tag compare and the word select
    * - 4
      - the broadcast register driving ``msk_valid``, ``msk_error`` and ``msk_data``
    * - 5
@@ -135,13 +135,15 @@ Clock insertion and skew
      - at most 0.07
      - 0.10
 
-Counted from the clock edge at the block pin, the triangle output budget of 0.625 ns, with 0.04 ns of
-uncertainty, leaves 0.585 ns for the clock insertion, the clock-to-output and the wire to the port. A split of
-0.25 ns to the slice pin and 0.25 ns inside would use 0.50 ns of it. The insertion is therefore budgeted at
-about 0.35 ns, with at most 0.15 ns to a slice clock pin and at most 0.20 ns inside, and every register
-and macro of the top is balanced to it. That meets the 0.60 ns limit with 0.25 ns to spare.
+Because the port budgets are counted from the mean clock arrival at the registers, the clock insertion
+takes nothing from them, and the slice budgets above hold whatever the insertion. The insertion is
+nevertheless budgeted at about 0.35 ns, with at most 0.15 ns to a slice clock pin and at most 0.20 ns
+inside, and every register and macro of the top is balanced to it. At the chip level the block's ports
+are timed from its clock pin and move with the insertion, so a short tree keeps the port timing that the
+chip sees close to the budgets the block is built to. The target meets the 0.60 ns limit with 0.25 ns to
+spare. The measured mean insertion is given with the views in the Mittenwald-TLR Integration Notes.
 
 Of the 0.07 ns of designed skew, 0.04 ns is the early arrival of every SRAM clock pin against its driving
 registers, which saves the hold buffers of the SRAM inputs. The other 0.03 ns covers the mismatch between
-the four slice trees and the top's register tree. Insertion and skew are
-reported per slice instance and per macro group at SS and FF.
+the four slice trees and the top's register tree. Insertion and skew are reported per slice instance and
+per macro group at SS and FF.

@@ -6,10 +6,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. They worked concrete cases through it and reported only faults they could
 show. A second review of the revised plan found S1 to S4. Every fault has been fixed in the plan, and the
 specification describes the fixed design. The Result column gives the state of each covering test or run.
+Bench results are from one sign-off bench check of all ten runs, and model results from ``make model``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 7 25 22 10
+   :widths: 5 28 7 24 20 16
 
    * - ID
      - Failing case
@@ -25,7 +26,7 @@ specification describes the fixed design. The Result column gives the state of e
      - Credits on every handshake between top and slice, with queues sized for the round trip.
        ``tri_ready`` drives the skid buffer's output enable directly, the one unregistered port.
      - bench ``test=random``, ``model/read_protocol.m``
-     - not yet run
+     - bench run ``random`` passes, ``read_protocol.m`` no error, 5,634,994 states
    * - R2
      - One address context per slice. Slice 0 ends its walk of bin 12 of group A with INDEX reads still
        out, bin 0 of group B (another base set) switches the context, and bin 12's VERTEX reads use B's
@@ -34,7 +35,7 @@ specification describes the fixed design. The Result column gives the state of e
      - Requests carry the group tag, the top keeps four group contexts, and a descriptor whose tag is in
        use waits.
      - bench ``test=groups``, ``model/read_protocol.m``
-     - not yet run
+     - bench run ``groups`` passes, ``read_protocol.m`` no error, 5,634,994 states
    * - R3
      - One arbiter grant a cycle for masks and reads. With one mask and four leaves a middle mask and one
        hit per four leaves, 9 grants carry 8 beats, at most 889 beats per 1,000 cycles at zero latency.
@@ -42,7 +43,7 @@ specification describes the fixed design. The Result column gives the state of e
      - Separate mask and read request ports, one cache grant and one AR grant in the same cycle, each with
        its own round robin.
      - bench ``test=workload``
-     - not yet run
+     - bench run ``workload`` passes, 970 beats per 1,000 cycles in the lower of its two phases (goal 900)
    * - R4
      - Four leaf slots cannot cover the latency. A leaf brings about two beats on a sparse tree, so a
        60-cycle round trip gives 533 beats per 1,000 cycles.
@@ -50,7 +51,7 @@ specification describes the fixed design. The Result column gives the state of e
      - Leaf slots hold only the slice's own 16-bit bin column, and their number covers a 100-cycle round
        trip (32 after S4).
      - bench ``test=workload`` (100 cycles), ``test=random`` (60 cycles)
-     - not yet run
+     - bench runs ``workload`` (970 beats per 1,000 cycles) and ``random`` pass
    * - R5
      - A flush overtakes a fresh assignment. The slice's busy reaches the dispatcher three edges late, so a
        flush right behind a one-bin descriptor clears the cache, the slice then fills old masks, and a
@@ -59,14 +60,14 @@ specification describes the fixed design. The Result column gives the state of e
      - The dispatcher counts each slice's bins in flight itself, and a flush waits for every count to be
        zero and no miss entry to be allocated.
      - bench ``test=flush``, ``model/mask_cache.m``
-     - not yet run
+     - bench run ``flush`` passes, ``mask_cache.m`` no error, 957,861 states
    * - R6
      - A synchronous reset cannot reach registers behind a closed clock gate. Reorder-buffer valid bits
        keep stale values through a core reset and old triangles come out first.
      - high
      - Every ``tlr_clock_gate`` opens while its local reset is asserted.
      - signoff ``gatesim`` (random starts and all ones), four-state script, bench ``test=core_reset``
-     - not yet run, four-state script planned
+     - bench run ``core_reset`` passes, gatesim and four-state script not yet run
    * - R7
      - Ports keep handshaking for up to three edges after ``rst_n`` falls. A descriptor is accepted and
        dropped, ARVALID stays high in reset, and up to three triangles leave.
@@ -74,7 +75,7 @@ specification describes the fixed design. The Result column gives the state of e
      - ``bin_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and the triangle valids are gated with the
        asynchronously asserted reset, bounded by a maximum-delay constraint.
      - bench ``test=core_reset`` (reset dropped at random points in a cycle, handshake monitor)
-     - not yet run
+     - bench run ``core_reset`` passes
    * - R8
      - A mask read error is cached as a valid mask. A ROOT fill answered with DECERR and zero data is
        marked valid, and every bin of that group comes out empty until the next flush.
@@ -82,7 +83,7 @@ specification describes the fixed design. The Result column gives the state of e
      - ``msk_error`` on the mask response. An error fill answers all merged requesters with the error,
        leaves the line invalid and records the address. The walker drops that mask's primitives.
      - bench ``test=errors``, ``model/mask_cache.m``
-     - not yet run
+     - bench run ``errors`` passes, ``mask_cache.m`` no error, 957,861 states
    * - R9
      - The band over S2 and S3 cannot carry its 400 crossing wires. On M4 and M6 alone a 16 um band is over
        90% full after the router's adjustment, and at 52% the band cannot grow past about 17.5 um.
@@ -123,7 +124,7 @@ specification describes the fixed design. The Result column gives the state of e
      - low
      - SRAM clock pins about 40 ps earlier than their driving registers, inside the skew budget.
      - hold-buffer area script, flat timing script at FF
-     - planned
+     - not yet run
    * - S1
      - Bases at any 8-byte alignment break the lane select. With ``index_base`` = 0x1000_0008, the triple
        of primitive 5 lies in the beat at 0x1000_0020, lane 2, but the top asks for 0x1000_0028 (not beat
@@ -132,16 +133,18 @@ specification describes the fixed design. The Result column gives the state of e
      - Bases are 32-byte aligned. Bits 4:0 of the LO registers read 0 and ignore writes, and the lane is
        the low two bits of the primitive or vertex number.
      - bench ``test=regs``, ``test=groups``
-     - not yet run
+     - bench runs ``regs`` and ``groups`` pass
    * - S2
      - Insertion of 250 ps to the slice pin and 250 ps inside takes 500 of the 585 ps that the triangle
        output budget leaves after the block pin's edge, leaving 85 ps for clock-to-output and 100 ps of top
        wire.
      - high
-     - Insertion of about 350 ps at SS (at most 150 ps to a slice pin, 200 ps inside), with every register
-       and macro balanced to it.
+     - Port budgets are counted from the mean clock arrival at the registers, as sign-off counts them, so
+       the insertion takes nothing from the triangle budget. Insertion of about 350 ps at SS (at most
+       150 ps to a slice pin, 200 ps inside) stays as the clock-tree target, with every register and macro
+       balanced to it, to keep the port timing that the chip sees close to the budgets.
      - signoff ``slack`` and ``clocks`` at both corners, flat timing script, clock report
-     - not yet run, flat timing script planned
+     - rule in the Partition Budgets, clock tree and flat timing not yet run
    * - S3
      - Software rewrites base set 1 for the next frame while a descriptor that selected it still has INDEX
        reads to send. Addresses formed from the live registers then mix the two frames.
@@ -149,14 +152,14 @@ specification describes the fixed design. The Result column gives the state of e
      - The tree base and both bases of the selected set are copied at acceptance, and every address is
        formed from the copy.
      - bench ``test=groups`` (base set rewritten in flight)
-     - not yet run
+     - bench run ``groups`` passes
    * - S4
      - Sixteen leaf slots fall short when almost nothing hits. Nearly every beat is a leaf, and four slices
        of 16 slots held for 108 cycles give 0.59 beats a cycle against the goal of 0.9.
      - medium
      - 32 leaf slots a slice, matching the 32 tags, for 1.19 beats a cycle.
      - bench ``test=workload`` (phase with almost no hits, held to 900 beats per 1,000 cycles)
-     - not yet run
+     - bench run ``workload`` passes (see R3)
 
 The reviews also worked through cases that held: the field layouts of ``bin_data``, ``tri_data`` and
 ARID, the 5-cycle mask-hit path, the walker's skip loop (about 350 ps), cell area at about 0.13 um2 a

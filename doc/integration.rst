@@ -2,10 +2,10 @@
 Mittenwald-TLR Integration Notes
 ================================
 
-Mittenwald-TLR is delivered as one hard block with an L-shaped outline. Its bounding box is about
-297.4 x 211.8 um, and the northeast quarter (148.7 x 105.9 um) is left to the tiling front end and the
-L2 port. These dimensions are planned estimates until trial synthesis. The block routes signals on M1 to
-M7 and carries its power grid on M8 and M9, so the chip places no wiring over the L below M8.
+Mittenwald-TLR is delivered as one hard block with an L-shaped outline. Its bounding box is about 297.4 x
+211.8 um, and the northeast quarter (148.7 x 105.9 um) is left to the tiling front end and the L2 port.
+These dimensions are planned estimates until the first floorplan. The block routes signals on M1 to M7 and
+carries its power grid on M8 and M9, so the chip places no wiring over the L below M8.
 
 
 Clock pins
@@ -24,7 +24,8 @@ Port budgets
 ============
 
 Every port is modeled as driven by a BUFx4_ASAP7_75t_L and loaded with 10 fF. Delays are counted from
-the mean clock arrival at the block's registers.
+the mean clock arrival at the block's registers, so the chip adds the block's mean insertion delay of
+``clk`` to them. That figure is measured on the routed block and given with the views.
 
 .. list-table::
    :header-rows: 1

@@ -43,7 +43,7 @@ Block ports
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, also the test enable of every clock gate
+     - scan shift enable, also the test enable of the clock gates
    * - ``scan_in``, ``scan_out``
      - in, out
      - 21
@@ -83,7 +83,7 @@ Block ports
    * - ``m_axi_rresp``
      - in
      - 2
-     - OKAY and EXOKAY are good, SLVERR and DECERR are errors
+     - OKAY and EXOKAY are good, SLVERR and DECERR (bit 1 set) are errors
    * - ``tri<k>_valid``, ``tri<k>_ready``
      - out, in
      - 1
@@ -146,17 +146,31 @@ The sender holds ``bin_valid`` and ``bin_data`` stable until the transfer.
      - address bits 39:10 of the tree
 
 The dispatcher holds one descriptor and ``bin_ready`` is 0 while it is held, from acceptance until its
-last bin is assigned. On acceptance the tree base and the two bases of the selected set are copied with
-the descriptor, and every address of its reads is formed from that copy. A held descriptor starts when
-its group tag is free, that is when every bin of earlier descriptors with the same tag is done. A
-descriptor with ``flush`` = 1 starts only when, in addition, no slice has a bin in flight and no miss entry
-is allocated. It then clears every valid bit of the mask cache in one cycle. The bins of a started
-descriptor are assigned lowest set bin first, one a cycle, each to the next enabled slice in round-robin
-order that has an assignment credit. Which slice receives which bin is not specified, and the testbench
-accepts any enabled slice. With no slice enabled, bins wait.
+last bin is assigned. At acceptance the tree base and the two bases of the selected set are captured in
+the descriptor register, and they are moved into the group context of the descriptor's tag when it
+starts. Every address of its reads is formed from that copy, so rewriting the base set after acceptance
+never affects the descriptor. A held descriptor starts when its group tag is free, that is when every bin
+of earlier descriptors with the same tag is done. A descriptor with ``flush`` = 1 starts only when, in
+addition, no slice has a bin in flight and no miss entry is allocated. It then clears every valid bit of
+the mask cache in one cycle. The bins of a started descriptor are assigned lowest set bin first, one a
+cycle, each to the next enabled slice in round-robin order that has an assignment credit. Which slice
+receives which bin is not specified, and the testbench accepts any enabled slice. With no slice enabled,
+bins wait.
 
-A descriptor with ``bin_mask`` = 0 and ``flush`` = 0 is accepted and produces no read and no beat. A flush
-descriptor with ``bin_mask`` = 0 only flushes.
+A descriptor with ``bin_mask`` = 0 and ``flush`` = 0 is accepted, waits for its group tag and copies its
+bases like any other, and produces no read and no beat. A flush descriptor with ``bin_mask`` = 0 only
+flushes.
+
+Tree rewrite
+------------
+
+The mask cache keeps root and middle masks across descriptors, so software must follow this rule when it
+rewrites a tree in memory. It rewrites a tree only after the last beat of every accepted bin of that tree
+has left the block. The next descriptor with bins that reads the tree must then either have ``flush`` = 1
+or follow a flush descriptor sent after the rewrite. The flush may be left out only when the last
+descriptor sent before the rewrite was a flush with a zero ``bin_mask``. A flush descriptor with bins,
+sent before the rewrite, does not serve for this, because its own bins fill the cache again after it has
+cleared. A tree rewritten against this rule can be read in either version.
 
 
 AXI4 read master
@@ -187,8 +201,9 @@ Every read is a single 32-byte beat. Once ``m_axi_arvalid`` is 1, it, ``m_axi_ar
      - ``vertex_base + 32 x (v >> 2)`` for vertex v
 
 Sources 5 to 7 are never used. A tag is held from its AR until its R beat, so no two outstanding reads
-carry the same ARID. Every R beat must answer an outstanding ARID. A beat with SLVERR or DECERR is an
-error and its data is ignored (see Errors).
+carry the same ARID. Every R beat must answer an outstanding ARID. A beat whose RID has source 5 to 7
+answers no read and is dropped, although it is counted in READ_BEATS and, if it carries an error, as a
+slice read error. A beat with SLVERR or DECERR is an error and its data is ignored (see Errors).
 
 
 Triangle outputs
@@ -232,9 +247,10 @@ transfer. ``tri<k>_ready`` may change in any cycle.
 
 Each assigned bin produces, on the output of its slice, one beat for each primitive that covers the bin,
 in increasing primitive order, the final one with ``last`` = 1. A bin with no hit produces exactly one
-beat with ``empty`` = 1, ``last`` = 1, primitive 0 and vertices 0. The bins on one output come in the
-order in which they were assigned to that slice. The order of bins across outputs is free. While one
-descriptor per group tag is in flight, (``group_tag``, ``bin``) names one bin uniquely.
+beat with ``empty`` = 1, ``last`` = 1, primitive 0 and vertices 0. Every beat, empty ones included,
+carries the group tag and bin number of its bin. The bins on one output come in the order in which they
+were assigned to that slice. The order of bins across outputs is free. While one descriptor per group tag
+is in flight, (``group_tag``, ``bin``) names one bin uniquely.
 
 
 Register port
@@ -250,10 +266,11 @@ The register port is a four-phase handshake on ``reg_clk``:
 #. The block sets ``reg_ack`` to 0, and the host may then start the next access.
 
 ``reg_req`` crosses into ``clk`` through two flops. The core performs the access and holds a done flag,
-which crosses back through two ``reg_clk`` flops to the flop that drives ``reg_ack``. ``reg_rdata`` comes
-from a core register that is loaded before the done flag is set and held until the next request, so it
-needs no synchronizer. The number of cycles an access takes is not specified. A write has taken effect
-in the core when ``reg_ack`` rises.
+which crosses back through two ``reg_clk`` flops to the flop that drives ``reg_ack``. A new request is
+taken only once the done flag of the previous one has been seen low. ``reg_rdata`` comes from a core
+register, reset to 0, that a read loads before the done flag is set and that is held until the next read,
+so it needs no synchronizer. The number of cycles an access takes is not specified. A write has taken
+effect in the core when ``reg_ack`` rises.
 
 Register map
 ------------
@@ -283,7 +300,8 @@ Register map
      - RO
      - 0
      - [0] busy (a bin in flight or a descriptor held). [7:4] slice k has bins in flight. [11:8] group
-       tag g in use. [12] flush pending (a held flush descriptor not yet started).
+       tag g in use (a bin of tag g in flight, or the started descriptor with tag g being assigned).
+       [12] flush pending (a held flush descriptor not yet started).
    * - 0x00C
      - ERROR_STATUS
      - W1C, RO
@@ -294,7 +312,8 @@ Register map
      - ERROR_ADDR_LO
      - RO
      - 0
-     - line address bits 31:0 of the first mask fill error seen while ERROR_STATUS bit 0 was 0
+     - byte address bits 31:0 of the 32-byte line of the first mask fill error seen while ERROR_STATUS
+       bit 0 was 0. [4:0] read 0.
    * - 0x014
      - ERROR_ADDR_HI
      - RO
@@ -348,9 +367,18 @@ Register map
 
 Unlisted addresses and unlisted bits read 0, and writes to them and to read-only fields are ignored.
 The counters at 0x080 to 0x090 are 32 bits and wrap. COUNTER_CLEAR clears them and the error count, and an
-event in the cycle of the clear is not counted. CACHE_HITS plus CACHE_MISSES is exactly the number of mask
-requests. Whether a lookup that meets the fill of its own line counts as a hit or a miss is not
-specified.
+event in the cycle of the clear is not counted.
+
+The following values depend on the timing of the slices and the memory. Beyond what is stated here they
+are not specified, and the testbench does not compare them:
+
+* CACHE_HITS and CACHE_MISSES each depend on which lookups merge, and a lookup that meets the fill of its
+  own line may count as either. Their sum is exactly the number of mask requests, which is
+  1 + popcount(root) for each bin, or 1 for a bin whose ROOT read fails.
+* READ_BEATS depends on the number of mask fills, because merged misses share one fill.
+* The error count depends on the number of mask fills once a mask fill has failed.
+* The RID in ERROR_STATUS depends on which error beat arrives first when more than one read can fail.
+* ERROR_ADDR depends on the order of the failing fills once two different lines have failed.
 
 Software writes a base set completely, and sees ``reg_ack`` of the last write, before it sends a
 descriptor that selects the set. A change of SLICE_ENABLE applies to bins assigned after the write has
@@ -360,11 +388,12 @@ taken effect. A slice that is disabled finishes the bins it already has.
 Errors
 ======
 
-An R beat with SLVERR or DECERR is counted in the error count and sets ERROR_STATUS bit 0 for a mask fill
-or bit 1 for a slice read. If bits 1:0 were both 0, its RID is recorded in bits 15:8, and for a mask fill
-with bit 0 at 0 its line address is recorded in ERROR_ADDR. The top keeps no address for slice reads, so
-ERROR_ADDR covers mask fills only. A new error in the cycle of a write that clears its bit leaves the bit
-set.
+An R beat is an error when ``m_axi_rresp`` bit 1 is set (SLVERR or DECERR). It is counted in the error
+count and sets ERROR_STATUS bit 0 for a mask fill or bit 1 for a slice read. If bits 1:0 were both 0,
+its RID is recorded in bits 15:8, and for a mask fill with bit 0 at 0 the byte address of its line is
+recorded in ERROR_ADDR. The top keeps no address for slice reads, so ERROR_ADDR covers mask fills only. A
+new error in the cycle of a write that clears its bit leaves the bit set. COUNTER_CLEAR clears the error
+count but not the flags, the RID or ERROR_ADDR.
 
 An error fill answers every merged requester with ``msk_error`` and leaves the line invalid, so the next
 lookup of the line misses and reads it again. The triangle outputs show errors as follows:
@@ -373,6 +402,8 @@ lookup of the line misses and reads it again. The triangle outputs show errors a
   produced for them
 * an INDEX or VERTEX read error turns that primitive's beat into one with ``empty`` = 1, the primitive
   index kept and the vertices 0, so a bin still has one beat for each hit
+* after an INDEX error no VERTEX read is sent for that primitive, and after a VERTEX error all three
+  VERTEX reads of the triangle are still sent
 * a bin left with no beat produces the single empty last beat
 
 
@@ -395,22 +426,23 @@ cycles of its own clock, with that clock running and ``test_mode`` at 0.
        bin in flight, every outstanding read and the mask cache's valid bits. The AXI peer shares the
        reset, so no R beat arrives for a read sent before it. Configuration registers return to their
        reset values (base sets to 0, SLICE_ENABLE to 0xF) and counters and error registers to 0, so
-       software rewrites the base sets before the next descriptor. The slices are released from reset no
-       later than the dispatcher, so no assignment reaches a slice in reset. After the release the block
-       is idle and ``bin_ready`` rises. A register request raised during the reset, or raised before it
-       and not yet performed, waits without acknowledge and is performed after the release on the reset
-       values. The ``reg_clk`` side keeps running.
+       software rewrites the base sets before the next descriptor. The slices register the reset once
+       more and leave it one cycle after the dispatcher, which cannot assign a bin earlier than two cycles
+       after its own release (descriptor register, then assignment), so no assignment reaches a slice in
+       reset. After the release the block is idle and ``bin_ready`` rises. A register request raised
+       during the reset, or raised before it and not yet performed, waits without acknowledge and is
+       performed after the release on the reset values. The ``reg_clk`` side keeps running.
    * - ``reg_rst_n``
      - ``reg_ack`` is 0 from the moment ``reg_rst_n`` falls (gated like the core's handshake outputs), and
        the ``reg_clk`` side of the handshake returns to idle. The host holds ``reg_req`` at 0 while the
        reset is asserted. An access that the core had already taken completes in the core (a write lands)
        but is not acknowledged. The core domain keeps running, and configuration, counters and traffic are
-       unaffected. The next access may start in the first ``reg_clk`` cycle after the release.
+       unaffected. The next access may start in the first ``reg_clk`` cycle after the release. It is
+       taken once the done flag of the interrupted access has been seen low.
 
-An access that the core performed before a core reset is complete. The core reset clears the done flag,
-so ``reg_ack`` can fall while ``reg_req`` is still 1. The host counts the access as done once it has seen
-``reg_ack`` at 1. If ``reg_req`` is still 1 when the core leaves reset, the core performs the access again
-and raises ``reg_ack`` again.
+An access that has been acknowledged before a core reset is complete and is not repeated. If the core
+performed an access but its done flag had not yet raised ``reg_ack`` when the core was reset, the reset
+clears the flag and the core performs the access again after the release, so a write lands a second time.
 
 
 Slice ports
@@ -449,7 +481,8 @@ each freed entry.
    * - ``asg_valid``, ``asg_bin``, ``asg_group``
      - in
      - 1, 4, 2
-     - assignment push into the slice's two-entry queue
+     - assignment push into the slice's two-entry queue. ``asg_valid`` is per slice, and ``asg_bin`` and
+       ``asg_group`` are one net for all four slices.
    * - ``asg_credit``
      - out
      - 1
@@ -503,10 +536,11 @@ Mask request
    ``msk_error`` = 1 with the data ignored.
 
 Read request
-   A slice pushes only with a credit and a free tag, and a tag is held from the push until its
-   ``rsp_valid``. ``req_offset`` is 64m + l for LEAF (12 bits used), the primitive p for INDEX and the
-   vertex v for VERTEX. The top forms the address as in the table of reads above, and the slice takes
-   lane ``req_offset[1:0]`` of the returned beat for INDEX and VERTEX.
+   A slice pushes only with a credit and a free tag, and a tag is held from the push until its response
+   data has been written in the slice, so it is never reused before its ``rsp_valid``. ``req_offset`` is
+   64m + l for LEAF (12 bits used), the primitive p for INDEX and the vertex v for VERTEX. The top forms
+   the address as in the table of reads above, and the slice takes lane ``req_offset[1:0]`` of the
+   returned beat for INDEX and VERTEX.
 
 Triangle output
    ``tri_valid`` and ``tri_data`` come from the skid buffer's output registers and ``tri_ready`` selects
@@ -529,8 +563,11 @@ Requests that meet
    * - a lookup of a line that is being filled or has a miss entry
      - The lookup merges into the fill and is answered with its data. It never returns the line's
        earlier content.
-   * - a lookup and a fill write in one cycle
-     - The fill writes first and the lookup waits a cycle.
+   * - a lookup and a fill, good or failing, in one cycle
+     - The fill takes the cache macros and the lookup waits a cycle.
+   * - misses on two lines of one cache index (trees 8 KiB apart)
+     - Each line has its own miss entry and fill, and each requester is answered from its own line's
+       fill. The index keeps the line whose good fill arrives last.
    * - a flush against fills and assignments
      - The flush waits until no slice has a bin in flight and no miss entry is allocated, then clears
        every valid bit in one cycle. Its own bins are assigned after that. No lookup after the flush

@@ -61,30 +61,35 @@ Units
    * - Unit
      - Function
    * - dispatcher ``tlr_dispatch``
-     - Holds one descriptor. Waits while the descriptor's group tag is in use, or for a flush, until no bin
-       is in flight and no miss entry is allocated. Copies the tree base and the selected base set into
-       the group context of the descriptor's tag. Assigns the set bins, lowest first, one a cycle, to the
-       enabled slices in round-robin order, each against an assignment credit. Counts each slice's bins in
-       flight (up on assignment, down on the slice's ``done`` pulse) and frees a group context when its
-       last bin is done.
+     - Holds one descriptor in a register that also captures the tree base and the selected base set at
+       acceptance. Starts it when its group tag is free and, for a flush, when every slice's count of bins
+       in flight is zero and no miss entry is allocated. At the start it moves the bases into the group
+       context of the tag, and a flush clears the cache's valid bits at the next edge. Assigns the set
+       bins, lowest first, one a cycle, to the enabled slices in round-robin order, each against an
+       assignment credit. Counts the bins in flight of each slice and of each group tag (up on assignment,
+       down on the slice's ``done`` pulse), so a group context is free when its count is zero.
    * - read arbiter ``tlr_read_arbiter``
-     - Keeps a four-entry mask-request queue and a four-entry read-request queue for each slice. Each
-       cycle it grants one mask request to the cache and one read to the AXI AR channel, each by its own
-       round robin, and returns a credit to the slice for each pop. Forms the 40-bit address from the group
-       context named by the request. Routes each R beat by RID to the owning slice over the response
-       broadcast bus. ``m_axi_rready`` is 1 outside reset because every read has its destination reserved
-       before its AR is sent.
+     - Keeps a four-entry mask-request queue and a four-entry read-request queue for each slice, pushed
+       straight from the slice ports. Each cycle it grants one mask request into the cache's macro address,
+       unless a fill holds the macros, and one read, each by its own round robin, and returns a credit to
+       the slice for each pop. The cache's fills take part in the read round robin as a fifth source.
+       A granted read passes a grant register, then the base select and a 14-bit add of the low address
+       bits, then a 21-bit carry increment into a two-entry AR output buffer. ``m_axi_arready`` only moves
+       the buffer's read pointer, so no stall path starts at the port. R beats are registered at the port
+       and routed by RID to the owning slice over the response broadcast bus or to the cache. Beats of
+       sources 5 to 7 are dropped. ``m_axi_rready`` is 1 outside reset because every read has its
+       destination reserved before its AR is sent.
    * - mask cache ``tlr_mask_cache``
      - Direct-mapped, 256 lines of 32 bytes, tags in one 256x32 macro, data in two 256x128 macros and valid
-       bits in flops. One lookup or one fill write a cycle (the fill first). Four miss entries, later misses
-       to a line merge into its entry, and a fill is a single-beat read. Answers on the mask broadcast bus.
+       bits in flops. One lookup or one fill write a cycle, four miss entries, and answers on the mask
+       broadcast bus, as described under Mask-cache answer path.
    * - register port ``tlr_regs``
      - Four-phase request and acknowledge on ``reg_clk``, registers in the core domain, control, status,
        base sets, slice enables, error status and counters.
    * - resets and test ``tlr_reset``
-     - Reset synchronizers for ``rst_n`` and ``reg_rst_n``, their test-mode bypass, the registered reset
-       copies sent to the slices, and the gating of the block's handshake outputs by the asynchronously
-       asserted core reset.
+     - Reset synchronizers for ``rst_n`` and ``reg_rst_n``, their test-mode bypass, one registered reset
+       copy for each slice and for each top unit, and the asynchronously asserted resets that gate the
+       block's handshake outputs and ``reg_ack``.
 
 .. list-table:: Slice units (``tlr_slice``)
    :header-rows: 1
@@ -93,32 +98,94 @@ Units
    * - Unit
      - Function
    * - walker ``tlr_walker``
-     - Requests the root and pops its set bits. For each it requests the middle mask and pops its set bits,
-       sending one LEAF read for each. The skip loop (find-first-set over 64 bits, clear the bit, select
-       the child offset) closes in one cycle. The next middle mask is requested while the current one's
-       leaves are sent.
+     - Takes bins from the two-entry assignment queue. Requests the root and pops its set bits. For each
+       it requests the middle mask and pops its set bits, sending one LEAF read for each. One mask request
+       is outstanding at a time, and the next middle mask is requested while the current one's leaves are
+       sent. The skip loop (find-first-set over 64 bits, clear the bit, select the child offset) closes in
+       one cycle.
    * - leaf buffer (in ``tlr_walker``)
      - 32 slots in flops, allocated in tree order, filled out of order and consumed in order. A returning
        leaf word is reduced to the slice's own bin column (bit 16j + b for primitive j), so a slot is
-       16 bits.
+       16 bits. An end marker after a bin's last leaf takes a slot and no read.
    * - coverage decoder ``tlr_decoder``
      - Tests ``PRIMS_PER_CYCLE`` primitives of the head leaf slot a cycle and compacts the hits, in order,
-       into a hit queue of primitive indices.
+       into a hit queue of four rows. The newest hit is held until another hit or the bin's end marker
+       arrives, so that it leaves with its last flag.
    * - reorder buffer ``tlr_rob``
      - 64 entries in a 64x64 1R1W macro (primitive index and index triple), valid bits in flops. Allocated
        in primitive order with one INDEX read per hit, filled out of order, one write a cycle, retired in
        order.
    * - vertex gatherer ``tlr_gather``
-     - Gives each retired triangle three vertex slots in three different banks, sends three VERTEX reads
-       and writes each returning record into its slot.
+     - Holds two triangles, the one being gathered and the next retired one, and sends the three VERTEX
+       reads of a triangle back to back. Triangle t owns records 3t to 3t + 2 of a ring of 510 records,
+       and record r is in bank r mod 4 at row r div 4, so the ring holds 170 triangles and the three
+       records of a triangle are always in three different banks.
    * - output stage ``tlr_output``
      - Reads the head triangle's three records from three banks in one cycle and emits it through a
-       two-entry skid buffer whose output enable is driven by ``tri_ready``. Sends ``done`` with the group
-       tag when a bin's last beat is accepted.
+       two-entry skid buffer whose output enable is driven by ``tri_ready``. Drains one triangle a cycle
+       while its records are present. A record write takes its bank first and the read waits a cycle.
+       While the skid buffer is full the staged triangle's banks are read again every cycle, so
+       ``tri_ready`` never reaches a bank enable. A triangle's vertex slots are freed when it enters the
+       skid buffer. Sends ``done`` with the group tag when a bin's last beat is accepted.
+   * - read port ``tlr_read_port``
+     - Holds 32 read tags, taken lowest free first, and a tag stays busy until its response data has been
+       written. Sends one read a cycle against a credit and a free tag, with strict priority VERTEX, INDEX,
+       LEAF, so the stages that free entries are never held up by the walker. Routes each response by its
+       tag to its leaf slot, reorder entry or vertex slot.
+   * - bin queue ``tlr_bin_queue``
+     - Keeps the bin number and group tag of up to 32 bins of the slice, with one read pointer each for
+       the reorder buffer, the gatherer and the output stage.
 
-``PRIMS_PER_CYCLE`` is a parameter of ``tlr_slice`` that the top never overrides. It is planned at 16,
-and 8 to 16 is accepted once trial synthesis gives the area. Trial synthesis counts cells at 16 and sets
-the parameter nearest the 113,000-cell estimate (25,000 a slice, 13,000 in the top's own logic).
+Every read of a slice has its destination (a leaf slot, a reorder entry or a vertex slot) reserved before
+it is sent, and every response is accepted at once, so reads cannot deadlock. The slice registers its
+reset once more, so it leaves reset one cycle after the top's units. The clock gates of a slice take
+``scan_en`` or ``test_mode`` as their test enable, and those of the top take ``scan_en``.
+
+Mask-cache answer path
+----------------------
+
+The compare stage of a lookup checks the line address against the four miss entries first, then against
+the valid bit and the tag read from the macros:
+
+#. A lookup whose line has a miss entry whose fill arrives in the same cycle is answered from that fill.
+#. A lookup whose line has a miss entry otherwise joins the entry. A line with a miss entry is never read
+   from the macros.
+#. A lookup hits only when no entry holds its line and the valid bit and the tag match.
+#. Any other lookup allocates the lowest free entry, which sends a single-beat fill with ARID {4, entry}.
+   Two entries can hold lines of one index, and each is answered from its own beat.
+
+A fill beat, good or failing, takes the lookup slot of its cycle, so a line is never read while it is
+written. A good fill writes the tag, both data halves and the valid bit. The entry is released when its
+fill arrives, and every slice that waits on it loads its word, or the error, from the fill beat into its
+own 64-bit answer register. Hits go out on the broadcast register first, and the held answers take the
+free cycles, one a cycle, lowest slice first. An error fill writes nothing and answers every waiting slice
+with ``msk_error``, so the index keeps what it held and the next lookup of the line misses again.
+
+Trial synthesis
+---------------
+
+``PRIMS_PER_CYCLE`` is a parameter of ``tlr_slice`` that the top never overrides, and 8 to 16 is
+accepted. Trial synthesis (ORFS, ASAP7, worst-case corner, hierarchical) gives these counts at 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Estimate (cells)
+     - Trial synthesis (cells)
+   * - ``tlr_slice``
+     - 25,000
+     - 24,578
+   * - top's own logic
+     - 13,000
+     - about 13,800
+   * - block, four slices and the top
+     - 113,000
+     - about 112,100
+
+``PRIMS_PER_CYCLE`` stays at 16. At 16 the block comes nearest the estimate, and a smaller value would
+lower the decode rate and move the block further below it.
 
 
 Memories
@@ -157,10 +224,11 @@ Memories
 There are 23 macros. Read data appears after the edge that samples the address with the enable at 1 and is
 valid only in the following cycle, where it is captured. The kit's simulation models of the 256x128 and
 256x32 macros OR a write into the old word, which a silicon SRAM does not do. A fill that replaces a valid
-line of another tree would then corrupt its tag and data, so simulation must use plain-write models of
-these two macros, as it does of the other two. The Liberty views of the macros are typical-only, so timing
-through them carries a 10% derate and every figure that depends on them is an estimate. Clock gates
-(``tlr_clock_gate``, ICGx1_ASAP7_75t_L with its test enable on ``scan_en``) and synchronizers
+line of another tree would then corrupt its tag and data. The sign-off simulation corrects this, and any
+other simulation must use plain-write models of these two macros. The project's own plain-write models of
+fakeram7_128x64 and fakeregfile_64x64 are in ``tb/models/``. The Liberty views of the macros are
+typical-only, so timing through them carries a 10% derate and every figure that depends on them is an
+estimate. Clock gates (``tlr_clock_gate``, ICGx1_ASAP7_75t_L with its test enable) and synchronizers
 (``tlr_sync``, two flops) also stand behind wrappers.
 
 The mask cache is indexed by line-address bits 12:5. The tag macro holds address bits 39:13 (27 bits,
@@ -204,8 +272,8 @@ Floorplan
 =========
 
 The areas and dimensions in this section are planned estimates from the cell-count estimate at 0.13 um2 a
-cell (scan flops included) and the kit's macro outlines. Trial synthesis replaces them. The 52% starting
-utilization of the L is never adjusted.
+cell (scan flops included) and the kit's macro outlines. The flow sizes the outline from the synthesized
+netlists, and its figures replace these. The 52% starting utilization of the L is never adjusted.
 
 Outline and area
 ----------------
@@ -362,9 +430,9 @@ that tree, not on a macro tree of their own.
 
 The fakeram inputs need 50 ps of hold at every corner, which would cost about five buffers on each of
 about 2,050 SRAM inputs. Every SRAM clock pin is therefore taken about 40 ps earlier than its driving
-registers, inside the skew budget, which also helps the read path. The derivation of the insertion
-budget from the port delays is in the Mittenwald-TLR Partition Budgets. Insertion delay and skew are
-reported per slice instance and per macro group at SS and FF. Flat timing across both levels with
+registers, inside the skew budget, which also helps the read path. The reasons for the insertion budget
+are given in the Mittenwald-TLR Partition Budgets, section Clock insertion and skew. Insertion delay and
+skew are reported per slice instance and per macro group at SS and FF. Flat timing across both levels with
 extracted parasitics of each is the reference for hold and skew.
 
 
@@ -412,9 +480,9 @@ A slice emits at most one triangle a cycle and the block accepts one read beat a
 throughput is one read beat a cycle for memory round trips up to 100 cycles with all four slices busy.
 
 Read tags
-   A slice holds a tag from sending a read until its response is captured. The block's own registers add
-   about 8 cycles to a 100-cycle round trip (four on the way out, four on the way back, a planned
-   estimate), so a tag is held for about 108 cycles. Four slices with 32 tags each keep
+   A slice holds a tag from sending a read until its response data is written. The block's own
+   registers add about 8 cycles to a 100-cycle round trip (four on the way out, four on the way back, a
+   planned estimate), so a tag is held for about 108 cycles. Four slices with 32 tags each keep
    4 x 32 / 108 = 1.19 beats a cycle in flight, more than the one beat the port accepts.
 
 Leaf slots
@@ -434,9 +502,9 @@ Reorder buffer
    back-pressure.
 
 Vertex slots
-   Four banks of 128 records hold 512 records. A triangle takes three slots in three different banks, so
-   floor(512 / 3) = 170 triangles fit. At most 32 records are on their way at once (the tags), and the
-   rest buffer triangles that wait for ``tri_ready``.
+   Four banks of 128 records hold 512 records, of which the gatherer uses 510 as a ring of 170
+   triangles. At most 32 records are on their way at once (the tags), and the rest buffer triangles that
+   wait for ``tri_ready``.
 
 
 Verification plan
@@ -509,9 +577,105 @@ both corners, IR drop, DRC and LVS.
 Decisions from model checking
 =============================
 
-This section summarizes the results of the two Murphi models: the size each was run at, its state count
-and run time, what it leaves out, and every decision its writer had to take. The models have not been run
-yet.
+Both models were run by ``make model`` with rumur, compiled with ``-O2 -mcx16`` and run with 8 threads,
+at the smallest size at which requests collide. Neither found an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 12 12 6 14
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``model/read_protocol.m``
+     - 2 slices with 2 tags, 2 leaf slots, 2 reorder entries and 2 triangles of vertex slots each, 2 group
+       tags and base sets, 3 descriptors, one failing read of any kind
+     - 5,634,994
+     - 22,844,454
+     - 31 s
+     - no error, 14 of 14 covers hit
+   * - ``model/mask_cache.m``
+     - cycle by cycle, 2 slices, 2 cache indexes, 3 lines, 2 miss entries, 3 descriptors, one rewrite
+     - 957,861
+     - 1,796,224
+     - 43 s
+     - no error, 9 of 9 covers hit, liveness holds
+
+The read-protocol model was cut to one VERTEX read per triangle instead of three. With two it passed in
+186 s on an idle machine but ran past five minutes under load. It also leaves out the cache's own timing
+(the cache answers in any order), resets, the register port, zero masks, flush descriptors and
+SLICE_ENABLE. Its deadlock check is rumur's check for states without a successor, and because every rule
+advances the finite workload the state graph has no cycle, so every state can finish. rumur's liveness
+check was run on the first descriptor alone (37,172 states), because the full model is too large for it.
+
+The mask-cache model leaves out a fourth descriptor, with which its liveness check does not finish, more
+than one rewrite, the data lanes (a line carries only a version) and the rest of the slice. Its slices ask
+for the next mask and send their last beat at the earliest edge, where the flush and rewrite races are
+tightest.
+
+The models settled the following points of the design:
+
+* The software rule for rewriting a tree (Mittenwald-TLR Interface, section Tree rewrite) is the one
+  under which the mask-cache model finds no stale answer. A flush descriptor with bins, sent before the
+  rewrite, does not protect a later read of the tree, because its bins fill the cache again.
+* Merged requesters are answered from the fill beat through their answer registers. A first version
+  looked the line up again after the fill, which needed each miss entry to keep its index until its last
+  requester had hit. Without that, two misses on one index filled on consecutive edges evicted each other.
+* A lookup that meets its own line's fill in the compare cycle is answered from that fill. Otherwise it
+  joins an entry that is released at that edge and is never answered.
+* The flush's condition that no miss entry be allocated follows from the bins-in-flight counts, because
+  an entry is released before its requesters are answered. The model checks this as an invariant, and a
+  copy without the condition passes. The condition is kept as a second one.
+
+Faulty copies of the models gave these results, so each check has been seen to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Fault
+     - Report
+   * - descriptor starts while its group tag is busy
+     - mask read from another group's tree
+   * - read credit returned at the push
+     - read credits not conserved
+   * - R beat delivered twice
+     - response for a free tag
+   * - flush without the bins-in-flight counts (review case R5)
+     - stale mask data
+   * - flush descriptor with bins taken as the flush before a rewritten tree
+     - stale mask data
+   * - no same-cycle answer for a lookup that meets its fill
+     - waiting slice not held
+   * - flush without the miss-entry condition
+     - no error, the condition is implied
+
+The traces became these testbench cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 78 22
+
+   * - Case
+     - Run
+   * - a one-bin descriptor, a zero-mask flush on the next cycle, the tree rewritten after the bin's last
+       beat, then the same tree again
+     - ``test=flush``
+   * - a flush descriptor whose own bins read a tree, the tree rewritten after their last beats, and a
+       flush again before the tree is read
+     - ``test=flush``
+   * - the root line's fill returned in the cycle in which a second slice's lookup of that line compares,
+       once good and once with DECERR
+     - ``test=errors``, ``test=random``
+   * - two trees 8 KiB apart (one cache index) walked by two slices, their fills returned on consecutive
+       cycles in both orders
+     - ``test=random``
+   * - a group tag reused with another base set while INDEX and VERTEX reads of the earlier descriptor
+       are out
+     - ``test=groups``
 
 
 RTL freeze
