@@ -211,6 +211,7 @@ module tlr_tb;
   int unsigned expected_leaf_reads_epoch = 0;
   int unsigned expected_table_reads_epoch = 0;
   bit counts_exact = 1'b1;
+  bit table_counts_exact = 1'b1;
   int unsigned error_beats_total = 0;
   int fills_by_line [logic [39:0]];
   int error_hits [logic [39:0]];
@@ -226,6 +227,7 @@ module tlr_tb;
     expected_leaf_reads_epoch = 0;
     expected_table_reads_epoch = 0;
     counts_exact = 1'b1;
+    table_counts_exact = 1'b1;
     error_count = 0;
   endfunction
 
@@ -254,6 +256,8 @@ module tlr_tb;
   int unsigned beats_total = 0;
   int unsigned bins_total = 0;
   int unsigned beats_on_port [4] = '{default: 0};
+  int unsigned index_errors_on_port [4] = '{default: 0};
+  int unsigned vertex_errors_on_port [4] = '{default: 0};
   bit case_mode = 1'b0;
   beat_queue_t case_expect[$];
 
@@ -342,11 +346,13 @@ module tlr_tb;
       end
     end
     current[port] = null;
+    index_errors_on_port[port] += record.index_failures;
+    vertex_errors_on_port[port] += record.vertex_failures;
     bins_done_epoch++;
     bins_total++;
     lookups_epoch += record.lookups;
     expected_leaf_reads_epoch += record.leaf_reads;
-    expected_table_reads_epoch += 4 * record.hits;
+    expected_table_reads_epoch += 4 * record.hits - 3 * record.index_failures;
     if (record.errored) begin
       counts_exact = 1'b0;
     end
@@ -986,8 +992,11 @@ module tlr_tb;
       if (leaf_reads_epoch != expected_leaf_reads_epoch) begin
         fail($sformatf("%s: %0d leaf reads, expected %0d", what, leaf_reads_epoch, expected_leaf_reads_epoch));
       end
+    end
+    // read errors leave the table reads exact: one INDEX read a hit, three VERTEX reads unless the INDEX read failed
+    if (table_counts_exact) begin
       if (table_reads_epoch != expected_table_reads_epoch) begin
-        fail($sformatf("%s: %0d index and vertex reads, expected %0d (4 per hit)",
+        fail($sformatf("%s: %0d index and vertex reads, expected %0d (4 per hit, 1 after an INDEX error)",
                        what, table_reads_epoch, expected_table_reads_epoch));
       end
     end
@@ -1359,6 +1368,54 @@ module tlr_tb;
     check_status_idle();
   endtask
 
+  // one bin, sent after the last one has ended
+  task automatic one_bin(input tree_shape tree, input int step);
+    int unsigned target;
+    target = bins_total + 1;
+    send(descriptor_word(1'b0, step % 4, step % 4, 16'(1) << (step % 16), tree.base));
+    wait (bins_total == target);
+  endtask
+
+  // lines of one cache index whose tags differ in one address bit
+  // Variants below bit 18 overlap the reference's 129 KiB, and the image gives each line to the tree that wrote it.
+  task automatic tag_alias();
+    tree_shape reference;
+    tree_shape variant;
+    int step;
+    int walks;
+    reference = add_tree(40'h4a_4000_0000);
+    reference.root_fixed_on = 1'b1;
+    reference.root_fixed = 64'h0000_0000_0000_0020;
+    reference.mid_fixed_on[5] = 1'b1;
+    reference.mid_fixed[5] = 64'h0000_0000_0000_0008;
+    reference.full_leaf[64 * 5 + 3] = 1'b1;
+    latency_mode = 1;
+    latency_low = 4;
+    latency_high = 24;
+    pick_random = 1'b1;
+    step = 0;
+    one_bin(reference, step);
+    walks = 1;
+    for (int b = 13; b < 40; b++) begin
+      variant = add_tree(reference.base ^ (40'd1 << b));
+      variant.root_fixed_on = 1'b1;
+      variant.root_fixed = 64'h0000_0000_0000_0200;
+      variant.mid_fixed_on[9] = 1'b1;
+      variant.mid_fixed[9] = 64'h0000_0000_0000_0010;
+      variant.full_leaf[64 * 9 + 4] = 1'b1;
+      step++;
+      one_bin(variant, step);
+      step++;
+      one_bin(reference, step);
+      walks++;
+      if (fills_by_line[reference.base] != walks) begin
+        fail($sformatf("tree %010h: its root line was fetched %0d times in %0d walks, each after the line of tree %010h replaced it",
+                       reference.base, fills_by_line[reference.base], walks, variant.base));
+      end
+    end
+    wait_idle(100000, "lines of one index with tags one bit apart");
+  endtask
+
   // flush against a fresh assignment
   task automatic test_flush();
     tree_shape tree;
@@ -1399,6 +1456,7 @@ module tlr_tb;
         fail($sformatf("flush round %0d: the root line was not fetched again after the flush", round));
       end
     end
+    tag_alias();
     check_counters("flush");
     check_status_idle();
   endtask
@@ -1479,6 +1537,11 @@ module tlr_tb;
     tree_shape leaf_error;
     tree_shape table_error;
     tree_shape late_error;
+    tree_shape spread;
+    tree_shape long_tree;
+    int unsigned beats_before [4];
+    int unsigned index_errors_before [4];
+    int unsigned vertex_errors_before [4];
     logic [15:0] primitive_index;
     logic [63:0] triple;
     logic [15:0] vertex;
@@ -1564,6 +1627,116 @@ module tlr_tb;
     check_error_status("after COUNTER_CLEAR");
     errors_descriptor(0, 3, 16'h00ff, leaf_error, "after errors");
     check_error_status("after errors");
+
+    // index and vertex errors in every bin, other hits of the bin filled before and after them
+    spread = add_tree(tree_slot(5));
+    spread.root_fixed_on = 1'b1;
+    spread.root_fixed = 64'h0000_0200_0010_0042;
+    spread.mid_density = 5;
+    spread.hit_density = 24;
+    spread.cold_density = 24;
+    for (int b = 0; b < 16; b++) begin
+      for (int rank = 1; rank < 6; rank += 3) begin
+        primitive_index = first_hit(spread, b, rank);
+        address = index_base_of(2) + {19'd0, primitive_index[15:2], 5'd0};
+        if (primitive_index != 16'hffff && !image.error(address)) begin
+          inject(address);
+        end
+      end
+    end
+    for (int b = 0; b < 16; b++) begin
+      for (int rank = 7; rank < 64; rank++) begin
+        primitive_index = first_hit(spread, b, rank);
+        address = index_base_of(2) + {19'd0, primitive_index[15:2], 5'd0};
+        if (primitive_index != 16'hffff && !image.error(address)) begin
+          triple = image.data(address)[64 * int'(primitive_index[1:0]) +: 64];
+          vertex = triple[16 * (b % 3) +: 16];
+          inject(vertex_base_of(2) + {19'd0, vertex[15:2], 5'd0});
+          break;
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      index_errors_before[k] = index_errors_on_port[k];
+      vertex_errors_before[k] = vertex_errors_on_port[k];
+    end
+    latency_mode = 2;
+    latency_high = 100;
+    all_ready(2);
+    errors_descriptor(2, 1, 16'hffff, spread, "index and vertex errors on every output");
+    all_ready(0);
+    for (int k = 0; k < 4; k++) begin
+      if (index_errors_on_port[k] == index_errors_before[k] || vertex_errors_on_port[k] == vertex_errors_before[k]) begin
+        fail($sformatf("output %0d: %0d INDEX and %0d VERTEX error beats, so the case did not happen on it",
+                       k, index_errors_on_port[k] - index_errors_before[k],
+                       vertex_errors_on_port[k] - vertex_errors_before[k]));
+      end
+    end
+    note($sformatf("INDEX error beats by output %0d %0d %0d %0d, VERTEX error beats %0d %0d %0d %0d",
+                   index_errors_on_port[0] - index_errors_before[0], index_errors_on_port[1] - index_errors_before[1],
+                   index_errors_on_port[2] - index_errors_before[2], index_errors_on_port[3] - index_errors_before[3],
+                   vertex_errors_on_port[0] - vertex_errors_before[0], vertex_errors_on_port[1] - vertex_errors_before[1],
+                   vertex_errors_on_port[2] - vertex_errors_before[2], vertex_errors_on_port[3] - vertex_errors_before[3]));
+    check_error_status("index and vertex errors on every output");
+
+    // every vertex slot of every slice in a VERTEX error, then INDEX errors on half the lines
+    // Two turns of the 170-triangle ring on each output put a VERTEX error in every slot, and ten
+    // turns of the 64-entry reorder buffer give each entry failed and good INDEX fills.
+    long_tree = add_tree(tree_slot(6));
+    long_tree.root_fixed_on = 1'b1;
+    long_tree.root_fixed = 64'h0000_8000_0400_1002;
+    long_tree.mid_density = 8;
+    long_tree.hit_density = 64;
+    long_tree.cold_density = 64;
+    latency_mode = 1;
+    latency_low = 1;
+    latency_high = 60;
+    pick_random = 1'b1;
+    all_ready(0);
+    for (int k = 0; k < 4; k++) begin
+      beats_before[k] = beats_on_port[k];
+      vertex_errors_before[k] = vertex_errors_on_port[k];
+    end
+    image.error_range_base.push_back(vertex_base_of(3));
+    image.error_range_bytes.push_back(TABLE_BYTES);
+    image.error_range_percent.push_back(100);
+    errors_descriptor(3, 2, 16'hffff, long_tree, "VERTEX errors in every slot");
+    for (int k = 0; k < 4; k++) begin
+      if (vertex_errors_on_port[k] - vertex_errors_before[k] < 340 ||
+          vertex_errors_on_port[k] - vertex_errors_before[k] != beats_on_port[k] - beats_before[k]) begin
+        fail($sformatf("output %0d: %0d VERTEX error beats of %0d, expected every beat and at least 340",
+                       k, vertex_errors_on_port[k] - vertex_errors_before[k], beats_on_port[k] - beats_before[k]));
+      end
+    end
+    image.error_range_base.delete();
+    image.error_range_bytes.delete();
+    image.error_range_percent.delete();
+
+    for (int k = 0; k < 4; k++) begin
+      beats_before[k] = beats_on_port[k];
+      index_errors_before[k] = index_errors_on_port[k];
+    end
+    image.error_range_base.push_back(index_base_of(0));
+    image.error_range_bytes.push_back(TABLE_BYTES);
+    image.error_range_percent.push_back(50);
+    send(descriptor_word(1'b0, 0, 3, 16'hffff, long_tree.base));
+    errors_descriptor(0, 0, 16'hffff, long_tree, "INDEX errors on half the lines");
+    for (int k = 0; k < 4; k++) begin
+      if (beats_on_port[k] - beats_before[k] < 640 ||
+          index_errors_on_port[k] - index_errors_before[k] < (beats_on_port[k] - beats_before[k]) / 4 ||
+          index_errors_on_port[k] - index_errors_before[k] > 3 * (beats_on_port[k] - beats_before[k]) / 4) begin
+        fail($sformatf("output %0d: %0d INDEX error beats of %0d, expected at least 640 beats and a quarter to three quarters failed",
+                       k, index_errors_on_port[k] - index_errors_before[k], beats_on_port[k] - beats_before[k]));
+      end
+    end
+    note($sformatf("beats by output %0d %0d %0d %0d with INDEX errors on half the lines",
+                   beats_on_port[0] - beats_before[0], beats_on_port[1] - beats_before[1],
+                   beats_on_port[2] - beats_before[2], beats_on_port[3] - beats_before[3]));
+    image.error_range_base.delete();
+    image.error_range_bytes.delete();
+    image.error_range_percent.delete();
+    check_error_status("errors in every slot and entry");
+    check_counters("errors");
     note($sformatf("%0d error beats in all", error_beats_total));
   endtask
 
@@ -2073,6 +2246,7 @@ module tlr_tb;
     end
     wait_idle(400000, stem);
     counts_exact = 1'b0;
+    table_counts_exact = 1'b0;
     reg_expect(REG_BINS_DONE, bins_done_epoch, {stem, ": BINS_DONE"});
     reg_expect(REG_TRIANGLES, beats_epoch, {stem, ": TRIANGLES"});
     reg_expect(REG_READ_BEATS, read_beats_epoch, {stem, ": READ_BEATS"});

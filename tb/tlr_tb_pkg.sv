@@ -203,6 +203,9 @@ package tlr_tb_pkg;
     tree_shape trees[$];
     logic [63:0] seed;
     bit error_line [logic [39:0]];
+    logic [39:0] error_range_base[$];
+    logic [39:0] error_range_bytes[$];
+    int error_range_percent[$];
     bit case_mode;
     logic [255:0] case_data [logic [39:0]];
 
@@ -211,13 +214,29 @@ package tlr_tb_pkg;
       case_mode = 0;
     endfunction
 
+    // where trees overlap, the tree that has written the line holds it
     function tree_shape find_tree(input logic [39:0] address);
+      tree_shape first;
+      int count;
+      first = null;
+      count = 0;
       foreach (trees[i]) begin
         if (trees[i].contains(address)) begin
+          if (first == null) begin
+            first = trees[i];
+          end
+          count++;
+        end
+      end
+      if (count < 2) begin
+        return first;
+      end
+      foreach (trees[i]) begin
+        if (trees[i].contains(address) && (trees[i].legal_fill(address) || trees[i].legal_leaf(address))) begin
           return trees[i];
         end
       end
-      return null;
+      return first;
     endfunction
 
     function logic [255:0] data(input logic [39:0] address);
@@ -239,8 +258,21 @@ package tlr_tb_pkg;
       return line;
     endfunction
 
+    // lines of a range fail at a given share, chosen by a hash of the address
     function bit error(input logic [39:0] address);
-      return error_line.exists(address);
+      logic [63:0] h;
+      if (error_line.exists(address)) begin
+        return 1;
+      end
+      foreach (error_range_base[i]) begin
+        if (40'(address - error_range_base[i]) < error_range_bytes[i]) begin
+          h = hash3(seed, 8'd10, address);
+          if (int'(h[31:0] % 32'd100) < error_range_percent[i]) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
     endfunction
   endclass
 
@@ -263,6 +295,8 @@ package tlr_tb_pkg;
     int leaf_reads;
     int lookups;
     int hits;
+    int index_failures;
+    int vertex_failures;
     bit errored;
 
     function new();
@@ -273,6 +307,8 @@ package tlr_tb_pkg;
       leaf_reads = 0;
       lookups = 0;
       hits = 0;
+      index_failures = 0;
+      vertex_failures = 0;
       errored = 0;
     endfunction
 
@@ -298,6 +334,8 @@ package tlr_tb_pkg;
       leaf_reads = 0;
       lookups = 1;
       hits = 0;
+      index_failures = 0;
+      vertex_failures = 0;
       errored = 0;
       root_mask = lane(image.data(tree_base), 2'd0);
       if (image.error(tree_base)) begin
@@ -329,12 +367,16 @@ package tlr_tb_pkg;
                   index_address = index_base + {19'd0, primitive_index[15:2], 5'd0};
                   triple = lane(image.data(index_address), primitive_index[1:0]);
                   failed = image.error(index_address);
+                  if (failed) begin
+                    index_failures++;
+                  end
                   for (int k = 0; k < 3; k++) begin
                     vertex = triple[16 * k +: 16];
                     vertex_address[k] = vertex_base + {19'd0, vertex[15:2], 5'd0};
                     record[k] = lane(image.data(vertex_address[k]), vertex[1:0]);
                     if (!failed && image.error(vertex_address[k])) begin
                       failed = 1;
+                      vertex_failures++;
                     end
                   end
                   if (failed) begin
