@@ -14,6 +14,40 @@ sdc = ["constraints/tlr_slice.sdc"]
 name = "shift"
 sdc = ["constraints/tlr_slice.sdc"]
 
+# slice port budgets (Partition Budgets): one cycle of band wire between a top register and a slice
+# register, and the triangle ports, which pass the top unregistered
+[[timing.port]]
+name = ["tri_ready"]
+modes = ["func"]
+input_ns = [0.03, 0.725]
+
+[[timing.port]]
+name = ["tri_valid", "tri_data*"]
+modes = ["func"]
+output_ns = [-0.03, 0.725]
+
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.03, 0.5]
+output_ns = [-0.03, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.03, 1.0]
+output_ns = [-0.03, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.03, 4.0]
+output_ns = [-0.03, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]

@@ -1,0 +1,90 @@
+-include flow/tlr_top/top.mk
+-include model/model.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 has no scan twin.
+ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+hash_of = $(shell { cat $(sort $(1)); echo '$(2)'; } | sha1sum | cut -c1-16)
+
+# tlr_slice
+SLICE_CONFIG = $(CURDIR)/flow/tlr_slice/config.mk
+SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.v))
+SLICE_LIB_RTL = $(filter-out %/tlr_sram_mask_data.v %/tlr_sram_mask_tag.v,$(sort $(wildcard rtl/lib/*.v)))
+SLICE_PRIMS ?=
+SLICE_VARIANT = $(if $(SLICE_PRIMS),prims$(SLICE_PRIMS),base)
+SLICE_WORK = $(CURDIR)/build/flow/tlr_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/tlr_slice/$(SLICE_VARIANT)
+SLICE_LOGS = $(SLICE_WORK)/logs/asap7/tlr_slice/$(SLICE_VARIANT)
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/tlr_slice/$(SLICE_VARIANT)
+SLICE_STAMPS = $(SLICE_WORK)/stamps/$(SLICE_VARIANT)
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(SLICE_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(ASAP7_DONT_USE)' SLICE_RTL='$(abspath $(SLICE_RTL))' \
+  $(if $(SLICE_PRIMS),VERILOG_TOP_PARAMS='PRIMS_PER_CYCLE $(SLICE_PRIMS)')
+
+# Each stage is keyed by a hash of its inputs' content and of the stage before it.
+SLICE_SYNTH_KEY := $(call hash_of,$(SLICE_RTL) $(SLICE_LIB_RTL) $(SLICE_CONFIG) constraints/tlr_slice.sdc,$(ASAP7_DONT_USE) $(SLICE_PRIMS))
+SLICE_FLOORPLAN_KEY := $(call hash_of,flow/tlr_slice/floorplan.tcl flow/tlr_slice/macros.tcl flow/tlr_slice/pdn.tcl flow/common/scan_swap.tcl,$(SLICE_SYNTH_KEY) $(SLICE_UTILIZATION))
+SLICE_GP_KEY := $(call hash_of,flow/tlr_slice/pins.tcl flow/common/scan_stitch.tcl flow/common/scan_util.tcl flow/common/asap7_rc.tcl,$(SLICE_FLOORPLAN_KEY))
+SLICE_CHECK_KEY := $(call hash_of,$(wildcard flow/common/check_*.tcl) $(wildcard flow/check/floorplan_slice.*),$(SLICE_GP_KEY))
+SLICE_PLACE_KEY := $(call hash_of,flow/common/report_timing.tcl flow/common/image_boxes.tcl flow/common/image.py,$(SLICE_GP_KEY))
+
+.PHONY: slice-synth slice-floorplan slice-gp slice-place
+slice-synth: $(SLICE_STAMPS)/synth.$(SLICE_SYNTH_KEY)
+slice-floorplan: $(SLICE_STAMPS)/floorplan.$(SLICE_FLOORPLAN_KEY)
+slice-gp: $(SLICE_STAMPS)/check.$(SLICE_CHECK_KEY)
+slice-place: $(SLICE_STAMPS)/place.$(SLICE_PLACE_KEY)
+
+$(SLICE_STAMPS)/synth.$(SLICE_SYNTH_KEY):
+	rm -f $(SLICE_STAMPS)/*
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(@D) && touch $@
+
+$(SLICE_STAMPS)/floorplan.$(SLICE_FLOORPLAN_KEY): $(SLICE_STAMPS)/synth.$(SLICE_SYNTH_KEY)
+	rm -f $(SLICE_STAMPS)/floorplan.* $(SLICE_STAMPS)/gp.* $(SLICE_STAMPS)/check.* $(SLICE_STAMPS)/place.*
+	$(SLICE_ORFS) do-floorplan
+	touch $@
+
+$(SLICE_STAMPS)/gp.$(SLICE_GP_KEY): $(SLICE_STAMPS)/floorplan.$(SLICE_FLOORPLAN_KEY)
+	rm -f $(SLICE_STAMPS)/gp.* $(SLICE_STAMPS)/check.* $(SLICE_STAMPS)/place.*
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(SLICE_STAMPS)/check.$(SLICE_CHECK_KEY): $(SLICE_STAMPS)/gp.$(SLICE_GP_KEY)
+	rm -f $(SLICE_STAMPS)/check.*
+	CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+	CHECK_LOGS='$(SLICE_LOGS)/1_synth.log $(SLICE_LOGS)/2_1_floorplan.log $(SLICE_LOGS)/3_3_place_gp.log' \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_gp.tcl RUN_LOG_NAME_STEM=3_9_check_gp
+	CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check/floorplan_slice.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan
+	touch $@
+
+$(SLICE_STAMPS)/place.$(SLICE_PLACE_KEY): $(SLICE_STAMPS)/gp.$(SLICE_GP_KEY)
+	rm -f $(SLICE_STAMPS)/place.*
+	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	CHECK_ODB=$(SLICE_RESULTS)/3_5_place_dp.odb \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_9_report_timing
+	IMAGE_ODB=$(SLICE_RESULTS)/3_5_place_dp.odb IMAGE_BOXES=$(SLICE_REPORTS)/3_5_place_dp_boxes.txt \
+	  $(OPENROAD) -no_init -threads 1 -exit flow/common/image_boxes.tcl
+	$(PYTHON_EXE) flow/common/image.py $(SLICE_REPORTS)/3_5_place_dp_boxes.txt build/tlr_slice_$(SLICE_VARIANT)_placed.png
+	touch $@
+
+# slice abstract from the placed database: LEF, and Liberty written one corner per session
+SLICE_ABSTRACT_KEY := $(call hash_of,flow/tlr_slice/abstract.tcl,$(SLICE_PLACE_KEY))
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_STAMPS)/abstract.$(SLICE_ABSTRACT_KEY)
+
+$(SLICE_STAMPS)/abstract.$(SLICE_ABSTRACT_KEY): $(SLICE_STAMPS)/place.$(SLICE_PLACE_KEY)
+	rm -f $(SLICE_STAMPS)/abstract.*
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner ABSTRACT_SOURCE=3_place \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/abstract.tcl RUN_LOG_NAME_STEM=3_9_abstract_$$corner || exit 1; \
+	done
+	touch $@
