@@ -1,0 +1,128 @@
+# units: ps and fF
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# core clock
+set clk_period 1250
+if {$mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# register-port clock
+set reg_clk_period 10000
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode controls
+# test_mode and scan_en select the mode at sign-off only. The flow leaves scan_en free
+# so that shift paths are also repaired for setup and hold.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set test_value [expr {$mode eq "shift" ? 1 : 0}]
+  # test mode holds the reset bypass and the scan multiplexers of its mode
+  set_case_analysis $test_value [get_ports test_mode]
+  # scan enable shifts in shift mode and captures otherwise
+  set_case_analysis $test_value [get_ports scan_en]
+} else {
+  # test_mode is static in both modes, so the flow does not repair its paths
+  set_false_path -from [get_ports test_mode]
+}
+
+# boundary electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the mask-cache macros have a typical view only, so they get 10% in place of 5%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set reg_edge [at_mean_arrival reg_clk]
+
+# budgets per interface, 40% of the period for the rest and for every port in shift
+proc core_budget {functional} {
+  global mode clk_period
+  if {$mode eq "func"} {
+    return $functional
+  }
+  return [expr {0.4 * $clk_period}]
+}
+set other_budget [expr {0.4 * $clk_period}]
+set register_budget [expr {0.4 * $reg_clk_period}]
+
+# axi read master
+set axi_in [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata[*] m_axi_rid[*] m_axi_rresp[*]}]
+set axi_out [get_ports {m_axi_arvalid m_axi_araddr[*] m_axi_arid[*] m_axi_rready}]
+set_input_delay {*}$core_edge -max [core_budget 560] $axi_in
+set_input_delay {*}$core_edge -min 0 $axi_in
+set_output_delay {*}$core_edge -max [core_budget 560] $axi_out
+set_output_delay {*}$core_edge -min 0 $axi_out
+
+# bin work
+set bin_in [get_ports {bin_valid bin_data[*]}]
+set bin_out [get_ports bin_ready]
+set_input_delay {*}$core_edge -max [core_budget 500] $bin_in
+set_input_delay {*}$core_edge -min 0 $bin_in
+set_output_delay {*}$core_edge -max [core_budget 500] $bin_out
+set_output_delay {*}$core_edge -min 0 $bin_out
+
+# triangle outputs
+set triangle_in [get_ports {tri0_ready tri1_ready tri2_ready tri3_ready}]
+set triangle_out [get_ports {tri*_valid tri*_data[*]}]
+set_input_delay {*}$core_edge -max [core_budget 625] $triangle_in
+set_input_delay {*}$core_edge -min 0 $triangle_in
+set_output_delay {*}$core_edge -max [core_budget 625] $triangle_out
+set_output_delay {*}$core_edge -min 0 $triangle_out
+
+# test
+set test_in [get_ports {test_mode scan_en scan_in[*]}]
+set test_out [get_ports {scan_out[*]}]
+set_input_delay {*}$core_edge -max $other_budget $test_in
+set_input_delay {*}$core_edge -min 0 $test_in
+set_output_delay {*}$core_edge -max $other_budget $test_out
+set_output_delay {*}$core_edge -min 0 $test_out
+
+# register port
+set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_edge -max $register_budget $register_in
+set_input_delay {*}$reg_edge -min 0 $register_in
+set_output_delay {*}$reg_edge -max $register_budget $register_out
+set_output_delay {*}$reg_edge -min 0 $register_out
+
+# resets
+# rst_n and reg_rst_n assert asynchronously and carry no input delay. Every path from
+# them is bounded to one core period instead: the clear of the reset synchronizers,
+# the test-mode bypass and the reset fan-out registers.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# an asynchronous assertion has no hold relation to either clock
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# the reset gates on bin_ready, m_axi_arvalid, m_axi_rready and tri*_valid must drop
+# the handshake within the cycle in which rst_n falls, whatever its phase to clk
+set_max_delay 1250 -from [get_ports rst_n] -to [get_ports {bin_ready m_axi_arvalid m_axi_rready tri*_valid}]
+
+# register-port crossings
+# the request passes a two-flop synchronizer and the address, write data and write
+# flag are held for the whole handshake, so the crossing is bounded to one core
+# period with the clock latencies ignored
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# the done flag passes a two-flop synchronizer and the read data is held from before
+# done until the next request, bounded as in the other direction
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# synchronized and held signals have no hold relation into clk
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# nor into reg_clk
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,38 @@
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top rows and the mesh over the whole L
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M6 runs along the band, so its straps are half as dense as a slice's to leave the
+# band's wires their tracks
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# M7 lands on the slices' M6 supply pins and on the top's M6
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M8 and M9 carry only supply: 20% of each layer per rail holds the mesh's drop under the
+# cache macros (9.3 uA/um2, 40 um bumps) to about 3 mV of the top's 14 mV
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# the default V6 arrays stand 34 nm apart where the rules want 45
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+# the default V8 arrays break the wire rules between M8 and M9
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# slices: supply pins on M6 under the top's M7
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells tlr_slice -orient {R0 MX}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+# cache macros: supply pins on M4 under the top's M5
+define_pdn_grid -name cache -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
+  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid cache -layers {M4 M5}

@@ -1,0 +1,115 @@
+TOP_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/tlr_top
+TOP_WORK := $(TOP_ROOT)/build/flow/tlr_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/tlr_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+# slice abstract: the slice flow's views once they exist, else a stand-in of the planned size
+TOP_SLICE_RESULTS ?= $(TOP_ROOT)/build/flow/tlr_slice/results/asap7/tlr_slice/base
+TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/views
+ifneq ($(wildcard $(TOP_SLICE_VIEWS)/tlr_slice.lef),)
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/tlr_slice.lef
+TOP_SLICE_SLOW_LIB ?= $(TOP_SLICE_VIEWS)/tlr_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/tlr_slice_fast.lib
+else
+TOP_SLICE_LEF ?= $(TOP_WORK)/abstract/tlr_slice.lef
+TOP_SLICE_SLOW_LIB ?= $(TOP_WORK)/abstract/tlr_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_WORK)/abstract/tlr_slice_fast.lib
+endif
+TOP_SLICE_SYNTH_ODB ?= $(TOP_SLICE_RESULTS)/1_synth.odb
+
+# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so it goes on the command line
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" SLICE_LEF=$(TOP_SLICE_LEF) \
+  SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
+  SLICE_SYNTH_ODB=$(wildcard $(TOP_SLICE_SYNTH_ODB)) TOP_RTL="$(TOP_RTL)"
+
+TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v $(TOP_ROOT)/rtl/top/*.sv))
+TOP_RTL_FILES = $(TOP_RTL) $(TOP_ROOT)/rtl/lib/tlr_clock_gate.v $(TOP_ROOT)/rtl/lib/tlr_sync.v \
+  $(TOP_ROOT)/rtl/lib/tlr_sram_mask_data.v $(TOP_ROOT)/rtl/lib/tlr_sram_mask_tag.v
+TOP_SETTINGS = $(TOP_FLOW)/config.mk
+TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_RTL_FILES) $(TOP_ROOT)/constraints/tlr_top.sdc $(TOP_SLICE_SLOW_LIB)
+TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl \
+  $(TOP_ROOT)/flow/common/scan_swap.tcl \
+  $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) \
+  $(wildcard $(TOP_SLICE_SYNTH_ODB))
+TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/global_place.tcl \
+  $(TOP_ROOT)/flow/common/read_constraints.tcl $(wildcard $(TOP_ROOT)/flow/common/scan_*.tcl) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
+
+# a stage's key is the hash of its inputs' content, of the settings passed to the flow and
+# of the key before it; the key file is rewritten only when that hash changes, so make
+# reruns a stage on content alone
+define top_key
+	@mkdir -p $(TOP_STAMPS)
+	@{ cat $(2) $(3); echo '$(TOP_DONT_USE)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# a setting of config.mk, for the scripts that run outside the flow
+top_setting = $(shell sed -n 's/^export $(1) = //p' $(TOP_FLOW)/config.mk)
+
+.PHONY: top-synth top-floorplan top-place top-report top-band top-image top-check top-abstract top-clean FORCE
+
+top-synth: $(TOP_STAMPS)/synth.done
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-place: $(TOP_STAMPS)/place.done
+top-abstract: $(TOP_SLICE_LEF)
+
+$(TOP_WORK)/abstract/tlr_slice.lef $(TOP_WORK)/abstract/tlr_slice_slow.lib $(TOP_WORK)/abstract/tlr_slice_fast.lib &: $(TOP_FLOW)/slice_abstract.tcl
+	tclsh $(TOP_FLOW)/slice_abstract.tcl $(TOP_WORK)/abstract
+
+$(TOP_STAMPS)/synth.key: FORCE | $(TOP_SLICE_LEF)
+	$(call top_key,$@,$(TOP_SYNTH_INPUTS))
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.key
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+	touch $@
+
+$(TOP_STAMPS)/floorplan.key: FORCE $(TOP_STAMPS)/synth.key
+	$(call top_key,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_STAMPS)/synth.key)
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.key $(TOP_STAMPS)/synth.done
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) floorplan
+	touch $@
+
+$(TOP_STAMPS)/place.key: FORCE $(TOP_STAMPS)/floorplan.key
+	$(call top_key,$@,$(TOP_PLACE_INPUTS),$(TOP_STAMPS)/floorplan.key)
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.key $(TOP_STAMPS)/floorplan.done
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) place
+	touch $@
+
+top-report: $(TOP_STAMPS)/place.done
+	ODB=$(TOP_RESULTS)/3_place.odb SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) REPORT=$(TOP_WORK)/reports/place_timing.txt \
+	  TLR_SDC_FILE=$(TOP_ROOT)/constraints/tlr_top.sdc TLR_ROOT=$(TOP_ROOT) \
+	  FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(TOP_FLOW)/report_place.tcl
+
+top-band: $(TOP_STAMPS)/place.done
+	ODB=$(TOP_RESULTS)/3_place.odb REPORT_DIR=$(TOP_WORK)/reports TLR_ROOT=$(TOP_ROOT) \
+	  TOP_LAYER_ADJUSTMENT='$(call top_setting,TOP_LAYER_ADJUSTMENT)' \
+	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(TOP_FLOW)/band_route.tcl
+
+top-image: $(TOP_STAMPS)/place.done
+	ODB=$(TOP_RESULTS)/3_place.odb PNG=$(TOP_WORK)/tlr_top_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui $(TOP_FLOW)/image.tcl
+
+top-check: $(TOP_STAMPS)/place.done
+	openroad -no_init -threads $(NUM_CORES) -exit $(TOP_ROOT)/flow/check/floorplan_top.tcl
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_STAMPS)
+
+# this file is included ahead of the root Makefile's own targets
+.DEFAULT_GOAL := $(TOP_DEFAULT_GOAL)

@@ -1,0 +1,35 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Timing is setup at SS with
+scan flops, clock gates, 5% OCV (10% on the typical-only macros) and 40 ps of setup
+uncertainty, clocks ideal, placement parasitics. Hold, overflow and DRC are not measured
+before a clock tree and routing, and stand as "not run".
+
+=================  ===========  ==================  =========  ===========  ========  ========  =====  ==========================  ======================
+Run                RTL commit   Stage reached       WNS (ps)   TNS (ps)     Hold      Overflow  DRC    Cells / area                Record
+=================  ===========  ==================  =========  ===========  ========  ========  =====  ==========================  ======================
+slice-synth        58b5c21      synthesis           n/a        n/a          not run   not run   n/a    24,578 cells                trial synthesis below
+slice-place        6154298      detailed placement  -4.3       -4.3         not run   not run   n/a    25,554 cells, 60.0%         slice-aspect.rst
+slice-tall         6154298      detailed placement  -6.6       -9.7         not run   not run   n/a    25,501 cells, 61.9%         slice-aspect.rst
+slice-tall2        6154298      detailed placement  +8.3       0.0          not run   not run   n/a    25,519 cells, 62.9%         slice-aspect.rst
+top-stand-in       c996d3f      detailed placement  (not valid: slice stand-in 85 x 95 um)       not run   not run   n/a    \                           slice-aspect.rst
+top-tall           c996d3f      detailed placement  TOP_TALL_WNS  TOP_TALL_TNS  not run  TOP_TALL_OVF  n/a  TOP_TALL_CELLS  top-place.rst
+top-tall2          c996d3f      detailed placement  TOP2_WNS   TOP2_TNS     not run   TOP2_OVF  n/a    TOP2_CELLS                  top-place.rst
+bench-first        c7080d6      RTL bench           n/a        n/a          n/a       n/a       n/a    10 of 10 runs, 992 beats    bench-mutants.rst
+bench-mutants      87f05a3      RTL bench, mutants  n/a        n/a          n/a       n/a       n/a    28/30, 20/20, 970 beats     bench-mutants.rst
+=================  ===========  ==================  =========  ===========  ========  ========  =====  ==========================  ======================
+
+Trial synthesis
+---------------
+
+ORFS synthesis at the WC corner, hierarchical, LVT with SLVT, without ABC's adder map, at
+PRIMS_PER_CYCLE = 16. The slice came to 24,578 cells on its first RTL and 25,753 after
+the output stage was made to drain one triangle per cycle (7,853 flops, 244 clock gates).
+The top's own logic came to about 13,800 cells (3,432 flops). The block is then about
+4 x 25,750 + 13,800 = 116,800 cells against the estimate of 113,000 (3% over), so
+PRIMS_PER_CYCLE stays at 16: at 8 a slice lost only about 600 cells (the decoder is a
+small part of it, the 170-triangle output stage and the tag and response registers are
+most of it), which would cut the decode rate in half for 2% of the block.
+
+Each figure names the run that made it. The records say what was read and what was not.
