@@ -1,5 +1,8 @@
--include flow/tlr_top/top.mk
--include model/model.mk
+.DEFAULT_GOAL := slice-place
+
+include flow/tlr_top/top.mk
+include model/model.mk
+include ci.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8

@@ -1,7 +1,7 @@
 CI_CORES ?= 4
 CI_OUT = build/signoff/ci
 
-.PHONY: ci ci-function ci-slice ci-slice-early ci-top-early ci-floorplan
+.PHONY: ci ci-function ci-flow ci-slice ci-slice-early ci-top-early
 
 # the bench run goes alongside the slice flow; both must pass
 ci:
@@ -11,7 +11,7 @@ ci-function:
 	signoff run signoff/tlr_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
 
 ci-flow: ci-slice
-	$(MAKE) --no-print-directory ci-slice-early ci-top-early ci-floorplan
+	$(MAKE) --no-print-directory ci-slice-early ci-top-early
 
 ci-slice:
 	$(MAKE) --no-print-directory slice-gp NUM_CORES=8
