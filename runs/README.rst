@@ -3,22 +3,84 @@ Runs
 
 Every run that decided something, with the stage it reached. Timing is setup at SS with
 scan flops, clock gates, 5% OCV (10% on the typical-only macros) and 40 ps of setup
-uncertainty, clocks ideal, placement parasitics. Hold, overflow and DRC are not measured
-before a clock tree and routing, and stand as "not run".
+uncertainty, clocks ideal, placement parasitics.
 
-=================  ===========  ==================  =========  ===========  ========  ========  =====  ==========================  ======================
-Run                RTL commit   Stage reached       WNS (ps)   TNS (ps)     Hold      Overflow  DRC    Cells / area                Record
-=================  ===========  ==================  =========  ===========  ========  ========  =====  ==========================  ======================
-slice-synth        58b5c21      synthesis           n/a        n/a          not run   not run   n/a    24,578 cells                trial synthesis below
-slice-place        6154298      detailed placement  -4.3       -4.3         not run   not run   n/a    25,554 cells, 60.0%         slice-aspect.rst
-slice-tall         6154298      detailed placement  -6.6       -9.7         not run   not run   n/a    25,501 cells, 61.9%         slice-aspect.rst
-slice-tall2        6154298      detailed placement  +8.3       0.0          not run   not run   n/a    25,519 cells, 62.9%         slice-aspect.rst
-top-stand-in       c996d3f      detailed placement  (not valid: slice stand-in 85 x 95 um)       not run   not run   n/a    \                           slice-aspect.rst
-top-tall           c996d3f      detailed placement  TOP_TALL_WNS  TOP_TALL_TNS  not run  TOP_TALL_OVF  n/a  TOP_TALL_CELLS  top-place.rst
-top-tall2          c996d3f      detailed placement  TOP2_WNS   TOP2_TNS     not run   TOP2_OVF  n/a    TOP2_CELLS                  top-place.rst
-bench-first        c7080d6      RTL bench           n/a        n/a          n/a       n/a       n/a    10 of 10 runs, 992 beats    bench-mutants.rst
-bench-mutants      87f05a3      RTL bench, mutants  n/a        n/a          n/a       n/a       n/a    28/30, 20/20, 970 beats     bench-mutants.rst
-=================  ===========  ==================  =========  ===========  ========  ========  =====  ==========================  ======================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Cells, area
+     - Record
+   * - slice-synth
+     - 58b5c21
+     - synthesis
+     - n/a
+     - n/a
+     - 24,578 cells
+     - below
+   * - slice-place
+     - 6154298
+     - detailed placement
+     - -4.3
+     - -4.3
+     - 25,554 cells, 60.0%
+     - slice-aspect.rst
+   * - slice-tall
+     - 6154298
+     - detailed placement
+     - -6.6
+     - -9.7
+     - 25,501 cells, 61.9%
+     - slice-aspect.rst
+   * - slice-tall2
+     - 6154298
+     - detailed placement
+     - +8.3
+     - 0.0
+     - 25,519 cells, 62.9%, 80.6 x 125.3 um
+     - slice-aspect.rst
+   * - top-stand-in
+     - c996d3f
+     - detailed placement
+     - not valid
+     - not valid
+     - slice stand-in of 85 x 95 um
+     - top-place.rst
+   * - top-tall
+     - c996d3f
+     - global placement
+     - -3218.3
+     - -208,974
+     - 19,633 cells, band 16.74 um
+     - top-place.rst
+   * - top-tall2
+     - c996d3f
+     - detailed placement
+     - -3245.3 (ports), +246.8 inside
+     - -198,442
+     - 19,619 cells, L 52.00%, band 19.17 um
+     - top-place.rst
+   * - bench-first
+     - c7080d6
+     - RTL bench
+     - n/a
+     - n/a
+     - 10 of 10 runs, 992 beats
+     - bench-mutants.rst
+   * - bench-mutants
+     - 87f05a3
+     - RTL bench, mutants
+     - n/a
+     - n/a
+     - 28/30 and 20/20 caught, 970 beats
+     - bench-mutants.rst
+
+Hold, global-route overflow and DRC counts are not run for any of these: no level has a
+clock tree or routing yet.
 
 Trial synthesis
 ---------------

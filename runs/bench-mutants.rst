@@ -36,15 +36,15 @@ order of two simultaneous lookups by one cycle; fill order, ARID choice and beat
 are left free by the specification, and the seven-cycle hit bound applies without
 contention only (19).
 
-=========================  ======  ==============  ==========
-Figure                     Goal    First bench     Now
-=========================  ======  ==============  ==========
-runs passing               10      10              10
-read beats per 1000 cycles 900     992             970
-mutants caught (all)       26/30   26/30           28/30
-mutants caught (control)   14/20   19/20           20/20
-bench time (10 runs)       40 s    22 to 25 s      about 30 s
-=========================  ======  ==============  ==========
+===========================  ======  ==============  ==========
+Figure                       Goal    First bench     Now
+===========================  ======  ==============  ==========
+runs passing                 10      10              10
+read beats per 1000 cycles   900     992             970
+mutants caught (all)         26/30   26/30           28/30
+mutants caught (control)     14/20   19/20           20/20
+bench time (10 runs)         40 s    22 to 25 s      about 30 s
+===========================  ======  ==============  ==========
 
 The first figure of 992 came from a bench whose trees were alike across seeds (a
 Verilator 5.046 fault passes a function call given as a constructor argument as zero);

@@ -21,15 +21,15 @@ margins, the west margin and a 19.1 um band the width condition misses by about 
 every height. At 63% it holds from about 120 um upwards. The slice was therefore set to
 63% and 125.5 um (core 80.6 x 125.3 um), which keeps the band at its track-derived width.
 
-=================================  ===========  ===========  ===========
-Run                                slice-place  slice-tall   slice-tall2
-=================================  ===========  ===========  ===========
-core (um)                          112.1 x 94.5  93.1 x 110.2  80.6 x 125.3
-utilization at floorplan           60.0%        61.9%        62.9%
-placed cells                       25,554       25,501       25,519
-WNS / TNS at SS (ps)               -4.3 / -4.3  -6.6 / -9.7  +8.3 / 0.0
-band at the top (um)               not fitted   16.74        see top-place
-=================================  ===========  ===========  ===========
+=========================  =============  =============  =============
+Run                        slice-place    slice-tall     slice-tall2
+=========================  =============  =============  =============
+core (um)                  112.1 x 94.5   93.1 x 110.2   80.6 x 125.3
+utilization at floorplan   60.0%          61.9%          62.9%
+placed cells               25,554         25,501         25,519
+WNS / TNS at SS (ps)       -4.3 / -4.3    -6.6 / -9.7    +8.3 / 0.0
+band at the top (um)       not fitted     16.74          19.17
+=========================  =============  =============  =============
 
 All three are from the RTL of commit 6154298 onwards (the slice RTL has not changed since),
 at PRIMS_PER_CYCLE = 16, with scan flops, clock gates, 5% OCV (10% on the macros) and

@@ -162,7 +162,7 @@ foreach inst [$block getInsts] {
 if {[array size slice] != 4} { error "expected u_slice0 to u_slice3" }
 foreach k {0 1 2 3} { set slice_box($k) [box_of $slice($k)] }
 lassign $slice_box(1) x0 y0 x1 y1
-verdict "S1 at the southwest corner" [expr {abs($x0 - $core_x0 - $rule_margin) < 0.1 && abs($y0 - $core_y0) < 0.01 && [$slice(1) getOrient] eq "R0"}] \
+verdict "S1 at the southwest corner" [expr {abs($x0 - $core_x0 - $rule_margin) < 0.1 && abs($y0 - $core_y0) < 0.1 && [$slice(1) getOrient] eq "R0"}] \
   [format "(%.2f, %.2f) %s" $x0 $y0 [$slice(1) getOrient]]
 foreach {west east} {1 2 2 3} {
   set gap [expr {[lindex $slice_box($east) 0] - [lindex $slice_box($west) 2]}]

@@ -1,5 +1,5 @@
 module tlr_slice #(
-  parameter PRIMS_PER_CYCLE = 16
+  parameter PRIMS_PER_CYCLE = 8
 ) (
   input  wire         clk,
   input  wire         rst_n,

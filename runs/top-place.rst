@@ -1,0 +1,73 @@
+Top placement with the slice abstract
+=====================================
+
+The top was placed three times. The first run used a stand-in abstract of the planned
+slice size (85 x 95 um) and only proved the scripts. The second (top-tall) used the
+abstract of the 93.1 x 110.2 um slice and had two faults: the outline's clamp cut the
+band to 16.74 um, because three slices of that width did not fit the 52% L (see
+slice-aspect.rst), and detailed placement stopped on one flop left over the notch:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  u_read_arbiter/fill_data\[142\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+The flop stood at (163.2, 201.0) um, 7 um into the notch beside the east cache data macro,
+whose column fills the strip to the notch edge, so the nearest free site was beyond the
+legalizer's default reach of 500 sites (27 um). The flow now lets legalization move a
+cell up to 2,000 sites and 400 rows (DETAIL_PLACEMENT_ARGS), and the third run
+(top-tall2) used the 80.6 x 125.3 um slice.
+
+top-tall2, slice views written from the slice's placed database (slice-tall2), one
+corner per session, at commit 579b3bc:
+
+.. code-block:: text
+
+   bounding box W x H (um)      274.212 x 291.060
+   L utilization (%)            52.00
+   band (um)                    19.17
+   strip east of S0 (um)        50.46
+   setup wns -3245.3 ps, tns -198442.0 ps
+   failing endpoints 1507
+   cells 19619 (scan flops 3428, SLVT 10.2%), cell area 2667.9 um2
+    -3245.3  reg_rst_n -> reg_ack
+    -3204.5  u_regs/reg_rdata[3]$_SDFFE_PN0P_/QN -> reg_rdata[3]
+   worst paths inside the top
+     246.8  u_regs/held_word[5]$_DFFE_PP_/QN -> u_regs/reg_rdata[0]$_SDFFE_PN0P_/D
+
+The floorplan rules (flow/check/floorplan_top.tcl) all hold on this database:
+
+.. code-block:: text
+
+   ok   outline is the L                   core W 274.212 H 291.060 less the quarter from (137.646, 146.070), 59859.1 um2
+   ok   L utilization                      52.00% of 59859.1 um2 (slice synthesis)
+   ok   band width                         19.13 um over S2 and S3, 38.28 under S0
+   ok   notch free of cells                0 cells
+   ok   pin density                        worst 16.4% of tracks (M7 at 146.418), 0 pins on neighbouring tracks
+   ok   band track use                     490 nets at x 148.1 on 771 tracks (M2 496, M4 398, M6 299), 63.6%
+
+Diagnosis of the setup misses
+-----------------------------
+
+Every failing endpoint is of one of three kinds, and none is a long path in the logic:
+
+* ``reg_rdata`` is driven from core-domain registers that hold the read word, and the
+  port is budgeted on ``reg_clk`` (4 ns of the 10 ns period). The crossing bound of
+  1.25 ns from ``clk`` to ``reg_clk`` then includes the 4 ns output delay, so the check
+  can never pass in this form. The word must be taken into a ``reg_clk`` register, which
+  the synchronized done flag qualifies, before it reaches the port; the port path is then
+  a plain ``reg_clk`` path and the crossing stays bounded at 1.25 ns. This is an RTL change
+  in tlr_regs.
+* ``reg_ack`` is gated asynchronously by ``reg_rst_n``, and the same bound applies to that
+  gate with the port's 4 ns output delay. The gate needs a bound of its own that leaves
+  out the synchronous output budget, written with its reason, or the gate moves behind a
+  ``reg_clk`` register.
+* ``scan_en`` reaches about 3,400 scan-enable pins through a thin buffer tree. The flow leaves it free
+  (sign-off's func mode holds it at 0 and removes these paths); its misses are
+  the fan-out that the repair after the clock tree buffers (worst -163.9 ps in this run).
+
+The top's own register-to-register paths have at least 246.8 ps of slack at SS, so the
+target of -62 ps is met inside the logic and missed only by the register-port outputs.
+The band's global-route use (band_route.tcl) had not finished when these figures were
+taken; the 63.6% above counts the crossing nets of the netlist against the tracks, not
+the router's use.
