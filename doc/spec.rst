@@ -165,27 +165,38 @@ Trial synthesis
 ---------------
 
 ``PRIMS_PER_CYCLE`` is a parameter of ``tlr_slice`` that the top never overrides, and 8 to 16 is
-accepted. Trial synthesis (ORFS, ASAP7, worst-case corner, hierarchical) gives these counts at 16.
+accepted. Trial synthesis (ORFS, ASAP7, worst-case corner, hierarchical, LVT with SLVT, no ABC adder
+map) gives these counts of standard cells, macros aside.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Level
      - Estimate (cells)
-     - Trial synthesis (cells)
+     - At 16
+     - At 8
    * - ``tlr_slice``
      - 25,000
-     - 24,578
+     - 25,748
+     - 24,848
    * - top's own logic
      - 13,000
-     - about 13,800
+     - 18,456
+     - 18,456
    * - block, four slices and the top
      - 113,000
-     - about 112,100
+     - 121,448
+     - 117,848
 
-``PRIMS_PER_CYCLE`` stays at 16. At 16 the block comes nearest the estimate, and a smaller value would
-lower the decode rate and move the block further below it.
+``PRIMS_PER_CYCLE`` is set to 8, which comes nearest the estimate. The block stays about 4% over it at 8,
+and the rest of the difference is not a matter of the parameter. The plan counted 0.13 um2 a cell,
+while the mapped cells average about 0.18 um2 with scan, and most of a slice is the 170-triangle
+output stage, the tag table and the response registers, which the parameter does not touch. The top's
+own logic gave about 13,800 cells with Yosys's default mapping and 18,456 with the flow's settings for
+800 MHz, so most of its excess is mapping for speed rather than function. At 8 primitives a
+cycle the decoder still outruns a slice's share of the leaf reads: the workload run gives 969 read
+beats per 1000 cycles at 8, against 970 at 16.
 
 
 Memories

@@ -68,6 +68,24 @@ Every failing endpoint is of one of three kinds, and none is a long path in the 
 
 The top's own register-to-register paths have at least 246.8 ps of slack at SS, so the
 target of -62 ps is met inside the logic and missed only by the register-port outputs.
-The band's global-route use (band_route.tcl) had not finished when these figures were
-taken; the 63.6% above counts the crossing nets of the netlist against the tracks, not
-the router's use.
+Global route of the same database (flow/tlr_top/band_route.tcl, M2 to M7 with the flow's
+layer adjustments) gives the band's use where the wires to S3 and S2's east half cross it,
+and the router's overflow:
+
+.. code-block:: text
+
+   band y 126.94 to 146.07 um, cuts from x 138.1 to 273.1
+   x  148.1   535 wires on  771 tracks   69.4%  (M2 158/248, M4 233/298, M6 144/224)
+   worst band track use 69.4%
+   M2  ... 2 /  0 / 15
+   M4  ... 2 /  0 / 7
+   M6  ... 2 /  0 / 246
+   Total   6 /  0 / 268
+
+The band holds at 69.4% of its tracks at the worst cut, inside the 70% of the plan. The
+268 overflowing edges are not in the band: the congestion report puts them at the south
+edge under S1 (x 5 to 86 um, y 0.5 to 18 um), on the nets of the register and test pins
+(reg_rdata, reg_wdata, reg_addr, scan_in, scan_out). Those pins stand on M7 under S1, and
+the router still needs horizontal segments at each pin, where the slice leaves no
+horizontal capacity. The pins must either line up on M7 with their wires' path to the
+band, or move to the foot of the S1 to S2 channel; this is open.
