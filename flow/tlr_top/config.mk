@@ -80,3 +80,6 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
