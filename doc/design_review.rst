@@ -90,26 +90,26 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
      - high
      - The band is a routing corridor sized from M2, M4 and M6 tracks at 70% at most, the slices run up to
        62%, and the bin-work pins sit by the corner.
-     - ``flow/check/floorplan_top`` (CI, crossing nets against tracks), top global route with slice
+     - ``flow/check/floorplan_top`` (after top placement, crossing nets against tracks), top global route with slice
        abstracts
-     - not yet run
+     - global route of the placed top (run top-tall2): 69.4% of the band's M2, M4 and M6 tracks at the worst cut, no overflow in the band; floorplan rules hold
    * - R10
      - The top owns only 24 um of the south edge for 561 pins, and the triangle ports have no top row for
        their port buffers.
      - medium
      - S2 and S3's triangle pins at the channel ends on M3, M5 and M7, register and test pins under S1 on
        M7, and a 5 um west margin for the port buffers and reset gates of S0 and S1.
-     - ``flow/check/floorplan_top`` (CI, pin density), signoff ``electrical`` at the top
-     - not yet run
+     - ``flow/check/floorplan_top`` (after top placement, pin density), signoff ``electrical`` at the top
+     - floorplan rules on the placed top (run top-tall2): worst edge 16.4% of its tracks; global route still overflows at the register and test pins under S1 (open)
    * - R11
      - The macros leave no room for halos. Four vertex banks in a column take 86.4 um of a slice about
        90 um tall, and the cache macros take 41.8 um of a 55 um strip with all their pins on one edge.
      - medium
      - Vertex banks as a 2 x 2 block beside the output stage with 2 um halos, cache data macros facing a
        common logic channel, tag macro by the corner.
-     - ``flow/check/floorplan_slice`` and ``flow/check/floorplan_top`` (CI), signoff ``macros`` and
+     - ``flow/check/floorplan_slice`` (CI) and ``flow/check/floorplan_top`` (after top placement), signoff ``macros`` and
        ``placement`` at both levels
-     - not yet run
+     - floorplan rules hold on both placed levels (halos, orientation, pins facing logic); signoff macros not yet run
    * - R12
      - A 1.7% IR share for the top is too small over the cache macros (about 6.5 W/mm2 and 15 mA on one
        bump), where the drop comes to 3.4% to 7% depending on how a bump is modeled.

@@ -78,6 +78,34 @@ uncertainty, clocks ideal, placement parasitics.
      - n/a
      - 28/30 and 20/20 caught, 970 beats
      - bench-mutants.rst
+   * - slice-place-8
+     - f2f30d0
+     - detailed placement
+     - +43.9
+     - 0.0
+     - 24,687 cells, 62.9%, 78.95 x 125.28 um
+     - slice-aspect.rst
+   * - slice-synth-8
+     - f2f30d0
+     - synthesis
+     - n/a
+     - n/a
+     - 24,853 cells (24,848 standard cells)
+     - below
+   * - model
+     - e58a759
+     - Murphi models
+     - n/a
+     - n/a
+     - 5,634,994 and 957,861 states, no error
+     - model/README.rst
+   * - ci-clean
+     - 3178bfc
+     - make ci on a clean checkout
+     - n/a
+     - n/a
+     - passed in 16 min 45 s
+     - below
 
 Hold, global-route overflow and DRC counts are not run for any of these: no level has a
 clock tree or routing yet.
@@ -93,5 +121,15 @@ The top's own logic came to about 13,800 cells (3,432 flops). The block is then 
 PRIMS_PER_CYCLE stays at 16: at 8 a slice lost only about 600 cells (the decoder is a
 small part of it, the 170-triangle output stage and the tag and response registers are
 most of it), which would cut the decode rate in half for 2% of the block.
+
+CI
+--
+
+``make ci`` on a fresh clone of commit 3178bfc (PRIMS_PER_CYCLE 16) passed in 16 min 45 s:
+design, bench and mutants on the top (mutants 689 s), the slice flow through global placement
+with its checks (check_gp.tcl and the slice's floorplan rules), and ``signoff run --early`` on
+the globally placed slice (lock, placement, exceptions, constrained, sdc) and on the top's
+synthesized netlist (exceptions, constrained, sdc). The lock check is not applicable in a clone
+outside the project's own folder and was not judged there.
 
 Each figure names the run that made it. The records say what was read and what was not.

@@ -40,6 +40,9 @@ the inverter that the QN-only scan flop needs, a buffer and the port buffer take
 short of time; the worst register-to-register path (tag decode in tlr_read_port into the
 reorder-buffer fill data) has about 300 ps of slack.
 
+With PRIMS_PER_CYCLE set to 8 (commit f2f30d0) the same settings give a core of 78.95 x 125.28 um at
+62.9%, 24,687 placed cells and a WNS of +43.9 ps at SS (run slice-place-8).
+
 Not checked by these runs: clock tree, hold, routing. A trial clock tree on the first
 floorplan gave 320 to 370 ps of insertion inside the slice, against its 200 ps budget,
 and 6,186 hold endpoints (mostly scan inputs in the output stage's gated registers); the
