@@ -64,6 +64,13 @@ uncertainty, clocks ideal, placement parasitics.
      - -198,442
      - 19,619 cells, L 52.00%, band 19.17 um
      - top-place.rst
+   * - top-place-8
+     - e80b751
+     - detailed placement
+     - -3245.9 (ports), +230.8 inside
+     - -160,026
+     - 19,589 cells, L 52.00% of 58,869 um2, band 19.13 um
+     - top-place.rst
    * - bench-first
      - c7080d6
      - RTL bench
@@ -85,6 +92,13 @@ uncertainty, clocks ideal, placement parasitics.
      - 0.0
      - 24,687 cells, 62.9%, 78.95 x 125.28 um
      - slice-aspect.rst
+   * - bench-mutants-8
+     - f2f30d0
+     - RTL bench, mutants
+     - n/a
+     - n/a
+     - 28/30 and 20/20 caught, 969 beats
+     - bench-mutants.rst
    * - slice-synth-8
      - f2f30d0
      - synthesis

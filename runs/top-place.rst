@@ -46,6 +46,12 @@ The floorplan rules (flow/check/floorplan_top.tcl) all hold on this database:
    ok   pin density                        worst 16.4% of tracks (M7 at 146.418), 0 pins on neighbouring tracks
    ok   band track use                     490 nets at x 148.1 on 771 tracks (M2 496, M4 398, M6 299), 63.6%
 
+With PRIMS_PER_CYCLE at 8 (run top-place-8, commit e80b751, slice views from slice-place-8)
+the L is 269.7 x 291.1 um less its quarter at 52.00%, the band 19.13 um and the netlist count
+63.2% of the band's tracks; every floorplan rule holds. Setup: WNS -3,245.9 ps, TNS
+-160,026 ps, 1,457 failing endpoints (reg_ack, reg_rdata and scan_en fan-out only); the worst
+path inside the top has +230.8 ps. Its global route was not run.
+
 Diagnosis of the setup misses
 -----------------------------
 

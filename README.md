@@ -20,7 +20,7 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 The design is **not signed off**. Both levels are synthesized and placed at full size on the
 designed floorplan; clock trees, routing, GDS and a whole `signoff run` have not been done yet.
 The placed top misses setup only on its register-port outputs, whose constraint form cannot
-pass as built (see [runs/top-place.rst](runs/top-place.rst)); its own logic has 246.8 ps of
+pass as built (see [runs/top-place.rst](runs/top-place.rst)); its own logic has 230.8 ps of
 slack. Figures come from the runs named in the table. Unless
 [runs/README.rst](runs/README.rst) names another commit for a run, they are those of commit
 f2f30d0; the RTL and the flow up to placement have not changed since.
@@ -28,19 +28,19 @@ f2f30d0; the RTL and the flow up to placement have not changed since.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | cells, slice (synthesis) | about 25,000 | 24,848 at PRIMS_PER_CYCLE 8 (25,748 at 16) | slice-synth |
-| cells, top's own logic (synthesis) | about 13,000 | 18,456 | top-tall2 |
-| cells, block (synthesis) | about 113,000 | 117,848 (4% over) | slice-synth, top-tall2 |
+| cells, top's own logic (synthesis) | about 13,000 | 18,456 | top-place-8 |
+| cells, block (synthesis) | about 113,000 | 117,848 (4% over) | slice-synth-8, top-place-8 |
 | PRIMS_PER_CYCLE | 8 to 16, nearest the estimate | 8 | slice-synth |
 | placed WNS / TNS at SS, slice | -62 ps or better | +43.9 / 0 ps (24,687 cells, 78.95 x 125.28 um core) | slice-place-8 |
-| placed WNS / TNS at SS, top | -62 ps or better | -3,245 / -198,442 ps on the register-port outputs; +246.8 ps worst inside the top | top-tall2 |
-| L utilization | 52% | 52.00% of 59,859 um2 | top-tall2 |
+| placed WNS / TNS at SS, top | -62 ps or better | -3,246 / -160,026 ps on the register-port outputs and scan_en fan-out; +230.8 ps worst inside the top | top-place-8 |
+| L utilization | 52% | 52.00% of 58,869 um2 (269.7 x 291.1 um box) | top-place-8 |
 | slice utilization at floorplan | up to about 62% | 62.9% | slice-place-8 |
-| band width over S2 and S3 | at least 16 um, from its tracks | 19.17 um | top-tall2 |
-| band track use (M2, M4, M6) | at most 70% | 63.6% by netlist count (490 nets on 771 tracks); router's use 69.4% at the worst cut | top-tall2 |
-| pin density | every edge routable | worst 16.4% of an edge's tracks | top-tall2 |
-| sustained read beats per 1000 cycles | at least 900 | 969 | bench-mutants |
-| bench runs | all pass | 10 of 10 | bench-mutants |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | bench-mutants |
+| band width over S2 and S3 | at least 16 um, from its tracks | 19.13 um | top-place-8 |
+| band track use (M2, M4, M6) | at most 70% | 63.2% by netlist count (487 nets on 771 tracks, top-place-8); router's use 69.4% at the worst cut (top-tall2) | top-place-8, top-tall2 |
+| pin density | every edge routable | worst 16.4% of an edge's tracks; global-route overflow at the pins under S1 (open) | top-place-8, top-tall2 |
+| sustained read beats per 1000 cycles | at least 900 | 969 | bench-mutants-8 |
+| bench runs | all pass | 10 of 10 | bench-mutants-8 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | bench-mutants-8 |
 | line and branch coverage | 90% | passed | bench-first |
 | Murphi models | no error | read protocol 5,634,994 states, mask cache 957,861 states, no error | model |
 | clock insertion and skew, hold, IR drop, DRC, LVS, flat timing | see the specification | not run | |
