@@ -3,6 +3,9 @@
 include flow/tlr_top/top.mk
 include model/model.mk
 include ci.mk
+-include tb/sim.mk
+-include tb/scan.mk
+-include flow/check/check.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
