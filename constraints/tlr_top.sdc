@@ -95,32 +95,42 @@ set_output_delay {*}$core_edge -max $other_budget $test_out
 set_output_delay {*}$core_edge -min 0 $test_out
 
 # register port
-set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+# reg_rst_n is timed as an input of this interface, because its assertion reaches
+# reg_ack through the synchronizer's clear and the port gate. That path gets the 2 ns
+# that the 4 ns input and output budgets leave of the 10 ns period.
+set register_in [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_out [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$reg_edge -max $register_budget $register_in
 set_input_delay {*}$reg_edge -min 0 $register_in
 set_output_delay {*}$reg_edge -max $register_budget $register_out
 set_output_delay {*}$reg_edge -min 0 $register_out
 
-# resets
-# rst_n and reg_rst_n assert asynchronously and carry no input delay. Every path from
-# them is bounded to one core period instead: the clear of the reset synchronizers,
-# the test-mode bypass and the reset fan-out registers.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-# an asynchronous assertion has no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# core reset
+# rst_n asserts asynchronously and carries no input delay. Every path from it is
+# bounded to one core period instead: the clear of the reset synchronizer, the
+# test-mode bypass and the reset fan-out registers.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+# an asynchronous assertion has no hold relation to the clock
+set_false_path -hold -from [get_ports rst_n]
 
 # the reset gates on bin_ready, m_axi_arvalid, m_axi_rready and tri*_valid must drop
 # the handshake within the cycle in which rst_n falls, whatever its phase to clk
-set_max_delay 1250 -from [get_ports rst_n] -to [get_ports {bin_ready m_axi_arvalid m_axi_rready tri*_valid}]
+set reset_gated [get_ports {bin_ready m_axi_arvalid m_axi_rready tri*_valid}]
+set_max_delay 1250 -from [get_ports rst_n] -to $reset_gated
+if {$mode eq "shift"} {
+  # in scan shift the handshake outputs carry no transfer, and one core period less
+  # the 4 ns output budget of this mode is negative, so the gates are not timed from rst_n
+  set_false_path -from [get_ports rst_n] -to $reset_gated
+}
 
 # register-port crossings
 # the request passes a two-flop synchronizer and the address, write data and write
 # flag are held for the whole handshake, so the crossing is bounded to one core
 # period with the clock latencies ignored
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-# the done flag passes a two-flop synchronizer and the read data is held from before
-# done until the next request, bounded as in the other direction
+# the done flag passes a two-flop synchronizer, and the core's read word is held from
+# before done until the next request and taken into the port register only once done
+# is seen, bounded as in the other direction
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # synchronized and held signals have no hold relation into clk
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

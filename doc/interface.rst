@@ -267,10 +267,18 @@ The register port is a four-phase handshake on ``reg_clk``:
 
 ``reg_req`` crosses into ``clk`` through two flops. The core performs the access and holds a done flag,
 which crosses back through two ``reg_clk`` flops to the flop that drives ``reg_ack``. A new request is
-taken only once the done flag of the previous one has been seen low. ``reg_rdata`` comes from a core
-register, reset to 0, that a read loads before the done flag is set and that is held until the next read,
-so it needs no synchronizer. The number of cycles an access takes is not specified. A write has taken
-effect in the core when ``reg_ack`` rises.
+taken only once the done flag of the previous one has been seen low. A read loads its word into a core
+register before the done flag is set, and the core holds that register until the next read, so the word
+needs no synchronizer. In the ``reg_clk`` cycle in which ``reg_ack`` rises for a read, the word is copied
+into the ``reg_clk`` register that drives ``reg_rdata``. ``reg_rdata`` therefore changes only when a read
+is acknowledged and holds that word, through writes and core resets, until the next read is acknowledged.
+It is 0 after a register-port reset. The number of cycles an access takes is not specified. A write has
+taken effect in the core when ``reg_ack`` rises.
+
+``reg_rst_n`` is timed with the other register-port inputs. Its fall reaches ``reg_ack`` through the
+reset synchronizer's asynchronous clear, and that path is held to the 2 ns that the 4 ns input and output
+budgets leave of the ``reg_clk`` period, so a reset asserted within the input budget shows ``reg_ack`` at
+0 at the next ``reg_clk`` edge. The release passes the two-flop synchronizer.
 
 Register map
 ------------
@@ -433,8 +441,8 @@ cycles of its own clock, with that clock running and ``test_mode`` at 0.
        during the reset, or raised before it and not yet performed, waits without acknowledge and is
        performed after the release on the reset values. The ``reg_clk`` side keeps running.
    * - ``reg_rst_n``
-     - ``reg_ack`` is 0 from the moment ``reg_rst_n`` falls (gated like the core's handshake outputs), and
-       the ``reg_clk`` side of the handshake returns to idle. The host holds ``reg_req`` at 0 while the
+     - ``reg_ack`` is 0 from the moment ``reg_rst_n`` falls (gated like the core's handshake outputs), the
+       ``reg_clk`` side of the handshake returns to idle, and ``reg_rdata`` becomes 0. The host holds ``reg_req`` at 0 while the
        reset is asserted. An access that the core had already taken completes in the core (a write lands)
        but is not acknowledged. The core domain keeps running, and configuration, counters and traffic are
        unaffected. The next access may start in the first ``reg_clk`` cycle after the release. It is

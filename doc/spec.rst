@@ -85,7 +85,8 @@ Units
        broadcast bus, as described under Mask-cache answer path.
    * - register port ``tlr_regs``
      - Four-phase request and acknowledge on ``reg_clk``, registers in the core domain, control, status,
-       base sets, slice enables, error status and counters.
+       base sets, slice enables, error status and counters. The read word is held in the core and copied
+       into a ``reg_clk`` register when the read is acknowledged.
    * - resets and test ``tlr_reset``
      - Reset synchronizers for ``rst_n`` and ``reg_rst_n``, their test-mode bypass, one registered reset
        copy for each slice and for each top unit, and the asynchronously asserted resets that gate the
@@ -266,7 +267,7 @@ Clocks, resets and modes
      - core reset and AXI ARESETn, active low, asynchronous assertion at the pin
      - synchronized in the top, sent to each slice as a registered synchronous reset
    * - ``reg_rst_n``
-     - register-port reset, active low
+     - register-port reset, active low, timed as a register-port input
      - synchronized in the ``reg_clk`` domain
    * - ``test_mode``, ``scan_en``
      - test controls

@@ -707,15 +707,34 @@ module tlr_tb;
   bit reg_lock = 1'b0;
   realtime ack_time = 0.0;
   int reg_reset_checks = 0;
+  logic [31:0] port_word = 32'd0;
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_reset_checks <= reg_reset_checks + 1;
+      port_word = 32'd0;
       if (monitors_on && reg_reset_checks >= 2 && reg_ack) begin
         fail("reg_ack is 1 while reg_rst_n is low");
       end
+      if (monitors_on && reg_reset_checks >= 2 && reg_rdata !== 32'd0) begin
+        fail($sformatf("reg_rdata is %08h in register-port reset, expected 0", reg_rdata));
+      end
     end else begin
       reg_reset_checks <= 0;
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    #0.001;
+    if (monitors_on && reg_ack) begin
+      fail("reg_ack not gated when reg_rst_n fell");
+    end
+  end
+
+  // reg_rdata holds the last word read, or 0 after a register-port reset, outside an acknowledge
+  always @(posedge reg_clk) begin
+    if (monitors_on && reg_rst_n && reg_reset_checks == 0 && !reg_ack && reg_rdata !== port_word) begin
+      fail($sformatf("reg_rdata is %08h between accesses, expected the last word read %08h", reg_rdata, port_word));
     end
   end
 
@@ -804,6 +823,12 @@ module tlr_tb;
     first = reg_rdata;
     if (request.write) begin
       shadow_write(request.address, request.value);
+      if (reg_rdata !== port_word) begin
+        fail($sformatf("reg_rdata is %08h at the acknowledge of a write, expected the last word read %08h",
+                       reg_rdata, port_word));
+      end
+    end else begin
+      port_word = first;
     end
     enable_writing = 4'd0;
     @(posedge reg_clk);
@@ -2113,7 +2138,8 @@ module tlr_tb;
     reg_put(REG_ERROR_STATUS, 32'h2);
     check_error_status("ERROR_STATUS bit 1 cleared");
 
-    // accesses during core reset wait for its end
+    // accesses during core reset wait for its end, and reg_rdata keeps the word read before it
+    reg_expect(REG_ID, ID_VALUE, "ID before core reset");
     @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b0;

@@ -44,10 +44,12 @@ module tlr_regs (
   reg  [31:0] held_wdata;
   wire        done_sync;
   wire        start;
+  wire        acknowledge;
 
   // a new request starts only once the previous done has been seen low, so a
   // done left over from before a port reset is never taken as this one's.
-  assign start = reg_req & ~request & ~reg_ack & ~done_sync;
+  assign start       = reg_req & ~request & ~reg_ack & ~done_sync;
+  assign acknowledge = request & done_sync;
 
   always @(posedge reg_clk) begin
     if (port_reset) begin
@@ -55,7 +57,7 @@ module tlr_regs (
       reg_ack <= 1'b0;
     end else if (start) begin
       request <= 1'b1;
-    end else if (request && done_sync) begin
+    end else if (acknowledge) begin
       request <= 1'b0;
       reg_ack <= 1'b1;
     end else if (reg_ack && !reg_req) begin
@@ -361,6 +363,17 @@ module tlr_regs (
     end
   end
 
-  assign reg_rdata = read_data;
+  // port read word, taken from the held core word in the cycle that sets reg_ack
+  reg  [31:0] port_data;
+
+  always @(posedge reg_clk) begin
+    if (port_reset) begin
+      port_data <= 32'd0;
+    end else if (acknowledge && !held_write) begin
+      port_data <= read_data;
+    end
+  end
+
+  assign reg_rdata = port_data;
 
 endmodule

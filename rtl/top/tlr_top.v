@@ -444,6 +444,8 @@ module tlr_top (
     .error_line          (fill_line)
   );
 
+  // the gate stays in front of the port because the acknowledge flop clears only two
+  // reg_clk edges after reg_rst_n falls. the constraints time it as a reg_clk port-to-port path.
   assign reg_ack = regs_ack & port_active;
 
 endmodule
