@@ -3,6 +3,7 @@
 include flow/tlr_top/top.mk
 include model/model.mk
 include ci.mk
+include signoff.mk
 -include tb/sim.mk
 -include tb/scan.mk
 -include flow/check/check.mk
@@ -93,4 +94,58 @@ $(SLICE_STAMPS)/abstract.$(SLICE_ABSTRACT_KEY): $(SLICE_STAMPS)/place.$(SLICE_PL
 	  VIEW_CORNER=$$corner ABSTRACT_SOURCE=3_place \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/abstract.tcl RUN_LOG_NAME_STEM=3_9_abstract_$$corner || exit 1; \
 	done
+	touch $@
+
+# clock tree, routing and views
+# The stages after placement take their settings from route.mk, which adds to config.mk.
+SLICE_ROUTE_CONFIG = $(CURDIR)/flow/tlr_slice/route.mk
+SLICE_ORFS_ROUTE = $(SLICE_ORFS) DESIGN_CONFIG=$(SLICE_ROUTE_CONFIG)
+SLICE_VIEWS = $(CURDIR)/build/views
+
+SLICE_CTS_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG) flow/tlr_slice/clock_tree.tcl flow/tlr_slice/clock_balance.tcl flow/common/post_cts.tcl flow/tlr_slice/report_clock.tcl,$(SLICE_PLACE_KEY))
+SLICE_ROUTE_KEY := $(call hash_of,flow/tlr_slice/report_clock.tcl,$(SLICE_CTS_KEY))
+SLICE_FINAL_KEY := $(call hash_of,flow/tlr_slice/report_clock.tcl,$(SLICE_ROUTE_KEY))
+SLICE_VIEWS_KEY := $(call hash_of,flow/tlr_slice/abstract.tcl,$(SLICE_FINAL_KEY))
+
+slice_clock_report = REPORT_ODB=$(SLICE_RESULTS)/$(1).odb REPORT_SDC=$(SLICE_RESULTS)/$(2).sdc \
+  REPORT_PARASITICS=$(3) REPORT_FILE=$(SLICE_REPORTS)/$(1)_clock.rpt \
+  $(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/report_clock.tcl RUN_LOG_NAME_STEM=$(1)_clock
+
+.PHONY: slice-cts slice-route slice-final slice-views
+slice-cts: $(SLICE_STAMPS)/cts.$(SLICE_CTS_KEY)
+slice-route: $(SLICE_STAMPS)/route.$(SLICE_ROUTE_KEY)
+slice-final: $(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY)
+slice-views: $(SLICE_STAMPS)/views.$(SLICE_VIEWS_KEY)
+
+$(SLICE_STAMPS)/cts.$(SLICE_CTS_KEY): $(SLICE_STAMPS)/place.$(SLICE_PLACE_KEY)
+	rm -f $(SLICE_STAMPS)/cts.* $(SLICE_STAMPS)/route.* $(SLICE_STAMPS)/final.* $(SLICE_STAMPS)/views.*
+	$(SLICE_ORFS_ROUTE) do-4_1_cts do-4_cts
+	$(call slice_clock_report,4_cts,4_cts,placement)
+	touch $@
+
+$(SLICE_STAMPS)/route.$(SLICE_ROUTE_KEY): $(SLICE_STAMPS)/cts.$(SLICE_CTS_KEY)
+	rm -f $(SLICE_STAMPS)/route.* $(SLICE_STAMPS)/final.* $(SLICE_STAMPS)/views.*
+	$(SLICE_ORFS_ROUTE) do-5_1_grt
+	$(call slice_clock_report,5_1_grt,5_1_grt,global_routing)
+	touch $@
+
+$(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY): $(SLICE_STAMPS)/route.$(SLICE_ROUTE_KEY)
+	rm -f $(SLICE_STAMPS)/final.* $(SLICE_STAMPS)/views.*
+	$(SLICE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_ORFS_ROUTE) do-finish
+	$(SLICE_ORFS_ROUTE) do-gds
+	$(call slice_clock_report,6_final,6_final,$(SLICE_RESULTS)/6_final.spef)
+	touch $@
+
+# Each Liberty view is written in a session of its own with only its corner loaded.
+$(SLICE_STAMPS)/views.$(SLICE_VIEWS_KEY): $(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY)
+	rm -f $(SLICE_STAMPS)/views.*
+	for corner in slow fast typical; do \
+	  VIEW_CORNER=$$corner ABSTRACT_SOURCE=6_final \
+	    $(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/abstract.tcl RUN_LOG_NAME_STEM=6_9_abstract_$$corner || exit 1; \
+	done
+	mkdir -p $(SLICE_VIEWS)
+	cp $(SLICE_RESULTS)/tlr_slice.lef $(SLICE_RESULTS)/tlr_slice_slow.lib $(SLICE_RESULTS)/tlr_slice_fast.lib \
+	  $(SLICE_RESULTS)/tlr_slice_typical.lib $(SLICE_VIEWS)/
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/tlr_slice.gds
 	touch $@

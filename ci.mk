@@ -7,8 +7,13 @@ CI_OUT = build/signoff/ci
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
+# the four-state run goes on when sign-off fails
 ci-function:
-	signoff run signoff/tlr_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
+	@status=0; \
+	signoff run signoff/tlr_top.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \
+	  --out $(CI_OUT)/top_function || status=1; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=build/four_state/ci || status=1; \
+	exit $$status
 
 ci-flow: ci-slice
 	$(MAKE) --no-print-directory ci-slice-early ci-top-early
