@@ -67,7 +67,7 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
      - high
      - Every ``tlr_clock_gate`` opens while its local reset is asserted.
      - signoff ``gatesim`` (random starts and all ones), four-state script, bench ``test=core_reset``
-     - bench run ``core_reset`` passes, gatesim and four-state script not yet run
+     - bench run ``core_reset`` passes, ``make four-state`` passes with no unknown control output (runs/four-state.rst); gatesim not yet run
    * - R7
      - Ports keep handshaking for up to three edges after ``rst_n`` falls. A descriptor is accepted and
        dropped, ARVALID stays high in reset, and up to three triangles leave.

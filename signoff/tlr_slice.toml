@@ -2,7 +2,7 @@ include = "signoff/tlr_slice.limits.toml"
 design = "designs/tlr_slice.json"
 
 [files]
-synth = "build/flow/tlr_slice/results/asap7/tlr_slice/base/1_synth.v"
+synth = "build/flow/tlr_slice/results/asap7/tlr_slice/base/1_2_yosys.v"
 odb = "build/flow/tlr_slice/results/asap7/tlr_slice/base/6_final.odb"
 gds = "build/flow/tlr_slice/results/asap7/tlr_slice/base/6_final.gds"
 
@@ -47,6 +47,13 @@ input_ns = [0.03, 4.0]
 output_ns = [-0.03, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# the top's mask-cache macros, which the bench (the whole block) instantiates
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram7_128x64"
