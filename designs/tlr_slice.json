@@ -2,8 +2,6 @@
   "top": "tlr_slice",
   "files": [
     "rtl/lib/tlr_clock_gate.v",
-    "rtl/lib/tlr_sram_mask_data.v",
-    "rtl/lib/tlr_sram_mask_tag.v",
     "rtl/lib/tlr_sram_rob.v",
     "rtl/lib/tlr_sram_vertex.v",
     "rtl/lib/tlr_sync.v",
