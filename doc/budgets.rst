@@ -126,10 +126,10 @@ Clock insertion and skew
      - at most 0.15
      -
    * - slice clock pin to its flops and macros
-     - at most 0.20
+     - at most 0.25
      -
    * - block clock pin to every flop and SRAM clock pin
-     - about 0.35
+     - about 0.40
      - 0.60
    * - skew, slice port registers against top registers and macros included
      - at most 0.07
@@ -137,10 +137,11 @@ Clock insertion and skew
 
 Because the port budgets are counted from the mean clock arrival at the registers, the clock insertion
 takes nothing from them, and the slice budgets above hold whatever the insertion. The insertion is
-nevertheless budgeted at about 0.35 ns, with at most 0.15 ns to a slice clock pin and at most 0.20 ns
-inside, and every register and macro of the top is balanced to it. At the chip level the block's ports
+nevertheless budgeted at about 0.40 ns, with at most 0.15 ns to a slice clock pin and at most 0.25 ns
+inside, and every register and macro of the top is balanced to it. The budget inside the slice was first
+0.20 ns, but a gated register sits six buffer stages from the slice pin at 30 to 45 ps each. At the chip level the block's ports
 are timed from its clock pin and move with the insertion, so a short tree keeps the port timing that the
-chip sees close to the budgets the block is built to. The target meets the 0.60 ns limit with 0.25 ns to
+chip sees close to the budgets the block is built to. The target meets the 0.60 ns limit with 0.20 ns to
 spare. The measured mean insertion is given with the views in the Mittenwald-TLR Integration Notes.
 
 Of the 0.07 ns of designed skew, 0.04 ns is the early arrival of every SRAM clock pin against its driving

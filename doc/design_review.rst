@@ -92,7 +92,7 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
        62%, and the bin-work pins sit by the corner.
      - ``flow/check/floorplan_top`` (after top placement, crossing nets against tracks), top global route with slice
        abstracts
-     - global route of the placed top (run top-tall2): 69.4% of the band's M2, M4 and M6 tracks at the worst cut, no overflow in the band; floorplan rules hold
+     - global route of the top with the routed slice's views (run top-route): 72.6% at the worst cut, over the 70% limit (open); 69.4% on the placed top (top-tall2); no overflow in the band
    * - R10
      - The top owns only 24 um of the south edge for 561 pins, and the triangle ports have no top row for
        their port buffers.
@@ -100,7 +100,7 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
      - S2 and S3's triangle pins at the channel ends on M3, M5 and M7, register and test pins under S1 on
        M7, and a 5 um west margin for the port buffers and reset gates of S0 and S1.
      - ``flow/check/floorplan_top`` (after top placement, pin density), signoff ``electrical`` at the top
-     - floorplan rules on the placed top (run top-tall2): worst edge 16.4% of its tracks; global route still overflows at the register and test pins under S1 (open)
+     - floorplan rules on the placed top (run top-tall2): worst edge 16.4% of its tracks; with the M7 adjustment at 0 and the pins kept off the supply straps, global route has no overflow (run top-route); signoff ``electrical`` at the top not yet run
    * - R11
      - The macros leave no room for halos. Four vertex banks in a column take 86.4 um of a slice about
        90 um tall, and the cache macros take 41.8 um of a 55 um strip with all their pins on one edge.
@@ -109,7 +109,7 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
        common logic channel, tag macro by the corner.
      - ``flow/check/floorplan_slice`` (CI) and ``flow/check/floorplan_top`` (after top placement), signoff ``macros`` and
        ``placement`` at both levels
-     - floorplan rules hold on both placed levels (halos, orientation, pins facing logic); signoff macros not yet run
+     - floorplan rules hold on both placed levels, signoff ``macros`` and ``placement`` pass at the slice (run slice-signoff); two M4 spacing markers where the stacked vertex banks abut without a halo between them (open)
    * - R12
      - A 1.7% IR share for the top is too small over the cache macros (about 6.5 W/mm2 and 15 mA on one
        bump), where the drop comes to 3.4% to 7% depending on how a bump is modeled.
@@ -117,14 +117,14 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
      - Split of 0.5% in the slice and 2.0% in the top, bumps modeled as points over their pads with a VDD
        and a VSS bump over each macro group, M8 and M9 sized against peak density.
      - signoff ``ir`` at both levels, early grid analysis on the floorplan
-     - not yet run
+     - slice signoff ``ir`` (run slice-signoff): 1.30% on VDD and 1.23% on VSS against its 0.5% share, at the reorder-buffer macro (open); top not yet run
    * - R13
      - The fakeram's 50 ps hold at every corner costs about five buffers on each of about 2,050 SRAM
        inputs, half of the 10% hold-buffer allowance.
      - low
      - SRAM clock pins about 40 ps earlier than their driving registers, inside the skew budget.
      - hold-buffer area script, flat timing script at FF
-     - not yet run
+     - SRAM clock pins 40 to 60 ps ahead of their registers at SS (run slice-route); hold buffers 5.76% of the slice's cell area and 4.37% of the top's (runs slice-route, top-route)
    * - S1
      - Bases at any 8-byte alignment break the lane select. With ``index_base`` = 0x1000_0008, the triple
        of primitive 5 lies in the beat at 0x1000_0020, lane 2, but the top asks for 0x1000_0028 (not beat
@@ -141,10 +141,11 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
      - high
      - Port budgets are counted from the mean clock arrival at the registers, as sign-off counts them, so
        the insertion takes nothing from the triangle budget. Insertion of about 350 ps at SS (at most
-       150 ps to a slice pin, 200 ps inside) stays as the clock-tree target, with every register and macro
-       balanced to it, to keep the port timing that the chip sees close to the budgets.
+       150 ps to a slice pin, 200 ps inside) was kept as the clock-tree target, with every register and
+       macro balanced to it, to keep the port timing that the chip sees close to the budgets. The slice's
+       tree needs about 250 ps, so the target is now about 400 ps.
      - signoff ``slack`` and ``clocks`` at both corners, flat timing script, clock report
-     - rule in the Partition Budgets, clock tree and flat timing not yet run
+     - clock report (run flat-timing, routed slice with the top after its tree): insertion at most 404.3 ps at SS, skew 136.3 ps at SS against 100 ps (open); slice signoff ``slack`` setup +38.2 ps
    * - S3
      - Software rewrites base set 1 for the next frame while a descriptor that selected it still has INDEX
        reads to send. Addresses formed from the live registers then mix the two frames.

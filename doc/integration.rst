@@ -12,8 +12,9 @@ Clock pins
 ==========
 
 ``clk`` enters on the notch's south edge at the inner corner. Its insertion delay to every flop and SRAM
-clock pin is about 350 ps at SS (at most 600 ps), with at most 100 ps of skew, so the chip's tree can
-treat the pin as one sink with that latency. The Liberty model carries the figure, and the clock report
+clock pin is about 400 ps at SS (at most 600 ps), with at most 100 ps of skew, so the chip's tree can
+treat the pin as one sink with that latency. On the routed slice with the top after its clock tree it
+reached at most 404 ps at SS and 266 ps at FF; the skew (136 ps at SS) is still over its limit. The Liberty model carries the figure, and the clock report
 gives the measured insertion and skew per slice instance and per macro group at SS and FF.
 
 ``reg_clk`` (100 MHz, asynchronous to ``clk``) enters on the south edge with the register port. In scan

@@ -432,9 +432,9 @@ that tree, not on a macro tree of their own.
    * - block pin to a slice clock pin
      - at most 150 ps
    * - slice clock pin to its flops and macros
-     - at most 200 ps
+     - at most 250 ps
    * - insertion to every flop and SRAM clock pin (limit 600 ps)
-     - about 350 ps
+     - about 400 ps
    * - designed skew, slice port registers against top registers and macros included (limit 100 ps)
      - at most 70 ps
    * - SRAM clock pins against the registers that drive them
@@ -446,6 +446,32 @@ registers, inside the skew budget, which also helps the read path. The reasons f
 are given in the Mittenwald-TLR Partition Budgets, section Clock insertion and skew. Insertion delay and
 skew are reported per slice instance and per macro group at SS and FF. Flat timing across both levels with
 extracted parasitics of each is the reference for hold and skew.
+
+The slice's tree was first budgeted at 200 ps. Each buffer stage costs 30 to 45 ps at SS, and a gated
+register sits six stages from the slice pin (root, stem, trunk, gate, gate driver and the register's own
+clock pin), so no tree of the slice came under about 225 ps. The budget inside the slice is therefore
+250 ps, and the block's insertion target is about 400 ps.
+
+Slice clock tree
+----------------
+
+The slice's tree is built by the project's own script before the tree builder runs, so that gated and free
+registers sit at the same depth. Every clock gate is moved to the center of its registers and drives one
+BUFx16f beside it. Free registers hang on BUFx12 leaf drivers, which are gathered by BUFx12 branch drivers.
+The gates join the tree one level above the branch drivers, because a gate and its driver take the time of
+a branch and a leaf driver. Every branch whose registers arrive more than 8 ps ahead of the 75th percentile
+is padded with BUFx2 stages. Each SRAM clock pin gets a BUFx12 of its own, tapped onto the tree net that
+arrives about 40 ps ahead of the registers. Clock wires are estimated on M5, and every tree buffer is LVT.
+
+Top clock tree
+--------------
+
+The tree builder builds only the tree of the top's own registers and clock gates. The slices' and cache
+macros' clock pins are taken off the clock net before it runs and are joined afterwards to the placed trunk:
+a BUFx16f root at the clock pin, a register tap ahead of the register tree, three slice taps (west between
+S0 and S1, center at S2, east at S3) and a cache tap in the strip. Each branch is padded with BUFx4
+buffers beside its tap until it meets its target. The slice pins are brought to the top registers' mean
+arrival less the slice's insertion, and the cache macro pins about 40 ps ahead of the registers.
 
 
 Power grid
@@ -693,4 +719,6 @@ The traces became these testbench cases:
 RTL freeze
 ==========
 
-Not declared.
+The RTL is frozen from commit 0f406d9, the register-port change that the first placed top called for
+(``reg_rdata`` from a ``reg_clk`` register). Any later RTL change needs a reason from a report, a review
+or a failing test, and its commit names that reason.

@@ -1,9 +1,11 @@
 Runs
 ====
 
-Every run that decided something, with the stage it reached. Timing is setup at SS with
-scan flops, clock gates, 5% OCV (10% on the typical-only macros) and 40 ps of setup
-uncertainty, clocks ideal, placement parasitics.
+Every run that decided something, with the stage it reached. Setup is at SS and hold at the
+corner named, with scan flops, clock gates, 5% OCV (10% on the typical-only macros) and 40 ps
+of setup uncertainty. Before the clock trees, clocks are ideal and parasitics are placement
+estimates; routed figures use extracted parasitics. Figures through the fakeram macros are
+estimates, because their views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -11,13 +13,19 @@ uncertainty, clocks ideal, placement parasitics.
    * - Run
      - RTL commit
      - Stage reached
-     - WNS (ps)
-     - TNS (ps)
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
      - Cells, area
      - Record
    * - slice-synth
      - 58b5c21
      - synthesis
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
      - 24,578 cells
@@ -27,6 +35,9 @@ uncertainty, clocks ideal, placement parasitics.
      - detailed placement
      - -4.3
      - -4.3
+     - not run
+     - not run
+     - not run
      - 25,554 cells, 60.0%
      - slice-aspect.rst
    * - slice-tall
@@ -34,6 +45,9 @@ uncertainty, clocks ideal, placement parasitics.
      - detailed placement
      - -6.6
      - -9.7
+     - not run
+     - not run
+     - not run
      - 25,501 cells, 61.9%
      - slice-aspect.rst
    * - slice-tall2
@@ -41,6 +55,9 @@ uncertainty, clocks ideal, placement parasitics.
      - detailed placement
      - +8.3
      - 0.0
+     - not run
+     - not run
+     - not run
      - 25,519 cells, 62.9%, 80.6 x 125.3 um
      - slice-aspect.rst
    * - top-stand-in
@@ -48,6 +65,9 @@ uncertainty, clocks ideal, placement parasitics.
      - detailed placement
      - not valid
      - not valid
+     - not run
+     - not run
+     - not run
      - slice stand-in of 85 x 95 um
      - top-place.rst
    * - top-tall
@@ -55,6 +75,9 @@ uncertainty, clocks ideal, placement parasitics.
      - global placement
      - -3218.3
      - -208,974
+     - not run
+     - not run
+     - not run
      - 19,633 cells, band 16.74 um
      - top-place.rst
    * - top-tall2
@@ -62,6 +85,9 @@ uncertainty, clocks ideal, placement parasitics.
      - detailed placement
      - -3245.3 (ports), +246.8 inside
      - -198,442
+     - not run
+     - 268
+     - not run
      - 19,619 cells, L 52.00%, band 19.17 um
      - top-place.rst
    * - top-place-8
@@ -69,11 +95,17 @@ uncertainty, clocks ideal, placement parasitics.
      - detailed placement
      - -3245.9 (ports), +230.8 inside
      - -160,026
+     - not run
+     - not run
+     - not run
      - 19,589 cells, L 52.00% of 58,869 um2, band 19.13 um
      - top-place.rst
    * - bench-first
      - c7080d6
      - RTL bench
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
      - 10 of 10 runs, 992 beats
@@ -83,6 +115,9 @@ uncertainty, clocks ideal, placement parasitics.
      - RTL bench, mutants
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - n/a
      - 28/30 and 20/20 caught, 970 beats
      - bench-mutants.rst
    * - slice-place-8
@@ -90,11 +125,17 @@ uncertainty, clocks ideal, placement parasitics.
      - detailed placement
      - +43.9
      - 0.0
+     - not run
+     - not run
+     - not run
      - 24,687 cells, 62.9%, 78.95 x 125.28 um
      - slice-aspect.rst
    * - bench-mutants-8
      - f2f30d0
      - RTL bench, mutants
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
      - 28/30 and 20/20 caught, 969 beats
@@ -104,11 +145,17 @@ uncertainty, clocks ideal, placement parasitics.
      - synthesis
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - n/a
      - 24,853 cells (24,848 standard cells)
      - below
    * - model
      - e58a759
      - Murphi models
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
      - 5,634,994 and 957,861 states, no error
@@ -118,11 +165,93 @@ uncertainty, clocks ideal, placement parasitics.
      - make ci on a clean checkout
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - n/a
      - passed in 16 min 45 s
      - below
+   * - rtl-regs
+     - 0f406d9
+     - RTL bench, mutants, coverage; top synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 of 10 runs, 969 beats, 28/30 and 20/20 caught, 99.4% lines; top 18,403 cells
+     - four-state.rst
+   * - four-state
+     - 0f406d9
+     - four-state Icarus run, top RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no unknown control output, 1,637 cycles
+     - four-state.rst
+   * - ci-clean-2
+     - adbf9ab
+     - make ci on a clean checkout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 18 min 46 s
+     - below
+   * - slice-route
+     - f2f30d0
+     - GDS (flow a9cd444)
+     - +36.4
+     - 0.0
+     - -10.7 (FF)
+     - 0
+     - 2 router markers
+     - 29,284 cells, 4,990.0 um2, 68.0%
+     - slice-route.rst
+   * - slice-signoff
+     - f2f30d0
+     - whole signoff run (flow a9cd444)
+     - +38.2
+     - 0.0
+     - -10.5 (FF)
+     - 0
+     - 0 judged (deck on 36 of 117 windows)
+     - SIGNOFF OPEN: 22 passed, open routing, ir, slack, clocks, electrical; 29,353 cells, 4,992.8 um2
+     - slice-route.rst
+   * - top-route
+     - 0f406d9
+     - global route, detailed route running
+     - -178.9 (scan_en)
+     - n/a
+     - -13.0 (FF)
+     - 0
+     - not run
+     - 22,797 cells, band 72.6%
+     - top-route.rst
+   * - flat-timing
+     - 0f406d9
+     - flat timing: routed slice, top after its tree
+     - +88.1
+     - 0.0
+     - -12.2 (SS), -10.5 (FF)
+     - n/a
+     - n/a
+     - insertion 404.3 ps, skew 136.3 ps at SS
+     - flat-timing.rst
+   * - scan-shift
+     - 0f406d9
+     - scan shift, routed slice, top at global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4 of 4 and 21 of 21 chains
+     - scan-shift.rst
 
-Hold, global-route overflow and DRC counts are not run for any of these: no level has a
-clock tree or routing yet.
+Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 
 Trial synthesis
 ---------------
@@ -147,3 +276,18 @@ synthesized netlist (exceptions, constrained, sdc). The lock check is not applic
 outside the project's own folder and was not judged there.
 
 Each figure names the run that made it. The records say what was read and what was not.
+
+A second ``make ci`` on a fresh clone, of commit adbf9ab (coverage and the four-state run
+added), passed in 18 min 46 s.
+
+Whole signoff run of the slice
+------------------------------
+
+``signoff run signoff/tlr_slice.toml -j 4 --record`` on the routed slice of slice-route
+(commit a9cd444 for the flow) took 45 minutes and ended SIGNOFF OPEN: 22 checks passed,
+and routing, ir, slack, clocks and electrical failed only on items of the pending list
+(signoff/pending). Its figures are in runs/signoff.csv: setup slack +38.2 ps, hold slack
+-10.5 ps (FF), 29,353 cells, 4,992.8 um2 of cells, 38.9 mW. The drc check ran the deck on
+36 of the die's 117 windows, which it draws at random, and found no judged marker there.
+The antenna check is not applicable, because the kit has no antenna rules.
+

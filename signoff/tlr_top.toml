@@ -40,3 +40,410 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Bumps stand on a 40 um grid per rail over the L, the VSS grid offset by half a pitch, with a
+# VDD and a VSS bump over the cache data macros. Each bump is given as points on its rail's M9
+# straps under a 16 um pad; flow/tlr_top/bumps.tcl prints them from the final database.
+[power]
+# VDD: 33 bumps, 198 points
+sources.VDD = [
+  ["M9", 21.540, 33.600],
+  ["M9", 21.540, 39.600],
+  ["M9", 21.540, 45.600],
+  ["M9", 13.540, 33.600],
+  ["M9", 13.540, 39.600],
+  ["M9", 13.540, 45.600],
+  ["M9", 21.540, 73.600],
+  ["M9", 21.540, 79.600],
+  ["M9", 21.540, 85.600],
+  ["M9", 13.540, 73.600],
+  ["M9", 13.540, 79.600],
+  ["M9", 13.540, 85.600],
+  ["M9", 21.540, 113.600],
+  ["M9", 21.540, 119.600],
+  ["M9", 21.540, 125.600],
+  ["M9", 13.540, 113.600],
+  ["M9", 13.540, 119.600],
+  ["M9", 13.540, 125.600],
+  ["M9", 21.540, 153.600],
+  ["M9", 21.540, 159.600],
+  ["M9", 21.540, 165.600],
+  ["M9", 13.540, 153.600],
+  ["M9", 13.540, 159.600],
+  ["M9", 13.540, 165.600],
+  ["M9", 21.540, 193.600],
+  ["M9", 21.540, 199.600],
+  ["M9", 21.540, 205.600],
+  ["M9", 13.540, 193.600],
+  ["M9", 13.540, 199.600],
+  ["M9", 13.540, 205.600],
+  ["M9", 21.540, 233.600],
+  ["M9", 21.540, 239.600],
+  ["M9", 21.540, 245.600],
+  ["M9", 13.540, 233.600],
+  ["M9", 13.540, 239.600],
+  ["M9", 13.540, 245.600],
+  ["M9", 21.540, 273.600],
+  ["M9", 21.540, 279.600],
+  ["M9", 21.540, 285.600],
+  ["M9", 13.540, 273.600],
+  ["M9", 13.540, 279.600],
+  ["M9", 13.540, 285.600],
+  ["M9", 61.540, 33.600],
+  ["M9", 61.540, 39.600],
+  ["M9", 61.540, 45.600],
+  ["M9", 53.540, 33.600],
+  ["M9", 53.540, 39.600],
+  ["M9", 53.540, 45.600],
+  ["M9", 61.540, 73.600],
+  ["M9", 61.540, 79.600],
+  ["M9", 61.540, 85.600],
+  ["M9", 53.540, 73.600],
+  ["M9", 53.540, 79.600],
+  ["M9", 53.540, 85.600],
+  ["M9", 61.540, 113.600],
+  ["M9", 61.540, 119.600],
+  ["M9", 61.540, 125.600],
+  ["M9", 53.540, 113.600],
+  ["M9", 53.540, 119.600],
+  ["M9", 53.540, 125.600],
+  ["M9", 61.540, 153.600],
+  ["M9", 61.540, 159.600],
+  ["M9", 61.540, 165.600],
+  ["M9", 53.540, 153.600],
+  ["M9", 53.540, 159.600],
+  ["M9", 53.540, 165.600],
+  ["M9", 61.540, 193.600],
+  ["M9", 61.540, 199.600],
+  ["M9", 61.540, 205.600],
+  ["M9", 53.540, 193.600],
+  ["M9", 53.540, 199.600],
+  ["M9", 53.540, 205.600],
+  ["M9", 61.540, 233.600],
+  ["M9", 61.540, 239.600],
+  ["M9", 61.540, 245.600],
+  ["M9", 53.540, 233.600],
+  ["M9", 53.540, 239.600],
+  ["M9", 53.540, 245.600],
+  ["M9", 61.540, 273.600],
+  ["M9", 61.540, 279.600],
+  ["M9", 61.540, 285.600],
+  ["M9", 53.540, 273.600],
+  ["M9", 53.540, 279.600],
+  ["M9", 53.540, 285.600],
+  ["M9", 101.540, 33.600],
+  ["M9", 101.540, 39.600],
+  ["M9", 101.540, 45.600],
+  ["M9", 93.540, 33.600],
+  ["M9", 93.540, 39.600],
+  ["M9", 93.540, 45.600],
+  ["M9", 101.540, 73.600],
+  ["M9", 101.540, 79.600],
+  ["M9", 101.540, 85.600],
+  ["M9", 93.540, 73.600],
+  ["M9", 93.540, 79.600],
+  ["M9", 93.540, 85.600],
+  ["M9", 101.540, 113.600],
+  ["M9", 101.540, 119.600],
+  ["M9", 101.540, 125.600],
+  ["M9", 93.540, 113.600],
+  ["M9", 93.540, 119.600],
+  ["M9", 93.540, 125.600],
+  ["M9", 101.540, 153.600],
+  ["M9", 101.540, 159.600],
+  ["M9", 101.540, 165.600],
+  ["M9", 93.540, 153.600],
+  ["M9", 93.540, 159.600],
+  ["M9", 93.540, 165.600],
+  ["M9", 101.540, 193.600],
+  ["M9", 101.540, 199.600],
+  ["M9", 101.540, 205.600],
+  ["M9", 93.540, 193.600],
+  ["M9", 93.540, 199.600],
+  ["M9", 93.540, 205.600],
+  ["M9", 101.540, 233.600],
+  ["M9", 101.540, 239.600],
+  ["M9", 101.540, 245.600],
+  ["M9", 93.540, 233.600],
+  ["M9", 93.540, 239.600],
+  ["M9", 93.540, 245.600],
+  ["M9", 101.540, 273.600],
+  ["M9", 101.540, 279.600],
+  ["M9", 101.540, 285.600],
+  ["M9", 93.540, 273.600],
+  ["M9", 93.540, 279.600],
+  ["M9", 93.540, 285.600],
+  ["M9", 141.540, 33.600],
+  ["M9", 141.540, 39.600],
+  ["M9", 141.540, 45.600],
+  ["M9", 133.540, 33.600],
+  ["M9", 133.540, 39.600],
+  ["M9", 133.540, 45.600],
+  ["M9", 141.540, 73.600],
+  ["M9", 141.540, 79.600],
+  ["M9", 141.540, 85.600],
+  ["M9", 133.540, 73.600],
+  ["M9", 133.540, 79.600],
+  ["M9", 133.540, 85.600],
+  ["M9", 141.540, 113.600],
+  ["M9", 141.540, 119.600],
+  ["M9", 141.540, 125.600],
+  ["M9", 133.540, 113.600],
+  ["M9", 133.540, 119.600],
+  ["M9", 133.540, 125.600],
+  ["M9", 181.540, 33.600],
+  ["M9", 181.540, 39.600],
+  ["M9", 181.540, 45.600],
+  ["M9", 173.540, 33.600],
+  ["M9", 173.540, 39.600],
+  ["M9", 173.540, 45.600],
+  ["M9", 181.540, 73.600],
+  ["M9", 181.540, 79.600],
+  ["M9", 181.540, 85.600],
+  ["M9", 173.540, 73.600],
+  ["M9", 173.540, 79.600],
+  ["M9", 173.540, 85.600],
+  ["M9", 181.540, 113.600],
+  ["M9", 181.540, 119.600],
+  ["M9", 181.540, 125.600],
+  ["M9", 173.540, 113.600],
+  ["M9", 173.540, 119.600],
+  ["M9", 173.540, 125.600],
+  ["M9", 221.540, 33.600],
+  ["M9", 221.540, 39.600],
+  ["M9", 221.540, 45.600],
+  ["M9", 213.540, 33.600],
+  ["M9", 213.540, 39.600],
+  ["M9", 213.540, 45.600],
+  ["M9", 221.540, 73.600],
+  ["M9", 221.540, 79.600],
+  ["M9", 221.540, 85.600],
+  ["M9", 213.540, 73.600],
+  ["M9", 213.540, 79.600],
+  ["M9", 213.540, 85.600],
+  ["M9", 221.540, 113.600],
+  ["M9", 221.540, 119.600],
+  ["M9", 221.540, 125.600],
+  ["M9", 213.540, 113.600],
+  ["M9", 213.540, 119.600],
+  ["M9", 213.540, 125.600],
+  ["M9", 261.540, 33.600],
+  ["M9", 261.540, 39.600],
+  ["M9", 261.540, 45.600],
+  ["M9", 253.540, 33.600],
+  ["M9", 253.540, 39.600],
+  ["M9", 253.540, 45.600],
+  ["M9", 261.540, 73.600],
+  ["M9", 261.540, 79.600],
+  ["M9", 261.540, 85.600],
+  ["M9", 253.540, 73.600],
+  ["M9", 253.540, 79.600],
+  ["M9", 253.540, 85.600],
+  ["M9", 261.540, 113.600],
+  ["M9", 261.540, 119.600],
+  ["M9", 261.540, 125.600],
+  ["M9", 253.540, 113.600],
+  ["M9", 253.540, 119.600],
+  ["M9", 253.540, 125.600],
+]
+# VSS: 33 bumps, 198 points
+sources.VSS = [
+  ["M9", 41.540, 13.600],
+  ["M9", 41.540, 19.600],
+  ["M9", 41.540, 25.600],
+  ["M9", 33.540, 13.600],
+  ["M9", 33.540, 19.600],
+  ["M9", 33.540, 25.600],
+  ["M9", 41.540, 53.600],
+  ["M9", 41.540, 59.600],
+  ["M9", 41.540, 65.600],
+  ["M9", 33.540, 53.600],
+  ["M9", 33.540, 59.600],
+  ["M9", 33.540, 65.600],
+  ["M9", 41.540, 93.600],
+  ["M9", 41.540, 99.600],
+  ["M9", 41.540, 105.600],
+  ["M9", 33.540, 93.600],
+  ["M9", 33.540, 99.600],
+  ["M9", 33.540, 105.600],
+  ["M9", 41.540, 133.600],
+  ["M9", 41.540, 139.600],
+  ["M9", 41.540, 145.600],
+  ["M9", 33.540, 133.600],
+  ["M9", 33.540, 139.600],
+  ["M9", 33.540, 145.600],
+  ["M9", 41.540, 173.600],
+  ["M9", 41.540, 179.600],
+  ["M9", 41.540, 185.600],
+  ["M9", 33.540, 173.600],
+  ["M9", 33.540, 179.600],
+  ["M9", 33.540, 185.600],
+  ["M9", 41.540, 213.600],
+  ["M9", 41.540, 219.600],
+  ["M9", 41.540, 225.600],
+  ["M9", 33.540, 213.600],
+  ["M9", 33.540, 219.600],
+  ["M9", 33.540, 225.600],
+  ["M9", 41.540, 253.600],
+  ["M9", 41.540, 259.600],
+  ["M9", 41.540, 265.600],
+  ["M9", 33.540, 253.600],
+  ["M9", 33.540, 259.600],
+  ["M9", 33.540, 265.600],
+  ["M9", 81.540, 13.600],
+  ["M9", 81.540, 19.600],
+  ["M9", 81.540, 25.600],
+  ["M9", 73.540, 13.600],
+  ["M9", 73.540, 19.600],
+  ["M9", 73.540, 25.600],
+  ["M9", 81.540, 53.600],
+  ["M9", 81.540, 59.600],
+  ["M9", 81.540, 65.600],
+  ["M9", 73.540, 53.600],
+  ["M9", 73.540, 59.600],
+  ["M9", 73.540, 65.600],
+  ["M9", 81.540, 93.600],
+  ["M9", 81.540, 99.600],
+  ["M9", 81.540, 105.600],
+  ["M9", 73.540, 93.600],
+  ["M9", 73.540, 99.600],
+  ["M9", 73.540, 105.600],
+  ["M9", 81.540, 133.600],
+  ["M9", 81.540, 139.600],
+  ["M9", 81.540, 145.600],
+  ["M9", 73.540, 133.600],
+  ["M9", 73.540, 139.600],
+  ["M9", 73.540, 145.600],
+  ["M9", 81.540, 173.600],
+  ["M9", 81.540, 179.600],
+  ["M9", 81.540, 185.600],
+  ["M9", 73.540, 173.600],
+  ["M9", 73.540, 179.600],
+  ["M9", 73.540, 185.600],
+  ["M9", 81.540, 213.600],
+  ["M9", 81.540, 219.600],
+  ["M9", 81.540, 225.600],
+  ["M9", 73.540, 213.600],
+  ["M9", 73.540, 219.600],
+  ["M9", 73.540, 225.600],
+  ["M9", 81.540, 253.600],
+  ["M9", 81.540, 259.600],
+  ["M9", 81.540, 265.600],
+  ["M9", 73.540, 253.600],
+  ["M9", 73.540, 259.600],
+  ["M9", 73.540, 265.600],
+  ["M9", 121.540, 13.600],
+  ["M9", 121.540, 19.600],
+  ["M9", 121.540, 25.600],
+  ["M9", 113.540, 13.600],
+  ["M9", 113.540, 19.600],
+  ["M9", 113.540, 25.600],
+  ["M9", 121.540, 53.600],
+  ["M9", 121.540, 59.600],
+  ["M9", 121.540, 65.600],
+  ["M9", 113.540, 53.600],
+  ["M9", 113.540, 59.600],
+  ["M9", 113.540, 65.600],
+  ["M9", 121.540, 93.600],
+  ["M9", 121.540, 99.600],
+  ["M9", 121.540, 105.600],
+  ["M9", 113.540, 93.600],
+  ["M9", 113.540, 99.600],
+  ["M9", 113.540, 105.600],
+  ["M9", 121.540, 133.600],
+  ["M9", 121.540, 139.600],
+  ["M9", 121.540, 145.600],
+  ["M9", 113.540, 133.600],
+  ["M9", 113.540, 139.600],
+  ["M9", 113.540, 145.600],
+  ["M9", 121.540, 173.600],
+  ["M9", 121.540, 179.600],
+  ["M9", 121.540, 185.600],
+  ["M9", 113.540, 173.600],
+  ["M9", 113.540, 179.600],
+  ["M9", 113.540, 185.600],
+  ["M9", 121.540, 213.600],
+  ["M9", 121.540, 219.600],
+  ["M9", 121.540, 225.600],
+  ["M9", 113.540, 213.600],
+  ["M9", 113.540, 219.600],
+  ["M9", 113.540, 225.600],
+  ["M9", 121.540, 253.600],
+  ["M9", 121.540, 259.600],
+  ["M9", 121.540, 265.600],
+  ["M9", 113.540, 253.600],
+  ["M9", 113.540, 259.600],
+  ["M9", 113.540, 265.600],
+  ["M9", 161.540, 13.600],
+  ["M9", 161.540, 19.600],
+  ["M9", 161.540, 25.600],
+  ["M9", 153.540, 13.600],
+  ["M9", 153.540, 19.600],
+  ["M9", 153.540, 25.600],
+  ["M9", 161.540, 53.600],
+  ["M9", 161.540, 59.600],
+  ["M9", 161.540, 65.600],
+  ["M9", 153.540, 53.600],
+  ["M9", 153.540, 59.600],
+  ["M9", 153.540, 65.600],
+  ["M9", 161.540, 93.600],
+  ["M9", 161.540, 99.600],
+  ["M9", 161.540, 105.600],
+  ["M9", 153.540, 93.600],
+  ["M9", 153.540, 99.600],
+  ["M9", 153.540, 105.600],
+  ["M9", 161.540, 133.600],
+  ["M9", 161.540, 139.600],
+  ["M9", 161.540, 145.600],
+  ["M9", 153.540, 133.600],
+  ["M9", 153.540, 139.600],
+  ["M9", 153.540, 145.600],
+  ["M9", 201.540, 13.600],
+  ["M9", 201.540, 19.600],
+  ["M9", 201.540, 25.600],
+  ["M9", 193.540, 13.600],
+  ["M9", 193.540, 19.600],
+  ["M9", 193.540, 25.600],
+  ["M9", 201.540, 53.600],
+  ["M9", 201.540, 59.600],
+  ["M9", 201.540, 65.600],
+  ["M9", 193.540, 53.600],
+  ["M9", 193.540, 59.600],
+  ["M9", 193.540, 65.600],
+  ["M9", 201.540, 93.600],
+  ["M9", 201.540, 99.600],
+  ["M9", 201.540, 105.600],
+  ["M9", 193.540, 93.600],
+  ["M9", 193.540, 99.600],
+  ["M9", 193.540, 105.600],
+  ["M9", 201.540, 133.600],
+  ["M9", 201.540, 139.600],
+  ["M9", 201.540, 145.600],
+  ["M9", 193.540, 133.600],
+  ["M9", 193.540, 139.600],
+  ["M9", 193.540, 145.600],
+  ["M9", 241.540, 13.600],
+  ["M9", 241.540, 19.600],
+  ["M9", 241.540, 25.600],
+  ["M9", 233.540, 13.600],
+  ["M9", 233.540, 19.600],
+  ["M9", 233.540, 25.600],
+  ["M9", 241.540, 53.600],
+  ["M9", 241.540, 59.600],
+  ["M9", 241.540, 65.600],
+  ["M9", 233.540, 53.600],
+  ["M9", 233.540, 59.600],
+  ["M9", 233.540, 65.600],
+  ["M9", 241.540, 93.600],
+  ["M9", 241.540, 99.600],
+  ["M9", 241.540, 105.600],
+  ["M9", 233.540, 93.600],
+  ["M9", 233.540, 99.600],
+  ["M9", 233.540, 105.600],
+  ["M9", 241.540, 133.600],
+  ["M9", 241.540, 139.600],
+  ["M9", 241.540, 145.600],
+  ["M9", 233.540, 133.600],
+  ["M9", 233.540, 139.600],
+  ["M9", 233.540, 145.600],
+]

@@ -50,6 +50,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/south_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -62,7 +63,9 @@ export TOP_BAND_MIN = 16
 export TOP_BAND_NETS = 540
 export TOP_UTILIZATION = 52
 export TOP_BAND_TRACK_USE = 70
-export TOP_LAYER_ADJUSTMENT = M2 0.50 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25 M8 1.00
+# M7 is the only layer over the slices, where the router finds about half its tracks, and the top
+# uses under 5% of it; with the stock 0.25 the register and test nets under S1 overflowed
+export TOP_LAYER_ADJUSTMENT = M2 0.50 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.00 M8 1.00
 
 # place
 # all pins are placed with the floorplan, so the chains are stitched after the first global placement
@@ -80,6 +83,28 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export TOP_CLOCK_CORNER = slow
+# cache macro clock pins ahead of the registers that drive them (ps)
+export TOP_CACHE_EARLY = 40
+# registers further behind the mean (ps) are clocked from the register tap
+export TOP_LATE_REGISTER = 40
+# insertion inside a slice (ps); empty takes the slow view's max_clock_tree_path
+export TOP_SLICE_INSERTION ?=
+# Most hold paths are scan shifts between neighbouring registers (clock-to-QN straight into SI);
+# 15 ps flagged about 1,900 of them and took hold buffers to 8% of the top's cell area.
+export HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 0
+
+# global and detailed route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
+export SKIP_REPORT_METRICS = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -55,6 +55,41 @@ foreach inst $moved {
 
 source $::env(TLR_ROOT)/flow/common/scan_stitch.tcl
 
+# the top's own chain ports are connected only now, after port buffering, so they get their
+# port buffers here, placed at their pins until they are moved to the band
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$::block getBTerms] {
+  if {![string match scan_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [$master isBlock]} {
+      set buffered 1
+    }
+  }
+  if {$buffered || [llength [$net getITerms]] == 0} continue
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set inst [odb::dbInst_create $::block $port_buffer ${name}_buffer]
+  set inner [odb::dbNet_create $::block ${name}_inner]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [$pin xMin] [[[$::block findInst u_slice1] getBBox] yMax]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
 # the chains' scan_out drivers stand at their last flop, so they follow the port buffers
 foreach inst [move_port_buffers $s1 $band_y] {
   $inst setPlacementStatus PLACED

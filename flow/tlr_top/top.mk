@@ -20,6 +20,9 @@ TOP_SLICE_SLOW_LIB ?= $(TOP_WORK)/abstract/tlr_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_WORK)/abstract/tlr_slice_fast.lib
 endif
 TOP_SLICE_SYNTH_ODB ?= $(TOP_SLICE_RESULTS)/1_synth.odb
+# placed views come without a layout, and the GDS then leaves the slice cells empty
+TOP_SLICE_GDS ?= $(wildcard $(TOP_SLICE_VIEWS)/tlr_slice.gds)
+TOP_GDS_ALLOW_EMPTY = fakeram.*$(if $(TOP_SLICE_GDS),,|tlr_slice)
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so it goes on the command line
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -28,7 +31,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" SLICE_LEF=$(TOP_SLICE_LEF) \
   SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
-  SLICE_SYNTH_ODB=$(wildcard $(TOP_SLICE_SYNTH_ODB)) TOP_RTL="$(TOP_RTL)"
+  SLICE_SYNTH_ODB=$(wildcard $(TOP_SLICE_SYNTH_ODB)) TOP_RTL="$(TOP_RTL)" \
+  ADDITIONAL_GDS="$(TOP_SLICE_GDS)" GDS_ALLOW_EMPTY="$(TOP_GDS_ALLOW_EMPTY)"
 
 TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v $(TOP_ROOT)/rtl/top/*.sv))
 TOP_RTL_FILES = $(TOP_RTL) $(TOP_ROOT)/rtl/lib/tlr_clock_gate.v $(TOP_ROOT)/rtl/lib/tlr_sync.v \
@@ -37,28 +41,39 @@ TOP_SETTINGS = $(TOP_FLOW)/config.mk
 TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_RTL_FILES) $(TOP_ROOT)/constraints/tlr_top.sdc $(TOP_SLICE_SLOW_LIB)
 TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl \
   $(TOP_ROOT)/flow/common/scan_swap.tcl \
-  $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) \
+  $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/south_pins.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) \
   $(wildcard $(TOP_SLICE_SYNTH_ODB))
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/global_place.tcl \
   $(TOP_ROOT)/flow/common/read_constraints.tcl $(wildcard $(TOP_ROOT)/flow/common/scan_*.tcl) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
 
-# a stage's key is the hash of its inputs' content, of the settings passed to the flow and
-# of the key before it; the key file is rewritten only when that hash changes, so make
-# reruns a stage on content alone
+TOP_CTS_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/flow/common/asap7_rc.tcl \
+  $(TOP_ROOT)/constraints/tlr_top.sdc
+TOP_ROUTE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/route_report.tcl \
+  $(TOP_FLOW)/band_use.tcl
+TOP_FINAL_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_detail_route.tcl $(TOP_FLOW)/final_report.tcl $(TOP_SLICE_GDS)
+TOP_ECO_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/pre_detail_route.tcl
+
+# a stage's key is the hash of its inputs' content, of the settings passed to the flow (for
+# the tree also the slice insertion, if given on the command line) and of the key before it;
+# the key file is rewritten only when that hash changes, so make reruns a stage on content alone
 define top_key
 	@mkdir -p $(TOP_STAMPS)
-	@{ cat $(2) $(3); echo '$(TOP_DONT_USE)'; } | sha256sum > $(1).new
+	@{ cat $(2) $(3); echo '$(TOP_DONT_USE) $(4)'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 # a setting of config.mk, for the scripts that run outside the flow
 top_setting = $(shell sed -n 's/^export $(1) = //p' $(TOP_FLOW)/config.mk)
 
-.PHONY: top-synth top-floorplan top-place top-report top-band top-image top-check top-abstract top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-band top-image top-check top-abstract top-clean FORCE
 
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-abstract: $(TOP_SLICE_LEF)
 
 $(TOP_WORK)/abstract/tlr_slice.lef $(TOP_WORK)/abstract/tlr_slice_slow.lib $(TOP_WORK)/abstract/tlr_slice_fast.lib &: $(TOP_FLOW)/slice_abstract.tcl
@@ -87,6 +102,52 @@ $(TOP_STAMPS)/place.key: FORCE $(TOP_STAMPS)/floorplan.key
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.key $(TOP_STAMPS)/floorplan.done
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) place
+	touch $@
+
+# mean register arrival inside the routed slice at SS, from its clock report
+export TOP_SLICE_INSERTION ?= 248
+
+$(TOP_STAMPS)/cts.key: FORCE $(TOP_STAMPS)/place.key
+	$(call top_key,$@,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.key,$(TOP_SLICE_INSERTION))
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key $(TOP_STAMPS)/place.done
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) cts
+	touch $@
+
+# global route only; the detailed route waits for a clean global route and near setup closure.
+# The repair after global route is skipped: it spent over 20 minutes on the 438 slice endpoints
+# behind scan_en, which the flow's constraints leave free and sign-off holds at 0 in func, and the
+# hold misses it would mend are left to the repair on the routed database.
+$(TOP_STAMPS)/route.key: FORCE $(TOP_STAMPS)/cts.key
+	$(call top_key,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key)
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key $(TOP_STAMPS)/cts.done
+	$(TOP_ORFS) clean_route
+	rm -f $(TOP_WORK)/reports/asap7/tlr_top/base/congestion*.rpt
+	$(TOP_ORFS) SKIP_INCREMENTAL_REPAIR=1 grt
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/route_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report
+	touch $@
+
+# detailed route, fill, final report and GDS
+$(TOP_STAMPS)/final.key: FORCE $(TOP_STAMPS)/route.key
+	$(call top_key,$@,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.key)
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/route.done
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	touch $@
+
+# Repairs on the routed database (eco.tcl) take 5_route.odb to 6_1_fill.odb, from which the final
+# report and the GDS are written again.
+$(TOP_STAMPS)/eco.key: FORCE $(TOP_STAMPS)/final.key
+	$(call top_key,$@,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.key)
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) do-6_report do-gds
 	touch $@
 
 top-report: $(TOP_STAMPS)/place.done

@@ -8,7 +8,7 @@ built in ASAP7 for 800 MHz at SS: a top level `tlr_top` with the dispatcher, the
 mask cache and the register port, around four instances of the hardened partition `tlr_slice`
 (walker, coverage decoder, reorder buffer, vertex gatherer, output stage), in an L-shaped outline.
 
-![placed top: slices and cache macros grey, top units coloured](runs/img/tlr_top_placed.png)
+![routed slice: M2 to M6, vertex banks bottom left, reorder buffer right](runs/img/tlr_slice_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the partition budgets in [doc/budgets.rst](doc/budgets.rst),
@@ -17,55 +17,74 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size on the
-designed floorplan; clock trees, routing, GDS and a whole `signoff run` have not been done yet.
-The placed top misses setup only on its register-port outputs, whose constraint form cannot
-pass as built (see [runs/top-place.rst](runs/top-place.rst)); its own logic has 230.8 ps of
-slack. Figures come from the runs named in the table. Unless
-[runs/README.rst](runs/README.rst) names another commit for a run, they are those of commit
-f2f30d0; the RTL and the flow up to placement have not changed since.
+The design is **not signed off**. The RTL is frozen (see the specification, section RTL freeze).
+The slice has been taken to GDS with its own clock tree and through a whole `signoff run`, which
+ends open on five checks (hold at FF, clock-pin slew, scan_en slew, two routing markers, IR drop).
+The top has its clock tree and a clean global route with the routed slice's views; its detailed
+route, GDS and whole sign-off run are not finished. Figures come from the runs named in the table
+and in [runs/README.rst](runs/README.rst), at commit 29fb2f8 unless the run table names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| cells, slice (synthesis) | about 25,000 | 24,848 at PRIMS_PER_CYCLE 8 (25,748 at 16) | slice-synth |
-| cells, top's own logic (synthesis) | about 13,000 | 18,456 | top-place-8 |
-| cells, block (synthesis) | about 113,000 | 117,848 (4% over) | slice-synth-8, top-place-8 |
-| PRIMS_PER_CYCLE | 8 to 16, nearest the estimate | 8 | slice-synth |
-| placed WNS / TNS at SS, slice | -62 ps or better | +43.9 / 0 ps (24,687 cells, 78.95 x 125.28 um core) | slice-place-8 |
-| placed WNS / TNS at SS, top | -62 ps or better | -3,246 / -160,026 ps on the register-port outputs and scan_en fan-out; +230.8 ps worst inside the top | top-place-8 |
-| L utilization | 52% | 52.00% of 58,869 um2 (269.7 x 291.1 um box) | top-place-8 |
-| slice utilization at floorplan | up to about 62% | 62.9% | slice-place-8 |
-| band width over S2 and S3 | at least 16 um, from its tracks | 19.13 um | top-place-8 |
-| band track use (M2, M4, M6) | at most 70% | 63.2% by netlist count (487 nets on 771 tracks, top-place-8); router's use 69.4% at the worst cut (top-tall2) | top-place-8, top-tall2 |
-| pin density | every edge routable | worst 16.4% of an edge's tracks; global-route overflow at the pins under S1 (open) | top-place-8, top-tall2 |
-| sustained read beats per 1000 cycles | at least 900 | 969 | bench-mutants-8 |
-| bench runs | all pass | 10 of 10 | bench-mutants-8 |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | bench-mutants-8 |
-| line and branch coverage | 90% | passed | bench-first |
+| cells, slice (synthesis) | about 25,000 | 24,848 at PRIMS_PER_CYCLE 8 (25,748 at 16) | slice-synth-8 |
+| cells, top's own logic (synthesis) | about 13,000 | 18,403 | rtl-regs |
+| cells, block (synthesis) | about 113,000 | 117,795 (4% over) | slice-synth-8, rtl-regs |
+| PRIMS_PER_CYCLE | 8 to 16, nearest the estimate | 8 | slice-synth-8 |
+| setup at SS, slice (routed, extracted) | WNS 0 or better | +38.2 ps | slice-signoff |
+| hold, slice (routed, extracted) | 0 or better at SS and FF | -10.5 ps at FF on 197 scan inputs (open) | slice-signoff |
+| setup at SS, top | WNS 0 or better | -178.9 ps at global route, all from scan_en (held at 0 in func) | top-route |
+| hold, top | 0 or better at SS and FF | -13.0 ps at FF on 27 endpoints at global route (open) | top-route |
+| flat timing, both levels | setup and hold met at SS and FF | routed slice with the top after its tree: hold -12.2 ps SS, -10.5 ps FF (open) | flat-timing |
+| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 404.3 ps SS, 266.2 ps FF | flat-timing |
+| skew, block-wide | at most 100 ps | 136.3 ps at SS, 91.2 ps at FF (open); 79.6 ps inside the slice | flat-timing, slice-signoff |
+| insertion inside a slice | at most 250 ps (plan), 200 ps first budget | mean 248 ps, 224 to 310 ps at SS | slice-route |
+| hold buffers | under 10% of cell area | 5.76% slice, 4.37% top, 5.58% block | slice-route, top-route |
+| SLVT share | at most 35% of cells | 11.29% slice, 9.47% top, 10.99% block | slice-route, top-route |
+| L utilization | 52% to start | 52.00% at placement (55.76% after the trees and repairs) | top-place-8, flat-timing |
+| band track use (M2, M4, M6) | at most 70% | 72.6% at the worst cut at global route (open) | top-route |
+| global-route overflow | none | 0 at both levels | slice-route, top-route |
+| static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS (open); top not run | slice-signoff |
+| DRC, routing markers, slice | none | 2 M4 spacing markers where vertex banks abut (open) | slice-signoff |
+| sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs |
+| bench runs | all pass | 10 of 10 | rtl-regs |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | rtl-regs |
+| line and branch coverage | 90% | 99.4% lines, 98.8% branches | rtl-regs |
+| scan shift through every chain | every chain shifts | 4 of 4 slice chains (routed), 21 of 21 block chains (top at global route) | scan-shift |
+| four-state run | no unknown control output after reset | none | four-state |
 | Murphi models | no error | read protocol 5,634,994 states, mask cache 957,861 states, no error | model |
-| clock insertion and skew, hold, IR drop, DRC, LVS, flat timing | see the specification | not run | |
 
 What is open is listed in [signoff/pending](signoff/pending), one row a check, with its reason.
-The main open items are the register-port output constraints (an RTL change in tlr_regs, so
-that `reg_rdata` leaves from a `reg_clk` register), both clock trees (a trial tree inside the
-slice gave 320 to 370 ps of insertion against its 200 ps budget), routing and GDS, and the
-project's own scripts for flat timing, the clock report, hold-buffer and SLVT shares, scan
-shift and the four-state run. RTL freeze is not declared.
+The main open items are:
+
+- the top's detailed route, GDS and whole sign-off run (IR drop, DRC, LVS and flat timing on the
+  routed top among them);
+- inside the slice, clock-pin slew up to 190 ps against 60 ps on 59 clock-gate driver nets, which
+  also causes the FF hold misses, a scan_en slew 7 ps over its limit, two M4 spacing markers where
+  the vertex banks abut, and IR drop over the slice's 0.5% share at the reorder-buffer macro;
+- block-wide skew (136 ps at SS against 100 ps), most of it the slice's own spread of 119 ps;
+- band track use at the worst cut, 72.6% against 70%.
 
 ## Building
 
 The project needs the installed `signoff` command, which is its sign-off: only its verdict
 SIGNOFF PASS counts as signed off. It also needs OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME` and its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and
-Python 3; `make model` also needs rumur. The test command is `make ci`, which `.ci/run` calls
-after installing what it lacks.
+Python 3 with the klayout module; `make model` also needs rumur. The test command is `make ci`,
+which `.ci/run` calls after installing what it lacks.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, design and mutant checks on the top, the slice flow through global placement with its checks, `signoff run --early` on both levels, floorplan rules |
+| `make ci` | the test command: lock, design, bench, mutants and coverage on the top, the four-state run, the slice flow through global placement with its checks, `signoff run --early` on both levels |
 | `make slice-place` | tlr_slice from RTL through detailed placement (`build/flow/tlr_slice`) |
-| `make slice-abstract` | the slice's LEF and one Liberty view per corner from its placed database |
-| `make top-place` | tlr_top with the slice abstract through detailed placement (`build/flow/tlr_top`) |
+| `make slice-cts slice-route slice-final` | the slice's clock tree, global route, detailed route, fill and GDS |
+| `make slice-views` | the slice's LEF, GDS and one Liberty view per corner, copied to `build/views` |
+| `make top-place` | tlr_top with the slice views through detailed placement (`build/flow/tlr_top`) |
+| `make top-cts top-route top-final top-eco` | the top's clock tree, global route, detailed route and GDS, and the repair on the routed database |
+| `make signoff` | every level to GDS, `signoff run` at both levels, and the scripts below |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make flat-timing clock-report shares` | flat timing of both levels, the clock report, L utilization, hold-buffer and SLVT shares |
+| `make scan-shift` | scan shift simulation through every chain of both levels |
+| `make four-state` | four-state Icarus run of the top RTL |
 | `make model-check` | Python reference model self-test, and the bench vectors against their generator |
 | `make model` | the two Murphi models (outside CI) |
 
