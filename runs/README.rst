@@ -220,6 +220,16 @@ estimates, because their views are typical only.
      - 0 judged (deck on 36 of 117 windows)
      - SIGNOFF OPEN: 22 passed, open routing, ir, slack, clocks, electrical; 29,353 cells, 4,992.8 um2
      - slice-route.rst
+   * - top-place-final
+     - 0f406d9
+     - detailed placement (func mode)
+     - +170.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 19,613 cells, 2,684.1 um2, L 52.00%
+     - top-place.rst
    * - top-route
      - 0f406d9
      - global route, detailed route running

@@ -95,3 +95,23 @@ edge under S1 (x 5 to 86 um, y 0.5 to 18 um), on the nets of the register and te
 the router still needs horizontal segments at each pin, where the slice leaves no
 horizontal capacity. The pins must either line up on M7 with their wires' path to the
 band, or move to the foot of the S1 to S2 channel; this is open.
+
+Placed top after the register-port change
+-----------------------------------------
+
+With ``reg_rdata`` driven from a ``reg_clk`` register and ``reg_rst_n`` timed as a register-port
+input (RTL commit 0f406d9), the top was placed again with the routed slice's views in
+build/flow/tlr_top. Setup at SS in the func mode (scan_en and test_mode held at 0, placement
+parasitics, ``SIGNOFF_MODE=func make top-report``):
+
+.. code-block:: text
+
+   design 3_place.odb at the slow corner, placement parasitics
+   setup wns 170.0 ps, tns 0.0 ps
+   failing endpoints 0
+   cells 19613 (scan flops 3460, SLVT 10.2%), cell area 2684.1 um2
+
+The worst paths are now the register file's counter loads from the held read word (+346 ps
+and more). The register-port outputs, which missed by 3.2 ns before, no longer appear among
+the worst paths. The global route of this placement no longer overflows under S1
+(runs/top-route.rst).

@@ -22,7 +22,8 @@ The slice has been taken to GDS with its own clock tree and through a whole `sig
 ends open on five checks (hold at FF, clock-pin slew, scan_en slew, two routing markers, IR drop).
 The top has its clock tree and a clean global route with the routed slice's views; its detailed
 route, GDS and whole sign-off run are not finished. Figures come from the runs named in the table
-and in [runs/README.rst](runs/README.rst), at commit 29fb2f8 unless the run table names another.
+and in [runs/README.rst](runs/README.rst), which gives each run's RTL commit; the flow scripts are
+those of this commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,8 +31,10 @@ and in [runs/README.rst](runs/README.rst), at commit 29fb2f8 unless the run tabl
 | cells, top's own logic (synthesis) | about 13,000 | 18,403 | rtl-regs |
 | cells, block (synthesis) | about 113,000 | 117,795 (4% over) | slice-synth-8, rtl-regs |
 | PRIMS_PER_CYCLE | 8 to 16, nearest the estimate | 8 | slice-synth-8 |
+| placed setup at SS, slice | WNS -62 ps or better | +43.9 ps, TNS 0 | slice-place-8 |
 | setup at SS, slice (routed, extracted) | WNS 0 or better | +38.2 ps | slice-signoff |
 | hold, slice (routed, extracted) | 0 or better at SS and FF | -10.5 ps at FF on 197 scan inputs (open) | slice-signoff |
+| placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 | top-place-final |
 | setup at SS, top | WNS 0 or better | -178.9 ps at global route, all from scan_en (held at 0 in func) | top-route |
 | hold, top | 0 or better at SS and FF | -13.0 ps at FF on 27 endpoints at global route (open) | top-route |
 | flat timing, both levels | setup and hold met at SS and FF | routed slice with the top after its tree: hold -12.2 ps SS, -10.5 ps FF (open) | flat-timing |
