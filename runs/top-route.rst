@@ -192,5 +192,46 @@ What failed or went unchecked
   register) and are left because the repair at global route was skipped.
 * Detailed routing of the final top on 8 threads reached 6,758 router markers after the first
   pass and 3,581 at 70% of the second, and was then stopped. It was started again from the same
-  global route on 14 threads (``make top-final NUM_CORES=14``).
+  global route on 14 threads (see Detailed route below).
 * The routed-database ECO (eco.tcl, stage top-eco) is written but has not run.
+
+Detailed route and GDS
+----------------------
+
+``make top-final NUM_CORES=14`` routed the final top from its global route in 1 h 13 min (18 GB
+peak). The router's markers fell in each pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6758.
+   [INFO DRT-0199]   Number of violations = 968.
+   [INFO DRT-0199]   Number of violations = 769.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+
+Two faults of the final stage were mended, and the stage was then completed with the mended
+scripts (do-finish, do-gds) and its stamp renewed, because neither touches the routed
+database. The stock final report deletes every routing obstruction before it writes the DEF,
+and stopped on one that the tool reserves for itself:
+
+.. code-block:: text
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+final_report.tcl now keeps such obstructions. The GDS merge then stopped because the slice's
+GDS holds the reorder-buffer macro (fakeregfile_64x64), which the kit ships without a layout,
+while the top allowed only fakeram cells to stay empty; top.mk now allows ``fake.*``, as the
+slice does.
+
+The shares script on the final databases of both levels (``make shares``):
+
+.. code-block:: text
+
+   level         cells    cell um2    hold   hold um2  hold %     slvt  slvt %
+   tlr_slice     29348      4992.8    3944      287.5    5.76     3313   11.29
+   tlr_top       22797      2992.5    1795      130.9    4.37     2158    9.47
+   block        140189     22963.8   17571     1280.9    5.58    15410   10.99
+   L utilization: top 2992.5 + cache macros 3160.1 + 4 x slice content 6671.5 over the L core of 58892.5 um2 = 55.76%
+

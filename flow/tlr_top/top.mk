@@ -22,7 +22,8 @@ endif
 TOP_SLICE_SYNTH_ODB ?= $(TOP_SLICE_RESULTS)/1_synth.odb
 # placed views come without a layout, and the GDS then leaves the slice cells empty
 TOP_SLICE_GDS ?= $(wildcard $(TOP_SLICE_VIEWS)/tlr_slice.gds)
-TOP_GDS_ALLOW_EMPTY = fakeram.*$(if $(TOP_SLICE_GDS),,|tlr_slice)
+# the slice's GDS holds its reorder-buffer macro, which has no layout in the kit, as an empty cell
+TOP_GDS_ALLOW_EMPTY = fake.*$(if $(TOP_SLICE_GDS),,|tlr_slice)
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so it goes on the command line
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

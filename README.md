@@ -8,7 +8,7 @@ built in ASAP7 for 800 MHz at SS: a top level `tlr_top` with the dispatcher, the
 mask cache and the register port, around four instances of the hardened partition `tlr_slice`
 (walker, coverage decoder, reorder buffer, vertex gatherer, output stage), in an L-shaped outline.
 
-![routed slice: M2 to M6, vertex banks bottom left, reorder buffer right](runs/img/tlr_slice_routed.png)
+![routed block: the L with its M7 to M9 grid over the four slices, cache macros in the strip](runs/img/tlr_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the partition budgets in [doc/budgets.rst](doc/budgets.rst),
