@@ -232,13 +232,33 @@ estimates, because their views are typical only.
      - top-place.rst
    * - top-route
      - 0f406d9
-     - global route, detailed route running
-     - -178.9 (scan_en)
+     - GDS (flow 6cc8d48)
+     - -178.9 at global route (scan_en only)
      - n/a
-     - -13.0 (FF)
+     - -13.0 (FF) at global route
      - 0
-     - not run
-     - 22,797 cells, band 72.6%
+     - 0 router markers
+     - 22,797 cells, 2,992.5 um2, band 72.6%
+     - top-route.rst
+   * - top-signoff-layout
+     - 0f406d9
+     - signoff layout and timing checks of the routed top
+     - +71.3 (func), -3,262 (shift)
+     - n/a
+     - +3.0 (SS), -9.5 (FF)
+     - 0
+     - 0 routing violations; deck not run
+     - IR 2.51% VDD, 2.05% VSS; 194.1 mW
+     - top-route.rst
+   * - shares-final
+     - 0f406d9
+     - shares on both routed databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 140,189 cells, hold buffers 5.58%, SLVT 10.99%, L 55.76%
      - top-route.rst
    * - flat-timing
      - 0f406d9

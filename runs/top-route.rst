@@ -235,3 +235,30 @@ The shares script on the final databases of both levels (``make shares``):
    block        140189     22963.8   17571     1280.9    5.58    15410   10.99
    L utilization: top 2992.5 + cache macros 3160.1 + 4 x slice content 6671.5 over the L core of 58892.5 um2 = 55.76%
 
+
+Sign-off layout and timing checks
+---------------------------------
+
+``signoff run signoff/tlr_top.toml --only placement,macros,grid,routing,antenna,power,ir,corners,
+parasitics,slack,clocks,electrical,structure,crossings,sdc,constrained,exceptions -j 12`` on the
+routed top took under 5 minutes. Placement, macros, grid, routing (no violation, no net above M7),
+corners, parasitics, clocks (port skew 33 ps at SS, clock slew at most 49 ps), sdc, constrained
+and exceptions pass. Structure and crossings then passed once the constant and unread ports and
+the five crossings were listed in signoff/tlr_top.toml. The misses:
+
+.. code-block:: text
+
+   hold/func/FF  -0.00949 ns, u_read_arbiter/fill_data[66] to u_read_arbiter/rsp_data[66]; 96 of 8630 endpoints miss
+   setup/shift/SS  -3.262 ns, scan_in[20] to u_regs/held_wdata[17]/SI
+   output_setup/shift/SS  -3.172 ns, u_reset/regs_port_rst_n to scan_out[20]
+   slew/func/SS  790 pins over; worst u_regs/_2783_/A1 0.6248 ns (at most 0.32)
+   drop/VDD  2.5096 % (at most 2), 17.6 mV at u_mask_cache/u_data_low/u_ram
+   drop/VSS  2.0523 % (at most 2), 14.4 mV at u_slice2
+
+Setup in func passes with +71.3 ps at SS. The hold and slew misses are those that the skipped
+repair after global route would have mended, and go to the repair on the routed database
+(top-eco), which has not run. The shift misses come from the constraints: scan_in[20] and
+scan_out[20] belong to the reg_clk chain but are timed against clk, so the crossing bound
+applies to them. The drop is over the top's 2.0% share at the cache data macros on VDD and at
+S2 on VSS, and the M8 and M9 straps there need widening. Gate-level simulation, equivalence,
+DRC and LVS of the routed top were not run.

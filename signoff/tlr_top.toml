@@ -447,3 +447,53 @@ sources.VSS = [
   ["M9", 233.540, 139.600],
   ["M9", 233.540, 145.600],
 ]
+
+# ports that the function leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
+reason = "every read is one 32-byte beat at a 32-byte aligned address"
+
+[[allow]]
+what = "unread_input"
+names = ["bin_data[30]", "bin_data[31]", "bin_data[32]", "bin_data[33]", "bin_data[34]", "bin_data[35]", "bin_data[36]", "bin_data[37]", "bin_data[38]", "bin_data[39]", "bin_data[40]", "bin_data[41]", "bin_data[42]"]
+reason = "bits 42:30 of the bin descriptor are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]"]
+reason = "a read error is RRESP[1] (SLVERR or DECERR); OKAY and EXOKAY are treated alike"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.done", "u_regs.request"]
+reason = "the register-port request and the core's done flag each pass a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.core_sync1", "u_reset.core_sync2"]
+reason = "the core reset asserts asynchronously and is released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.reg_rdata"]
+reason = "the core holds the read word from before done until the next request, and the port register takes it only in the cycle in which the synchronized done sets reg_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_wdata", "u_regs.held_word", "u_regs.held_write"]
+reason = "address, write data and write flag are held from the request until the acknowledge, and the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_reset.regs_port_rst_n"]
+to = ["scan_out"]
+reason = "scan_out[20] ends the reg_clk scan chain and carries data only in scan shift"

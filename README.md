@@ -20,8 +20,9 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 The design is **not signed off**. The RTL is frozen (see the specification, section RTL freeze).
 The slice has been taken to GDS with its own clock tree and through a whole `signoff run`, which
 ends open on five checks (hold at FF, clock-pin slew, scan_en slew, two routing markers, IR drop).
-The top has its clock tree and a clean global route with the routed slice's views; its detailed
-route, GDS and whole sign-off run are not finished. Figures come from the runs named in the table
+The top is routed to GDS with the routed slice's views, with no router violation, and its layout
+and timing checks have been run; its whole sign-off run, DRC, LVS and the repair on the routed
+database are not done. Figures come from the runs named in the table
 and in [runs/README.rst](runs/README.rst), which gives each run's RTL commit; the flow scripts are
 those of this commit.
 
@@ -35,18 +36,19 @@ those of this commit.
 | setup at SS, slice (routed, extracted) | WNS 0 or better | +38.2 ps | slice-signoff |
 | hold, slice (routed, extracted) | 0 or better at SS and FF | -10.5 ps at FF on 197 scan inputs (open) | slice-signoff |
 | placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 | top-place-final |
-| setup at SS, top | WNS 0 or better | -178.9 ps at global route, all from scan_en (held at 0 in func) | top-route |
-| hold, top | 0 or better at SS and FF | -13.0 ps at FF on 27 endpoints at global route (open) | top-route |
+| setup at SS, top (routed, extracted) | WNS 0 or better | +71.3 ps in func; -3.26 ns in shift on the reg_clk chain's scan ports (open) | top-signoff-layout |
+| hold, top (routed, extracted) | 0 or better at SS and FF | +3.0 ps at SS, -9.5 ps at FF on 96 endpoints (open) | top-signoff-layout |
 | flat timing, both levels | setup and hold met at SS and FF | routed slice with the top after its tree: hold -12.2 ps SS, -10.5 ps FF (open) | flat-timing |
 | clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 404.3 ps SS, 266.2 ps FF | flat-timing |
 | skew, block-wide | at most 100 ps | 136.3 ps at SS, 91.2 ps at FF (open); 79.6 ps inside the slice | flat-timing, slice-signoff |
 | insertion inside a slice | at most 250 ps (plan), 200 ps first budget | mean 248 ps, 224 to 310 ps at SS | slice-route |
-| hold buffers | under 10% of cell area | 5.76% slice, 4.37% top, 5.58% block | slice-route, top-route |
-| SLVT share | at most 35% of cells | 11.29% slice, 9.47% top, 10.99% block | slice-route, top-route |
-| L utilization | 52% to start | 52.00% at placement (55.76% after the trees and repairs) | top-place-8, flat-timing |
+| hold buffers | under 10% of cell area | 5.76% slice, 4.37% top, 5.58% block | shares-final |
+| SLVT share | at most 35% of cells | 11.29% slice, 9.47% top, 10.99% block (140,189 cells) | shares-final |
+| L utilization | 52% to start | 52.00% at placement, 55.76% routed | top-place-final, shares-final |
 | band track use (M2, M4, M6) | at most 70% | 72.6% at the worst cut at global route (open) | top-route |
 | global-route overflow | none | 0 at both levels | slice-route, top-route |
-| static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS (open); top not run | slice-signoff |
+| routing violations, top | none | 0 (router and sign-off), GDS written; DRC deck not run | top-route, top-signoff-layout |
+| static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS; top 2.51% VDD, 2.05% VSS (open) | slice-signoff, top-signoff-layout |
 | DRC, routing markers, slice | none | 2 M4 spacing markers where vertex banks abut (open) | slice-signoff |
 | sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs |
 | bench runs | all pass | 10 of 10 | rtl-regs |
@@ -59,8 +61,10 @@ those of this commit.
 What is open is listed in [signoff/pending](signoff/pending), one row a check, with its reason.
 The main open items are:
 
-- the top's detailed route, GDS and whole sign-off run (IR drop, DRC, LVS and flat timing on the
-  routed top among them);
+- the top's whole sign-off run (DRC, LVS, gate-level simulation and equivalence), the repair on
+  its routed database for hold at FF (-9.5 ps) and the slew misses left by the skipped repair after
+  global route, the shift-mode timing of the reg_clk chain's scan ports, and IR drop over the top's
+  2.0% share at the cache data macros;
 - inside the slice, clock-pin slew up to 190 ps against 60 ps on 59 clock-gate driver nets, which
   also causes the FF hold misses, a scan_en slew 7 ps over its limit, two M4 spacing markers where
   the vertex banks abut, and IR drop over the slice's 0.5% share at the reorder-buffer macro;
