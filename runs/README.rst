@@ -280,6 +280,26 @@ estimates, because their views are typical only.
      - n/a
      - 4 of 4 and 21 of 21 chains
      - scan-shift.rst
+   * - flat-timing-final
+     - 0f406d9
+     - flat timing and clock report, routed levels
+     - +71.3 (SS)
+     - 0.0
+     - -29.8 (SS)
+     - n/a
+     - n/a
+     - hold -16.3 (FF); insertion at most 405.6 ps, skew 144.1 ps at SS, 85.9 ps at FF
+     - flat-timing.rst
+   * - scan-shift-final
+     - 0f406d9
+     - scan shift on the routed netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4 of 4 and 21 of 21 chains
+     - scan-shift.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 

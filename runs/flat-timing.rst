@@ -232,3 +232,51 @@ endpoints (23,737 SI and 5,112 D pins, 873 ports, the SRAM write-data pins). Sig
 level. The clock report leaves out the OCV derates, which flat timing applies. In flat timing the mean
 clock arrival that the port budgets count from includes the 23 SRAM clock pins among 34,147, which
 sign-off leaves out.
+
+Routed levels
+-------------
+
+With the routed top (its sign-off layout run's netlist and parasitics) and the routed slice
+(its whole sign-off run's netlist and parasitics under each of the four instances), ``make
+flat-timing clock-report`` gave at SS in the func mode:
+
+.. code-block:: text
+
+   setup WNS 71.3 ps, TNS 0.0 ps; hold WNS -29.8 ps, TNS -97.3 ps; unconstrained endpoints 0
+   group            setup_wns  setup_tns  fails   hold_wns   hold_tns  fails
+   inside u_slice0      237.2        0.0      0        0.5        0.0      0
+   top to slices        119.0        0.0      0       35.2        0.0      0
+   slices to top        139.8        0.0      0        9.9        0.0      0
+   inside top            71.3        0.0      0      -29.8      -97.3     33
+
+.. code-block:: text
+
+   clock insertion from the block clock pin, mode func, corner SS, without OCV derates (ps)
+   group                                              sinks      min     mean      max     skew
+   u_slice0                                            7678    281.7    342.7    401.1    119.4
+   u_slice3                                            7678    261.5    322.5    380.9    119.4
+   cache data macros                                      2    319.3    319.6    320.0      0.7
+   cache tag macro                                        1    310.4    310.4    310.4      0.0
+   top core registers                                  3382    336.1    367.3    405.6     69.5
+   slice port registers, top registers and macros      5749    306.5    352.8    405.6     99.1
+   FAIL: clk, block: skew 144.1 ps over 100 ps
+
+At FF:
+
+.. code-block:: text
+
+   setup WNS 301.7 ps, TNS 0.0 ps; hold WNS -16.3 ps, TNS -2691.7 ps; unconstrained endpoints 0
+   inside u_slice0      604.2        0.0      0      -10.5     -414.2    197
+   top to slices        328.0        0.0      0       15.4        0.0      0
+   slices to top        317.7        0.0      0        2.9        0.0      0
+   inside top           301.7        0.0      0      -16.3    -1030.6    207
+
+The slices miss hold at FF on the same 197 scan inputs as in their own sign-off run, and the top
+on 207 endpoints, 96 of which its own sign-off run also reports. The paths between the levels
+meet hold at both corners. At FF the insertion is at most 259.4 ps and the block skew 85.9 ps,
+within the limit. The
+block skew at SS fails because each slice's own tree spreads its registers over 119.4 ps; the
+slice port registers, the top's registers and the cache macros lie within 99.1 ps of each
+other. The hold misses at SS are all inside the top, at the cache SRAM address pins, whose
+fakeram views carry 10% derate in this run. Sign-off at the top level alone reads +3.0 ps of
+hold at SS, because it times the slices by their views.

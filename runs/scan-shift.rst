@@ -144,3 +144,13 @@ Not checked
 * Unknown bits in the full-block run, since Verilator has two states. The slice's chains
   were checked for them in Icarus.
 * The cache macros' contents and the kit's own clock gate model: a shift does not read them.
+
+Routed netlists
+---------------
+
+On the routed slice (its sign-off netlist, 29,353 cells) and the routed top with that netlist
+under its four instances (140,212 cells, from the top's sign-off layout run), ``make
+scan-shift`` passed every chain: 4 of 4 in the slice and 21 of 21 in the block, each with its
+traced length equal to the listing (1,918 or 1,919 flops in a slice chain, 845 in chains 16 to
+19, 80 in chain 20 on ``reg_clk``) and no bad bit. The only flops on no chain are the four
+reset-synchronizer flops in ``u_reset``, which have no scan twin.

@@ -38,9 +38,9 @@ those of this commit.
 | placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 | top-place-final |
 | setup at SS, top (routed, extracted) | WNS 0 or better | +71.3 ps in func; -3.26 ns in shift on the reg_clk chain's scan ports (open) | top-signoff-layout |
 | hold, top (routed, extracted) | 0 or better at SS and FF | +3.0 ps at SS, -9.5 ps at FF on 96 endpoints (open) | top-signoff-layout |
-| flat timing, both levels | setup and hold met at SS and FF | routed slice with the top after its tree: hold -12.2 ps SS, -10.5 ps FF (open) | flat-timing |
-| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 404.3 ps SS, 266.2 ps FF | flat-timing |
-| skew, block-wide | at most 100 ps | 136.3 ps at SS, 91.2 ps at FF (open); 79.6 ps inside the slice | flat-timing, slice-signoff |
+| flat timing, both levels | setup and hold met at SS and FF | setup +71.3 ps SS, +301.7 ps FF; hold -29.8 ps SS, -16.3 ps FF (open) | flat-timing-final |
+| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 405.6 ps at SS, 259.4 ps at FF | clock-report-final |
+| skew, block-wide | at most 100 ps | 144.1 ps at SS (open), 85.9 ps at FF; 119.4 ps inside each slice, 99.1 ps over slice port registers, top registers and macros | clock-report-final |
 | insertion inside a slice | at most 250 ps (plan), 200 ps first budget | mean 248 ps, 224 to 310 ps at SS | slice-route |
 | hold buffers | under 10% of cell area | 5.76% slice, 4.37% top, 5.58% block | shares-final |
 | SLVT share | at most 35% of cells | 11.29% slice, 9.47% top, 10.99% block (140,189 cells) | shares-final |
@@ -54,7 +54,7 @@ those of this commit.
 | bench runs | all pass | 10 of 10 | rtl-regs |
 | mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | rtl-regs |
 | line and branch coverage | 90% | 99.4% lines, 98.8% branches | rtl-regs |
-| scan shift through every chain | every chain shifts | 4 of 4 slice chains (routed), 21 of 21 block chains (top at global route) | scan-shift |
+| scan shift through every chain | every chain shifts | 4 of 4 slice chains, 21 of 21 block chains, on the routed netlists | scan-shift-final |
 | four-state run | no unknown control output after reset | none | four-state |
 | Murphi models | no error | read protocol 5,634,994 states, mask cache 957,861 states, no error | model |
 
@@ -68,7 +68,8 @@ The main open items are:
 - inside the slice, clock-pin slew up to 190 ps against 60 ps on 59 clock-gate driver nets, which
   also causes the FF hold misses, a scan_en slew 7 ps over its limit, two M4 spacing markers where
   the vertex banks abut, and IR drop over the slice's 0.5% share at the reorder-buffer macro;
-- block-wide skew (136 ps at SS against 100 ps), most of it the slice's own spread of 119 ps;
+- block-wide skew (144 ps at SS against 100 ps), most of it the slice's own spread of 119 ps, and
+  flat hold at SS inside the top (-29.8 ps at the cache SRAM address pins);
 - band track use at the worst cut, 72.6% against 70%.
 
 ## Building
