@@ -117,14 +117,14 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
      - Split of 0.5% in the slice and 2.0% in the top, bumps modeled as points over their pads with a VDD
        and a VSS bump over each macro group, M8 and M9 sized against peak density.
      - signoff ``ir`` at both levels, early grid analysis on the floorplan
-     - slice signoff ``ir`` (run slice-signoff): 1.30% on VDD and 1.23% on VSS against its 0.5% share, at the reorder-buffer macro (open); top not yet run
+     - slice signoff ``ir`` (run slice-signoff): 1.30% on VDD and 1.23% on VSS against its 0.5% share, at the reorder-buffer macro; top signoff ``ir`` (run top-signoff-layout) 2.51% on VDD at the cache data macro and 2.05% on VSS against its 2.0% (both open)
    * - R13
      - The fakeram's 50 ps hold at every corner costs about five buffers on each of about 2,050 SRAM
        inputs, half of the 10% hold-buffer allowance.
      - low
      - SRAM clock pins about 40 ps earlier than their driving registers, inside the skew budget.
      - hold-buffer area script, flat timing script at FF
-     - SRAM clock pins 40 to 60 ps ahead of their registers at SS (run slice-route); hold buffers 5.76% of the slice's cell area and 4.37% of the top's (runs slice-route, top-route)
+     - SRAM clock pins 40 to 60 ps ahead of their registers at SS (run slice-route); hold buffers 5.58% of the block's cell area (run shares-final); flat hold at FF -16.3 ps (open, run flat-timing-final)
    * - S1
      - Bases at any 8-byte alignment break the lane select. With ``index_base`` = 0x1000_0008, the triple
        of primitive 5 lies in the beat at 0x1000_0020, lane 2, but the top asks for 0x1000_0028 (not beat
@@ -145,7 +145,7 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
        macro balanced to it, to keep the port timing that the chip sees close to the budgets. The slice's
        tree needs about 250 ps, so the target is now about 400 ps.
      - signoff ``slack`` and ``clocks`` at both corners, flat timing script, clock report
-     - clock report (run flat-timing, routed slice with the top after its tree): insertion at most 404.3 ps at SS, skew 136.3 ps at SS against 100 ps (open); slice signoff ``slack`` setup +38.2 ps
+     - clock report on both routed levels (run flat-timing-final): insertion at most 405.6 ps at SS, skew 144.1 ps at SS against 100 ps (open), 85.9 ps at FF; flat setup +71.3 ps at SS
    * - S3
      - Software rewrites base set 1 for the next frame while a descriptor that selected it still has INDEX
        reads to send. Addresses formed from the live registers then mix the two frames.
