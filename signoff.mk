@@ -15,7 +15,7 @@ signoff: signoff-build
 
 signoff-build:
 	$(MAKE) --no-print-directory slice-views
-	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-final
 
 signoff-slice:
 	signoff run signoff/tlr_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tlr_slice

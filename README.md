@@ -22,9 +22,10 @@ The slice has been taken to GDS with its own clock tree and through a whole `sig
 ends open on five checks (hold at FF, clock-pin slew, scan_en slew, two routing markers, IR drop).
 The top is routed to GDS with the routed slice's views, with no router violation, and its layout
 and timing checks have been run; its whole sign-off run, DRC, LVS and the repair on the routed
-database are not done. Figures come from the runs named in the table
-and in [runs/README.rst](runs/README.rst), which gives each run's RTL commit; the flow scripts are
-those of this commit.
+database are not done. The figures below come from the runs named in the table and were gathered
+up to commit a6c89a5; [runs/README.rst](runs/README.rst) gives each run's RTL commit and flow
+commit. `make signoff` is written but has not yet been run from a clean checkout: the runs were
+made stage by stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,7 +50,7 @@ those of this commit.
 | global-route overflow | none | 0 at both levels | slice-route, top-route |
 | routing violations, top | none | 0 (router and sign-off), GDS written; DRC deck not run | top-route, top-signoff-layout |
 | static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS; top 2.51% VDD, 2.05% VSS (open) | slice-signoff, top-signoff-layout |
-| DRC, routing markers, slice | none | 2 M4 spacing markers where vertex banks abut (open) | slice-signoff |
+| DRC, routing markers, slice | none | DRC deck clean on the 36 of 117 windows that it drew; 2 M4 spacing markers where vertex banks abut (open) | slice-signoff |
 | sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs |
 | bench runs | all pass | 10 of 10 | rtl-regs |
 | mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | rtl-regs |
@@ -87,7 +88,8 @@ which `.ci/run` calls after installing what it lacks.
 | `make slice-cts slice-route slice-final` | the slice's clock tree, global route, detailed route, fill and GDS |
 | `make slice-views` | the slice's LEF, GDS and one Liberty view per corner, copied to `build/views` |
 | `make top-place` | tlr_top with the slice views through detailed placement (`build/flow/tlr_top`) |
-| `make top-cts top-route top-final top-eco` | the top's clock tree, global route, detailed route and GDS, and the repair on the routed database |
+| `make top-cts top-route top-final` | the top's clock tree, global route, detailed route and GDS |
+| `make top-eco` | the repair on the routed top (written, not yet run) |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the scripts below |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make flat-timing clock-report shares` | flat timing of both levels, the clock report, L utilization, hold-buffer and SLVT shares |
