@@ -329,6 +329,8 @@ Each figure names the run that made it. The records say what was read and what w
 
 A second ``make ci`` on a fresh clone, of commit adbf9ab (coverage and the four-state run
 added), passed in 18 min 46 s.
+A third, of commit bb4714c (both levels routed, crossings and allowed ports listed in the top's
+configuration), passed in 17 min 18 s.
 
 Whole signoff run of the slice
 ------------------------------
