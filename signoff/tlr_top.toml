@@ -2,10 +2,14 @@ include = "signoff/tlr_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the top's flow folder; another one, such as a trial repair, is judged with -D top_work=FOLDER
+[vars]
+top_work = "build/flow/tlr_top"
+
 [files]
-synth = "build/flow/tlr_top/results/asap7/tlr_top/base/1_synth.v"
-odb = "build/flow/tlr_top/results/asap7/tlr_top/base/6_final.odb"
-gds = "build/flow/tlr_top/results/asap7/tlr_top/base/6_final.gds"
+synth = "$top_work/results/asap7/tlr_top/base/1_synth.v"
+odb = "$top_work/results/asap7/tlr_top/base/6_final.odb"
+gds = "$top_work/results/asap7/tlr_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,7 +17,7 @@ sdc = ["constraints/tlr_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tlr_top.sdc"]
+sdc = ["constraints/tlr_top.sdc", "constraints/tlr_top_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -143,8 +143,12 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/route.done
 
 # Repairs on the routed database (eco.tcl) take 5_route.odb to 6_1_fill.odb, from which the final
 # report and the GDS are written again.
+# hold margin of the routed repair, and extra hold margin of the scan inputs (see eco.tcl), in ps
+export TOP_ECO_HOLD_MARGIN ?= 15
+export TOP_ECO_SCAN_IN_HOLD ?= 45
+
 $(TOP_STAMPS)/eco.key: FORCE $(TOP_STAMPS)/final.key
-	$(call top_key,$@,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.key)
+	$(call top_key,$@,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.key,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SCAN_IN_HOLD))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
