@@ -73,6 +73,9 @@ Units
        straight from the slice ports. Each cycle it grants one mask request into the cache's macro address,
        unless a fill holds the macros, and one read, each by its own round robin, and returns a credit to
        the slice for each pop. The cache's fills take part in the read round robin as a fifth source.
+       Each round robin grants the lowest requester above the one it granted last, else the lowest
+       requester, and after reset starts from requester 0, so a requester that was granted is not
+       granted again while another waits.
        A granted read passes a grant register, then the base select and a 14-bit add of the low address
        bits, then a 21-bit carry increment into a two-entry AR output buffer. ``m_axi_arready`` only moves
        the buffer's read pointer, so no stall path starts at the port. R beats are registered at the port

@@ -250,6 +250,16 @@ estimates, because their views are typical only.
      - 0 routing violations; deck not run
      - IR 2.51% VDD, 2.05% VSS; 194.1 mW
      - top-route.rst
+   * - top-signoff-1
+     - 0f406d9
+     - whole signoff run of the routed top
+     - +71.3 (func), -3,262 (shift)
+     - n/a
+     - +3.0 (SS), -9.5 (FF)
+     - 0
+     - deck clean on 168 of 840 windows; 0 routing violations; LVS traced clean
+     - 790 slew misses; IR 2.51% VDD, 2.05% VSS; 194.1 mW
+     - top-signoff.rst
    * - shares-final
      - 0f406d9
      - shares on both routed databases

@@ -28,7 +28,8 @@ to fail on its mutant, built into a copy of the RTL, and to pass on the real one
    PASS  bench        14 of 14 items passed
    PASS  mutants      28 of 30 caught (all), 20 of 20 caught (control), 1 proved equivalent
 
-Survivors 13 and 19 remain, and no port shows them. A slice pushes a mask request only
+Survivors 13 and 19 remained at this point, and no run of the bench showed them (the mask
+arbitration case below now catches 19). A slice pushes a mask request only
 when it has none outstanding, and its queue pops the request at the lookup, so the mask
 queue never holds a second entry and entry 2 is unreachable (13). A mask grant that
 returns to the lowest requester after slice 0 instead of the next one changes only the
@@ -50,3 +51,95 @@ The first figure of 992 came from a bench whose trees were alike across seeds (a
 Verilator 5.046 fault passes a function call given as a constructor argument as zero);
 with the work-around the lower of the two workload phases gives 970. The almost-no-hit
 phase is memory-bound at one beat a cycle.
+
+Mask arbitration case (on c15326f)
+----------------------------------
+
+Survivor 19 does show at the ports once two mask requests are made to wait together. The random
+run now ends with a directed case. Three slices each take a one-bin descriptor on a tree of their
+own, steered by SLICE_ENABLE, and their root fills are held, so that the root lookups are granted in
+the order blocker, rival, last. The root fills of the last and rival slices are then returned one
+cycle apart, and their middle-mask requests, which miss on different lines, follow one cycle apart.
+The fill beat of the blocker takes the lookup slot at an offset swept from 1 cycle to the time of
+the unblocked middle-mask fill read (13 offsets, and one trial with the blocking beat late). With
+the read path idle a fill read follows its lookup by a fixed time, so the order of the two
+middle-mask fill reads is the grant order, and the earliest read of each request over all trials
+bounds the cycle from which it waits. The case reads only the block's ports, so it also acts in the
+mutant runs, which simulate the flattened netlist.
+
+The Mittenwald-TLR Specification (section Units, read arbiter) defines the mask grant as a round
+robin and gives neither the first slice nor the direction. The case therefore checks what every
+round robin guarantees: a slice that was granted last is not granted again while another slice
+waits. It fails when both requests waited together and the last slice was granted first, and it
+fails when no offset left them waiting together. Seed 1 runs slices 0, 1 and 3 as last, rival and
+blocker, and seed 2 runs slices 2, 1 and 3. In both, the RTL makes the two requests wait together at
+offset 5 and grants the rival first (fill reads 15 and 14 cycles after the release).
+
+Each failure was seen once, with the bench built against a copy of the RTL or of the bench in a
+scratch folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Bad input
+     - Run
+     - Message
+   * - mutant 19 applied by hand (``last_grant[0]`` of ``u_mask_select`` held at 0)
+     - random, seed 1
+     - ``mask arbitration, slices 0 1 3: slice 0 was granted again before slice 1, which was
+       waiting (offset 5, fill reads 14 and 15 cycles after the release)``
+   * - mask select whose first search includes the slice granted last
+     - random, seed 2
+     - ``mask arbitration, slices 2 1 3: slice 2 was granted again before slice 1, which was
+       waiting (offset 5, fill reads 14 and 15 cycles after the release)``
+   * - bench returning the rival's root fill three cycles after the last slice's
+     - random, seed 1
+     - ``mask arbitration, slices 0 1 3: no offset left both middle-mask requests waiting
+       together``
+
+Survivor 13 cannot be reached, so no test is written for it. ``write_here[2]`` is
+``push & ~kept[2] & kept[1]``, and the mutant holds it at 0, which makes a difference only when a
+push meets a queue that still holds two entries after the cycle's pop (``kept[1]`` at 1). The walker
+fires a mask request only while ``mask_port_free`` (``!mask_outstanding | msk_valid_q``) is 1, that
+is, once its previous request has been answered. The cache answers a slice only for a lookup of that
+slice, and the lookup is the cycle in which the arbiter pops the request (``mask_pop`` and
+``lookup_valid`` in one cycle), so the answer always comes after the pop. Every push therefore meets
+an empty queue, ``occupied`` is 0000 or 0001, and ``write_here[3:1]`` is always 0. Around a core
+reset the slices enter and leave reset one cycle after the arbiter, so a push in the slice's extra
+cycle meets a queue held in reset, and after the release the walker starts with ``mreq_valid`` at 0.
+A copy of the queue that raised an error on any push into a non-empty queue, or on ``occupied[1]``,
+passed all ten runs, and the same copy with the condition inverted failed at the first push.
+
+``signoff run signoff/tlr_top.toml --only lock,design,bench -j 2 --out build/signoff/tb_mut_bench``
+and then ``--only bench,mutants -j 3 --out build/signoff/tb_mut_mutants`` gave:
+
+.. code-block:: text
+
+   tb_mut_bench
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  bench        14 of 14 items passed, 125 s
+   tb_mut_mutants
+   PASS  bench        14 of 14 items passed, 133 s
+   PASS  mutants      2 of 2 items passed, 874 s
+     all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+     control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+     note: survivor 13 (all): rtl/top/tlr_mask_queue.v:24 ... kept[2] stuck at 1
+
+Mutant 19 is now caught by ``test=random,seed=1``.
+
+===========================  ======  ================  ================
+Figure                       Goal    Before            Now
+===========================  ======  ================  ================
+runs passing                 10      10                10
+mutants caught (all)         26/30   28/30             29/30
+mutants caught (control)     14/20   20/20             20/20
+random run cycles (seed 1)           28,344            34,960
+random run cycles (seed 2)           33,992            40,816
+bench time (10 runs)         40 s    26.3 s            31.8 s and 33.8 s
+===========================  ======  ================  ================
+
+The bench times were taken on a loaded machine, where the eight runs that did not change took 15 to
+17% longer than before (25.3 s and 25.9 s against 22.1 s). The case adds about 6,700 cycles to each
+random run.

@@ -510,6 +510,15 @@ module tlr_tb;
   int unsigned latest_issue_returned = 0;
   int unsigned reordered_returns = 0;
   int unsigned stalled_beats = 0;
+  bit hold_fills = 1'b0;
+
+  typedef struct {
+    longint at;
+    logic [39:0] address;
+  } ar_note_t;
+
+  ar_note_t ar_notes[$];
+  bit ar_notes_on = 1'b0;
 
   function automatic int next_latency();
     case (latency_mode)
@@ -577,9 +586,34 @@ module tlr_tb;
       entry.response = chance(exokay_percent) ? 2'd1 : 2'd0;
     end
     entry.due = cycle + longint'(next_latency()) - 1;
+    if (hold_fills && source == 3'd4) begin
+      entry.due = cycle + 64'd1000000;
+    end
+    if (ar_notes_on) begin
+      ar_notes.push_back('{cycle, address});
+    end
     reads_issued++;
     entry.issue = reads_issued;
     reads_pending.push_back(entry);
+  endfunction
+
+  function automatic bit fill_waiting(input logic [39:0] address);
+    foreach (reads_pending[i]) begin
+      if (reads_pending[i].address == address && reads_pending[i].id[7:5] == 3'd4) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void release_fill(input logic [39:0] address, input longint due);
+    foreach (reads_pending[i]) begin
+      if (reads_pending[i].address == address && reads_pending[i].id[7:5] == 3'd4) begin
+        reads_pending[i].due = due;
+        return;
+      end
+    end
+    fail($sformatf("no held mask fill of line %010h to release", address));
   endfunction
 
   function automatic void finish_read(input read_entry_t entry);
@@ -1318,6 +1352,153 @@ module tlr_tb;
     all_ready(0);
     check_counters("random");
     check_status_idle();
+    if (seed % 2 == 1) begin
+      mask_arbitration(0, 1, 3);
+    end else begin
+      mask_arbitration(2, 1, 3);
+    end
+    reg_put(REG_CONTROL, 32'h0000000f);
+  endtask
+
+  // mask request round robin
+  tree_shape empty_tree = null;
+  tree_shape last_tree = null;
+  tree_shape rival_tree = null;
+
+  task automatic arbitration_steer(input int slice, input int tag, input tree_shape tree, input string what);
+    int waited;
+    reg_put(REG_CONTROL, 32'(1) << slice);
+    send(descriptor_word(1'b0, 0, tag, 16'h0001, tree.base));
+    waited = 0;
+    while (!fill_waiting(tree.base)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: no root fill from slice %0d", what, slice));
+        return;
+      end
+    end
+  endtask
+
+  // The blocking fill beat comes late when offset is 0.
+  task automatic arbitration_trial(input int last, input int rival, input int blocker, input int offset,
+                                   output longint last_read, output longint rival_read);
+    string what;
+    longint start;
+    logic [39:0] last_line;
+    logic [39:0] rival_line;
+    what = $sformatf("mask arbitration, slices %0d %0d %0d, offset %0d", last, rival, blocker, offset);
+    last_line = last_tree.base + 40'd32;
+    rival_line = rival_tree.base + 40'd32;
+    send(descriptor_word(1'b1, 0, 0, 16'h0000, empty_tree.base));
+    wait_idle(10000, what);
+
+    // root lookups in the order blocker, rival, last
+    hold_fills = 1'b1;
+    arbitration_steer(blocker, 1, empty_tree, what);
+    arbitration_steer(rival, 2, rival_tree, what);
+    arbitration_steer(last, 3, last_tree, what);
+
+    // root answers one cycle apart, then the blocking fill beat
+    @(posedge clk);
+    start = cycle + 4;
+    ar_notes.delete();
+    ar_notes_on = 1'b1;
+    release_fill(last_tree.base, start);
+    release_fill(rival_tree.base, start + 1);
+    release_fill(empty_tree.base, offset > 0 ? start + 1 + longint'(offset) : start + 400);
+    hold_fills = 1'b0;
+    wait_idle(10000, what);
+    ar_notes_on = 1'b0;
+
+    // middle-mask fill reads, counted from the release
+    last_read = -1;
+    rival_read = -1;
+    foreach (ar_notes[i]) begin
+      if (ar_notes[i].address == last_line && last_read < 0) begin
+        last_read = ar_notes[i].at - start;
+      end
+      if (ar_notes[i].address == rival_line && rival_read < 0) begin
+        rival_read = ar_notes[i].at - start;
+      end
+    end
+    if (last_read < 0 || rival_read < 0) begin
+      fail($sformatf("%s: a middle-mask fill is missing", what));
+    end
+  endtask
+
+  // Slice last has the latest root lookup. The fill beat of slice blocker takes the lookup slot at a swept
+  // offset, so that at one offset the middle-mask requests of last and rival wait together, and the round
+  // robin must then grant rival first. With the read path idle a fill read follows its lookup by a fixed
+  // time, so the earliest read of each request over all offsets bounds the cycle from which it waits.
+  task automatic mask_arbitration(input int last, input int rival, input int blocker);
+    longint last_read [$];
+    longint rival_read [$];
+    longint last_time;
+    longint rival_time;
+    longint last_first;
+    longint rival_first;
+    longint waiting_both;
+    int together;
+    string what;
+    what = $sformatf("mask arbitration, slices %0d %0d %0d", last, rival, blocker);
+    if (empty_tree == null) begin
+      empty_tree = add_tree(tree_slot(40));
+      empty_tree.root_fixed_on = 1'b1;
+      empty_tree.root_fixed = 64'd0;
+      last_tree = add_tree(tree_slot(41));
+      last_tree.root_fixed_on = 1'b1;
+      last_tree.root_fixed = 64'h20;
+      last_tree.mid_fixed_on[5] = 1'b1;
+      last_tree.mid_fixed[5] = 64'h200;
+      rival_tree = add_tree(tree_slot(42));
+      rival_tree.root_fixed_on = 1'b1;
+      rival_tree.root_fixed = 64'h20;
+      rival_tree.mid_fixed_on[5] = 1'b1;
+      rival_tree.mid_fixed[5] = 64'h200;
+    end
+    latency_mode = 0;
+    latency_fixed = 20;
+    pick_random = 1'b0;
+    ar_ready_percent = 100;
+    all_ready(0);
+
+    arbitration_trial(last, rival, blocker, 0, last_time, rival_time);
+    last_read.push_back(last_time);
+    rival_read.push_back(rival_time);
+    for (int offset = 1; offset <= last_read[0] && offset < 40; offset++) begin
+      arbitration_trial(last, rival, blocker, offset, last_time, rival_time);
+      last_read.push_back(last_time);
+      rival_read.push_back(rival_time);
+    end
+
+    last_first = last_read[0];
+    rival_first = rival_read[0];
+    foreach (last_read[i]) begin
+      if (last_read[i] < last_first) begin
+        last_first = last_read[i];
+      end
+      if (rival_read[i] < rival_first) begin
+        rival_first = rival_read[i];
+      end
+    end
+    waiting_both = last_first > rival_first ? last_first : rival_first;
+    together = 0;
+    foreach (last_read[i]) begin
+      if ((last_read[i] < rival_read[i] ? last_read[i] : rival_read[i]) >= waiting_both) begin
+        together++;
+        note($sformatf("%s: both requests wait at offset %0d, fill reads %0d and %0d cycles after the release",
+                       what, i, last_read[i], rival_read[i]));
+        if (last_read[i] < rival_read[i]) begin
+          fail($sformatf("%s: slice %0d was granted again before slice %0d, which was waiting (offset %0d, fill reads %0d and %0d cycles after the release)",
+                         what, last, rival, i, last_read[i], rival_read[i]));
+        end
+      end
+    end
+    if (together == 0) begin
+      fail($sformatf("%s: no offset left both middle-mask requests waiting together", what));
+    end
+    note($sformatf("%s: %0d offsets, %0d with both requests waiting", what, last_read.size(), together));
   endtask
 
   // group contexts and base binding
