@@ -35,6 +35,6 @@ handoff: signoff-build
 	mkdir -p $(HANDOFF)/tlr_top $(HANDOFF)/tlr_slice
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \
 	  $(HANDOFF)/tlr_top/
-	cp constraints/tlr_top.sdc constraints/tlr_top_shift.sdc $(HANDOFF)/tlr_top/
+	cp constraints/tlr_top.sdc $(HANDOFF)/tlr_top/
 	cp build/views/tlr_slice.lef build/views/tlr_slice.gds build/views/tlr_slice_*.lib $(HANDOFF)/tlr_slice/
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.sdc $(HANDOFF)/tlr_slice/

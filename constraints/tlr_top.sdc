@@ -87,12 +87,27 @@ set_output_delay {*}$core_edge -max [core_budget 625] $triangle_out
 set_output_delay {*}$core_edge -min 0 $triangle_out
 
 # test
-set test_in [get_ports {test_mode scan_en scan_in[*]}]
-set test_out [get_ports {scan_out[*]}]
+# Chains 0 to 19 shift on clk. Chain 20 stitches the register-port flops and shifts on reg_clk,
+# so its ports are timed against reg_clk, with the same 40% budget.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set test_in [get_ports [concat {test_mode scan_en} $clk_scan_in]]
+set test_out [get_ports $clk_scan_out]
 set_input_delay {*}$core_edge -max $other_budget $test_in
 set_input_delay {*}$core_edge -min 0 $test_in
 set_output_delay {*}$core_edge -max $other_budget $test_out
 set_output_delay {*}$core_edge -min 0 $test_out
+
+set register_chain_in [get_ports {scan_in[20]}]
+set register_chain_out [get_ports {scan_out[20]}]
+set_input_delay {*}$reg_edge -max $register_budget $register_chain_in
+set_input_delay {*}$reg_edge -min 0 $register_chain_in
+set_output_delay {*}$reg_edge -max $register_budget $register_chain_out
+set_output_delay {*}$reg_edge -min 0 $register_chain_out
 
 # register port
 # reg_rst_n is timed as an input of this interface, because its assertion reaches

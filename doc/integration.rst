@@ -119,7 +119,5 @@ estimates, because the macros' Liberty views are typical-only.
      - parasitics of each level at both corners
    * - SDC
      - the flow's written constraints of the routed block (``6_final.sdc``, scan enable left
-       free), and the mode constraints: ``tlr_top.sdc`` read with the environment variable
-       ``SIGNOFF_MODE`` set to ``func`` or ``shift``, and in ``shift`` also
-       ``tlr_top_shift.sdc``, which times the register-port chain's scan ports against
-       ``reg_clk``
+       free), and the mode constraints ``tlr_top.sdc``, read with the environment variable
+       ``SIGNOFF_MODE`` set to ``func`` or ``shift``

@@ -76,6 +76,28 @@ top's constraints times every scan port against clk, and the clk to reg_clk cros
    setup/shift/SS  -3.262 ns, scan_in[20] to u_regs/held_wdata[17]$_DFFE_PP_/SI
    output_setup/shift/SS  -3.172 ns, u_reset/regs_port_rst_n$_DFF_P_/QN to scan_out[20]
 
-constraints/tlr_top_shift.sdc, read after the top's constraints in shift only, times the two
-ports against reg_clk with the same 40% budget. The flow does not read it, so the routed
-database stands.
+A first fix, a second constraints file read in shift only that set the two ports' delays again
+against reg_clk, stopped sign-off's sdc and slack checks:
+
+.. code-block:: text
+
+   Error: constraints/tlr_top_shift.sdc:16: scan_in[20] already has an input delay with a
+   reference pin, which OpenSTA can't replace or unset: leave the port out of the earlier
+   set_input_delay
+
+The test section of the top's constraints now times chains 0 to 19 against clk and chain 20's
+ports against reg_clk, with the same 40% budget, in both modes. A run of the timing checks on the
+same routed database with these constraints (top-shift-sdc, ``--only
+slack,sdc,exceptions,constrained``) passed sdc, exceptions and constrained, and every setup item
+of both modes:
+
+.. code-block:: text
+
+   setup/shift/SS pass 0.23095 ns, u_regs/held_word[0]$_DFFE_PP_/QN to u_regs/triangles[5]$_SDFF_PP0_/D
+   setup/shift/FF pass 0.61399 ns
+   OPEN  slack        44 of 48 items passed, 92 s
+         (hold at TT and FF in both modes, as before)
+
+The flow reads these constraints too, so ``make`` builds the top again from synthesis; the routed
+database judged here was built with the earlier ones, which differ only in the clock that chain
+20's two ports refer to.

@@ -17,7 +17,7 @@ sdc = ["constraints/tlr_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tlr_top.sdc", "constraints/tlr_top_shift.sdc"]
+sdc = ["constraints/tlr_top.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -97,8 +97,12 @@ foreach net [$block getNets] {
 }
 puts "new, resized or moved cells: $changed_insts; nets routed again: $routed_nets"
 global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_repaired.odb
+
+# The full route after this repair kept a single marker from its 8th pass to its 16th, at about
+# 12 minutes a pass, and the router's default runs 64 passes, so it stops after 20.
 source $::env(TLR_ROOT)/flow/tlr_top/pre_detail_route.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
