@@ -67,7 +67,7 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
      - high
      - Every ``tlr_clock_gate`` opens while its local reset is asserted.
      - signoff ``gatesim`` (random starts and all ones), four-state script, bench ``test=core_reset``
-     - bench run ``core_reset`` passes, ``make four-state`` passes with no unknown control output (runs/four-state.rst); gatesim not yet run
+     - bench run ``core_reset`` passes, ``make four-state`` passes with no unknown control output (runs/four-state.rst); signoff ``gatesim`` passes every run from three random starts and all ones at both levels (runs slice-signoff, top-signoff-1)
    * - R7
      - Ports keep handshaking for up to three edges after ``rst_n`` falls. A descriptor is accepted and
        dropped, ARVALID stays high in reset, and up to three triangles leave.
@@ -100,7 +100,7 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
      - S2 and S3's triangle pins at the channel ends on M3, M5 and M7, register and test pins under S1 on
        M7, and a 5 um west margin for the port buffers and reset gates of S0 and S1.
      - ``flow/check/floorplan_top`` (after top placement, pin density), signoff ``electrical`` at the top
-     - floorplan rules on the placed top (run top-tall2): worst edge 16.4% of its tracks; with the M7 adjustment at 0 and the pins kept off the supply straps, global route has no overflow (run top-route); signoff ``electrical`` at the top not yet run
+     - floorplan rules on the placed top (run top-tall2): worst edge 16.4% of its tracks; with the M7 adjustment at 0 and the pins kept off the supply straps, global route has no overflow (run top-route); signoff ``electrical`` at the top (run top-signoff-1): every port meets a buffer and capacitance passes, slew is open on 790 inner pins
    * - R11
      - The macros leave no room for halos. Four vertex banks in a column take 86.4 um of a slice about
        90 um tall, and the cache macros take 41.8 um of a 55 um strip with all their pins on one edge.
@@ -117,7 +117,7 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
      - Split of 0.5% in the slice and 2.0% in the top, bumps modeled as points over their pads with a VDD
        and a VSS bump over each macro group, M8 and M9 sized against peak density.
      - signoff ``ir`` at both levels, early grid analysis on the floorplan
-     - slice signoff ``ir`` (run slice-signoff): 1.30% on VDD and 1.23% on VSS against its 0.5% share, at the reorder-buffer macro; top signoff ``ir`` (run top-signoff-layout) 2.51% on VDD at the cache data macro and 2.05% on VSS against its 2.0% (both open)
+     - slice signoff ``ir`` (run slice-signoff): 1.30% on VDD and 1.23% on VSS against its 0.5% share, at the reorder-buffer macro; top signoff ``ir`` (run top-signoff-1) 2.51% on VDD at the cache data macro and 2.05% on VSS against its 2.0% (both open)
    * - R13
      - The fakeram's 50 ps hold at every corner costs about five buffers on each of about 2,050 SRAM
        inputs, half of the 10% hold-buffer allowance.

@@ -260,6 +260,56 @@ estimates, because their views are typical only.
      - deck clean on 168 of 840 windows; 0 routing violations; LVS traced clean
      - 790 slew misses; IR 2.51% VDD, 2.05% VSS; 194.1 mW
      - top-signoff.rst
+   * - top-shift-sdc
+     - 0f406d9
+     - signoff slack, sdc, exceptions, constrained on the routed top, constraints of 9afd16a
+     - +71.3 (func), +231.0 (shift)
+     - n/a
+     - +3.0 (SS), -9.5 (FF)
+     - n/a
+     - n/a
+     - chain 20 against reg_clk
+     - top-signoff.rst
+   * - top-eco-1
+     - 0f406d9
+     - routed repair: placement check failed
+     - n/a
+     - n/a
+     - +15.0 in its own timing
+     - n/a
+     - n/a
+     - slew 790 to 565, 1,931 hold buffers; 69 overlaps
+     - top-eco.rst
+   * - top-eco-2
+     - 0f406d9
+     - routed repair, route around it stopped
+     - +71.3 in its own timing
+     - n/a
+     - +15.0 in its own timing
+     - n/a
+     - 418,892 markers halfway through the first pass
+     - slew 790 to 82, 222 buffers, 1,931 hold buffers
+     - top-eco.rst
+   * - top-eco-3
+     - 0f406d9
+     - routed repair, full reroute stopped in pass 16
+     - +71.3 in its own timing
+     - n/a
+     - +15.0 in its own timing
+     - n/a
+     - 1 router marker from pass 8 on
+     - as top-eco-2
+     - top-eco.rst
+   * - tb-mut-mutants
+     - 0f406d9
+     - signoff bench and mutants with the mask-arbitration case
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 29 of 30, 20 of 20; bench 10 of 10
+     - bench-mutants.rst
    * - shares-final
      - 0f406d9
      - shares on both routed databases

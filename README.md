@@ -18,14 +18,21 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see the specification, section RTL freeze).
-The slice has been taken to GDS with its own clock tree and through a whole `signoff run`, which
-ends open on five checks (hold at FF, clock-pin slew, scan_en slew, two routing markers, IR drop).
-The top is routed to GDS with the routed slice's views, with no router violation, and its layout
-and timing checks have been run; its whole sign-off run, DRC, LVS and the repair on the routed
-database are not done. The figures below come from the runs named in the table and were gathered
-up to commit a6c89a5; [runs/README.rst](runs/README.rst) gives each run's RTL commit and flow
-commit. `make signoff` is written but has not yet been run from a clean checkout: the runs were
-made stage by stage.
+Both levels have been taken to GDS and through a whole `signoff run`. The slice's run ends open
+on five checks (hold at FF, clock-pin slew, scan_en slew, two routing markers, IR drop). The top's
+whole run (top-signoff-1) passes gate-level simulation, equivalence with the synthesized netlist
+and with the RTL, LVS (metal traced to the cells' pins, since the kit has no LVS deck) and DRC (no
+judged marker in the 168 of 840 windows that it drew), and is open on hold at FF (-9.5 ps), slew
+(790 pins), IR drop (2.51%) and the open slice run. The repair on the routed top (`make top-eco`)
+mended hold and slew in its own timing, but its full reroute kept one marker for eight passes
+and was stopped, so it is not in the routed top.
+
+The figures below come from the runs named in the table, gathered up to commit 9afd16a;
+[runs/README.rst](runs/README.rst) gives each run's RTL commit. Both routed levels come from RTL
+0f406d9. The top's constraints changed after its routed database was built: chain 20's scan ports
+now refer to reg_clk, and a timing run with them on the same database (top-shift-sdc) passes
+setup in shift. `make` therefore builds the top again from synthesis. `make signoff` is written
+but has not yet been run from a clean checkout: the runs were made stage by stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,8 +44,9 @@ made stage by stage.
 | setup at SS, slice (routed, extracted) | WNS 0 or better | +38.2 ps | slice-signoff |
 | hold, slice (routed, extracted) | 0 or better at SS and FF | -10.5 ps at FF on 197 scan inputs (open) | slice-signoff |
 | placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 | top-place-final |
-| setup at SS, top (routed, extracted) | WNS 0 or better | +71.3 ps in func; -3.26 ns in shift on the reg_clk chain's scan ports (open) | top-signoff-layout |
-| hold, top (routed, extracted) | 0 or better at SS and FF | +3.0 ps at SS, -9.5 ps at FF on 96 endpoints (open) | top-signoff-layout |
+| setup at SS, top (routed, extracted) | WNS 0 or better | +71.3 ps in func, +231 ps in shift | top-signoff-1, top-shift-sdc |
+| hold, top (routed, extracted) | 0 or better at SS and FF | +3.0 ps at SS, -9.5 ps at FF on 96 endpoints (open) | top-signoff-1 |
+| slew, both levels (routed) | at most 320 ps | slice 327 ps at 16 clock-gate enables (open); top 790 pins over at SS, up to 625 ps (open) | slice-signoff, top-signoff-1 |
 | flat timing, both levels | setup and hold met at SS and FF | setup +71.3 ps SS, +301.7 ps FF; hold -29.8 ps SS, -16.3 ps FF (open) | flat-timing-final |
 | clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 405.6 ps at SS, 259.4 ps at FF | clock-report-final |
 | skew, block-wide | at most 100 ps | 144.1 ps at SS (open), 85.9 ps at FF; 119.4 ps inside each slice, 99.1 ps over slice port registers, top registers and macros | clock-report-final |
@@ -48,12 +56,13 @@ made stage by stage.
 | L utilization | 52% to start | 52.00% at placement, 55.76% routed | top-place-final, shares-final |
 | band track use (M2, M4, M6) | at most 70% | 72.6% at the worst cut at global route (open) | top-route |
 | global-route overflow | none | 0 at both levels | slice-route, top-route |
-| routing violations, top | none | 0 (router and sign-off), GDS written; DRC deck not run | top-route, top-signoff-layout |
-| static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS; top 2.51% VDD, 2.05% VSS (open) | slice-signoff, top-signoff-layout |
+| routing violations and DRC, top | none | 0 routing violations; DRC deck clean on the 168 of 840 windows drawn | top-signoff-1 |
+| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-1 |
+| static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS; top 2.51% VDD, 2.05% VSS (open) | slice-signoff, top-signoff-1 |
 | DRC, routing markers, slice | none | DRC deck clean on the 36 of 117 windows that it drew; 2 M4 spacing markers where vertex banks abut (open) | slice-signoff |
 | sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs |
-| bench runs | all pass | 10 of 10 | rtl-regs |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | rtl-regs |
+| bench runs | all pass | 10 of 10 | rtl-regs, top-signoff-1 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is unreachable, see runs/bench-mutants.rst) | tb-mut-mutants |
 | line and branch coverage | 90% | 99.4% lines, 98.8% branches | rtl-regs |
 | scan shift through every chain | every chain shifts | 4 of 4 slice chains, 21 of 21 block chains, on the routed netlists | scan-shift-final |
 | four-state run | no unknown control output after reset | none | four-state |
@@ -62,15 +71,15 @@ made stage by stage.
 What is open is listed in [signoff/pending](signoff/pending), one row a check, with its reason.
 The main open items are:
 
-- the top's whole sign-off run (DRC, LVS, gate-level simulation and equivalence), the repair on
-  its routed database for hold at FF (-9.5 ps) and the slew misses left by the skipped repair after
-  global route, the shift-mode timing of the reg_clk chain's scan ports, and IR drop over the top's
-  2.0% share at the cache data macros;
+- on the top, hold at FF (-9.5 ps) and the slew misses, which the routed repair mends once its
+  route completes, and IR drop over the top's 2.0% share, which lies in the cache strip (10 to
+  17.6 mV there, at most 4.5 mV elsewhere) and needs more M5 to M7 strap metal over it;
 - inside the slice, clock-pin slew up to 190 ps against 60 ps on 59 clock-gate driver nets, which
   also causes the FF hold misses, a scan_en slew 7 ps over its limit, two M4 spacing markers where
   the vertex banks abut, and IR drop over the slice's 0.5% share at the reorder-buffer macro;
 - block-wide skew (144 ps at SS against 100 ps), most of it the slice's own spread of 119 ps, and
-  flat hold at SS inside the top (-29.8 ps at the cache SRAM address pins);
+  flat hold at SS on the scan inputs of the top's chains (-29.8 ps), whose port budgets refer to
+  the mean clock arrival over both levels;
 - band track use at the worst cut, 72.6% against 70%.
 
 ## Building
@@ -89,7 +98,7 @@ which `.ci/run` calls after installing what it lacks.
 | `make slice-views` | the slice's LEF, GDS and one Liberty view per corner, copied to `build/views` |
 | `make top-place` | tlr_top with the slice views through detailed placement (`build/flow/tlr_top`) |
 | `make top-cts top-route top-final` | the top's clock tree, global route, detailed route and GDS |
-| `make top-eco` | the repair on the routed top (written, not yet run) |
+| `make top-eco` | the repair on the routed top: hold, slew and a full reroute (its route has not yet completed) |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the scripts below |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make flat-timing clock-report shares` | flat timing of both levels, the clock report, L utilization, hold-buffer and SLVT shares |
