@@ -391,6 +391,8 @@ A second ``make ci`` on a fresh clone, of commit adbf9ab (coverage and the four-
 added), passed in 18 min 46 s.
 A third, of commit bb4714c (both levels routed, crossings and allowed ports listed in the top's
 configuration), passed in 17 min 18 s.
+A fourth, of commit c0c4c47 (the mask-arbitration case in the bench, chain 20's scan ports against
+reg_clk in the top's constraints), passed in 18 min 42 s with an empty environment and HOME.
 
 Whole signoff run of the slice
 ------------------------------
