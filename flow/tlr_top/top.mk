@@ -66,7 +66,7 @@ endef
 # a setting of config.mk, for the scripts that run outside the flow
 top_setting = $(shell sed -n 's/^export $(1) = //p' $(TOP_FLOW)/config.mk)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-band top-image top-check top-abstract top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-band top-ir top-image top-check top-abstract top-clean FORCE
 
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
@@ -166,6 +166,14 @@ top-band: $(TOP_STAMPS)/place.done
 	  TOP_LAYER_ADJUSTMENT='$(call top_setting,TOP_LAYER_ADJUSTMENT)' \
 	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
 	  openroad -no_init -threads $(NUM_CORES) -exit $(TOP_FLOW)/band_route.tcl
+
+# static drop of the placed top, fed at the bumps that bumps.tcl places on its M9 straps
+top-ir: $(TOP_STAMPS)/place.done
+	mkdir -p $(TOP_WORK)/reports/ir
+	ODB=$(TOP_RESULTS)/3_place.odb OUT=$(TOP_WORK)/reports/ir/sources.toml \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(TOP_FLOW)/bumps.tcl
+	ODB=$(TOP_RESULTS)/3_place.odb SOURCES=$(TOP_WORK)/reports/ir/sources.toml OUT=$(TOP_WORK)/reports/ir \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(NUM_CORES) -exit $(TOP_FLOW)/ir_estimate.tcl
 
 top-image: $(TOP_STAMPS)/place.done
 	ODB=$(TOP_RESULTS)/3_place.odb PNG=$(TOP_WORK)/tlr_top_place.png QT_QPA_PLATFORM=offscreen \
