@@ -14,10 +14,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 # M7 lands on the slices' M6 supply pins and on the top's M6
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-# M8 and M9 carry only supply: 20% of each layer per rail holds the mesh's drop under the
-# cache macros (9.3 uA/um2, 40 um bumps) to about 3 mV of the top's 14 mV
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+# M8 and M9 carry only supply. At 20% of each layer per rail the mesh took 4 to 5 mV of the
+# top's 14 mV at the slices and the cache macros, so each rail has 29%, with the 1.2 um that
+# straps over 1 um wide need between them.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -29,10 +30,23 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices: supply pins on M6 under the top's M7
+# A slice's current enters each of its supply pins at the pin's centre in the drop analysis, so
+# the M7 straps over a slice stand twice as close as the top's, at half their width, to take it
+# off the pins within 2.7 um. They use the same share of M7 as the top's own straps.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells tlr_slice -orient {R0 MX}
+add_pdn_stripe -grid slice -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8}
 
 # cache macros: supply pins on M4 under the top's M5
+# The three macros draw 30 mW in the strip, over twice the density of a slice, so their grid
+# doubles the top's M5, M6 and M7 over them and their halos.
 define_pdn_grid -name cache -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid cache -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid cache -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid cache -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid cache -layers {M4 M5}
+add_pdn_connect -grid cache -layers {M5 M6}
+add_pdn_connect -grid cache -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid cache -layers {M7 M8}

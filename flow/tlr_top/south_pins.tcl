@@ -21,6 +21,8 @@ foreach bterm [$block getBTerms] {
 set pins [lsort -integer -index 0 $pins]
 
 # straps over S1, widened by the clearance
+# Those of the band above S1 stand in other columns and are left out, because the wires can
+# change layer in the band.
 set blocked {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
@@ -28,6 +30,7 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $m7} continue
       if {[$box xMax] < [$s1 xMin] || [$box xMin] > [$s1 xMax]} continue
+      if {[$box yMin] >= [$s1 yMax]} continue
       lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
     }
   }
