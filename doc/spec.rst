@@ -365,6 +365,11 @@ The 5 um margin along the west edge holds the port buffers and reset gates of S0
 partitions are at most 12 um. S0 is mirrored (MX), so its north-edge pins face S1's across the 32 um band
 and the two slices share one clock tap and one pipeline region.
 
+The flow sets the band from the wires that the top's global route takes across the band's worst cut (560,
+counted as 575 with a margin). Where the L at 52% is then narrower than the south row with two 12 um
+channels, both channels are narrowed, never below 10 um, and the band keeps its width. With the routed
+slice (80.0 x 126.4 um) the band is 20.5 um and the channels are 11.07 um.
+
 Pins
 ----
 
@@ -489,6 +494,12 @@ The supply is assumed to enter from flip-chip bumps on a 40 um pitch per rail ov
 VSS bump over each macro group. Each bump is given to the IR analysis as points spread over its pad. M8 and
 M9 are sized against the peak current density, which is over the cache macros (23 mW, 36.5 mA, in about
 42 x 84 um, or 6.5 W/mm2), not against the average.
+
+The drop analysis takes the current of a macro or slice at the centre of each of its supply pins, so the
+grid must carry it off there. Over each slice the top's M7 straps (0.288 um) stand 5.4 um apart per rail,
+half the top's own pitch at the same share of the layer. Over the cache macros and their halos a grid of
+their own doubles the top's M5, M6 and M7. M8 and M9 take 29% of each layer per rail (1.6 um straps,
+5.6 um apart).
 
 The 2.5% static drop (15.8 mV at 0.63 V) is divided between the levels because their drops add: 0.5%
 (3.2 mV) inside a slice and 2.0% (12.6 mV) in the top. Macro powers for IR are 4 mW per 128x64 or 64x64

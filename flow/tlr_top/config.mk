@@ -55,12 +55,16 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TOP_CORE_MARGIN = 0.54
+# widest channel between slices; outline.tcl narrows the channels to make room for the band
 export TOP_CHANNEL = 12
+# the channels end in 218 triangle pins each on M3, M5 and M7
+export TOP_CHANNEL_MIN = 10
 export TOP_WEST_MARGIN = 5
 export TOP_BAND_MIN = 16
-# nets that cross the band at the inner corner, as the floorplan check counts them on the
-# placed top; the netlist alone finds only those of the slices and the notch pins (458)
-export TOP_BAND_NETS = 540
+# Wires that cross the band's worst cut: the global route of the routed top took 560 across the
+# cut 10 um east of the inner corner, where the floorplan check counts 540 nets by their pins and
+# the netlist alone 458. The count carries 15 more as margin.
+export TOP_BAND_NETS = 575
 export TOP_UTILIZATION = 52
 export TOP_BAND_TRACK_USE = 70
 # M7 is the only layer over the slices, where the router finds about half its tracks, and the top

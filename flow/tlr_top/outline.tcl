@@ -97,16 +97,19 @@ set track_use [expr {$::env(TOP_BAND_TRACK_USE) / 100.0}]
 set band_from_tracks [expr {$crossing_nets / ($track_use * $tracks_per_um)}]
 set band [expr {max($::env(TOP_BAND_MIN), $band_from_tracks)}]
 
-# width from the area with that band, never less than three slices and two channels
+# width from the area with that band
+# At 52% the L with the band from tracks is narrower than three slices and two full channels, so
+# the channels give up the difference; the band is never narrowed to keep them whole.
 set site 0.054
 set row 0.27
-set width_min [expr {$::env(TOP_WEST_MARGIN) + 3 * $slice_width + 2 * $::env(TOP_CHANNEL)}]
 set half_height [expr {ceil(($slice_height + $band) / $row) * $row}]
 set half_width [expr {round($l_area / (3.0 * $half_height) / $site) * $site}]
-if {2 * $half_width < $width_min} {
-  set half_width [expr {ceil($width_min / 2.0 / $site) * $site}]
-  set half_height [expr {round($l_area / (3.0 * $half_width) / $row) * $row}]
+set slices_width [expr {$::env(TOP_WEST_MARGIN) + 3 * $slice_width}]
+set channel [expr {min($::env(TOP_CHANNEL), floor((2 * $half_width - $slices_width) / 2.0 / $site) * $site)}]
+if {$channel < $::env(TOP_CHANNEL_MIN)} {
+  utl::error FLW 106 [format "a band of %.2f um leaves channels of %.2f um, under %s um" $band $channel $::env(TOP_CHANNEL_MIN)]
 }
+set ::env(TOP_CHANNEL) [format %.3f $channel]
 set width [expr {2 * $half_width}]
 set height [expr {2 * $half_height}]
 set l_area [expr {0.75 * $width * $height}]
@@ -140,6 +143,7 @@ foreach {label value} [list \
   "band tracks per um" [format %.2f $tracks_per_um] \
   "band from tracks (um)" [format %.2f $band_from_tracks] \
   "band (um)" [format %.2f $band] \
+  "channels (um)" $::env(TOP_CHANNEL) \
   "strip east of S0 (um)" [format %.2f $strip]] {
   puts $report [format "%-28s %s" $label $value]
 }
