@@ -310,6 +310,16 @@ estimates, because their views are typical only.
      - n/a
      - 4 of 4 and 21 of 21 chains
      - scan-shift.rst
+   * - top-next
+     - 0f406d9
+     - global route (new grid and band width)
+     - +146.4 placed (func); -139.5 at global route (scan_en only)
+     - 0.0 placed
+     - -15.4 (FF) at global route
+     - 0
+     - 0 router markers on the grid
+     - 22,939 cells, 3,004.5 um2, band 67.7%, drop estimate 1.32% VDD, 1.27% VSS
+     - top-next.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 

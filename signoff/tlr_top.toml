@@ -49,407 +49,576 @@ reason = "scan chains are stitched by location after global placement"
 # VDD and a VSS bump over the cache data macros. Each bump is given as points on its rail's M9
 # straps under a 16 um pad; flow/tlr_top/bumps.tcl prints them from the final database.
 [power]
-# VDD: 33 bumps, 198 points
+# VDD: 33 bumps, 288 points
 sources.VDD = [
-  ["M9", 21.540, 33.600],
-  ["M9", 21.540, 39.600],
-  ["M9", 21.540, 45.600],
-  ["M9", 13.540, 33.600],
-  ["M9", 13.540, 39.600],
-  ["M9", 13.540, 45.600],
-  ["M9", 21.540, 73.600],
-  ["M9", 21.540, 79.600],
-  ["M9", 21.540, 85.600],
-  ["M9", 13.540, 73.600],
-  ["M9", 13.540, 79.600],
-  ["M9", 13.540, 85.600],
-  ["M9", 21.540, 113.600],
-  ["M9", 21.540, 119.600],
-  ["M9", 21.540, 125.600],
-  ["M9", 13.540, 113.600],
-  ["M9", 13.540, 119.600],
-  ["M9", 13.540, 125.600],
-  ["M9", 21.540, 153.600],
-  ["M9", 21.540, 159.600],
-  ["M9", 21.540, 165.600],
-  ["M9", 13.540, 153.600],
-  ["M9", 13.540, 159.600],
-  ["M9", 13.540, 165.600],
-  ["M9", 21.540, 193.600],
-  ["M9", 21.540, 199.600],
-  ["M9", 21.540, 205.600],
-  ["M9", 13.540, 193.600],
-  ["M9", 13.540, 199.600],
-  ["M9", 13.540, 205.600],
-  ["M9", 21.540, 233.600],
-  ["M9", 21.540, 239.600],
-  ["M9", 21.540, 245.600],
-  ["M9", 13.540, 233.600],
-  ["M9", 13.540, 239.600],
-  ["M9", 13.540, 245.600],
-  ["M9", 21.540, 273.600],
-  ["M9", 21.540, 279.600],
-  ["M9", 21.540, 285.600],
-  ["M9", 13.540, 273.600],
-  ["M9", 13.540, 279.600],
-  ["M9", 13.540, 285.600],
-  ["M9", 61.540, 33.600],
-  ["M9", 61.540, 39.600],
-  ["M9", 61.540, 45.600],
-  ["M9", 53.540, 33.600],
-  ["M9", 53.540, 39.600],
-  ["M9", 53.540, 45.600],
-  ["M9", 61.540, 73.600],
-  ["M9", 61.540, 79.600],
-  ["M9", 61.540, 85.600],
-  ["M9", 53.540, 73.600],
-  ["M9", 53.540, 79.600],
-  ["M9", 53.540, 85.600],
-  ["M9", 61.540, 113.600],
-  ["M9", 61.540, 119.600],
-  ["M9", 61.540, 125.600],
-  ["M9", 53.540, 113.600],
-  ["M9", 53.540, 119.600],
-  ["M9", 53.540, 125.600],
-  ["M9", 61.540, 153.600],
-  ["M9", 61.540, 159.600],
-  ["M9", 61.540, 165.600],
-  ["M9", 53.540, 153.600],
-  ["M9", 53.540, 159.600],
-  ["M9", 53.540, 165.600],
-  ["M9", 61.540, 193.600],
-  ["M9", 61.540, 199.600],
-  ["M9", 61.540, 205.600],
-  ["M9", 53.540, 193.600],
-  ["M9", 53.540, 199.600],
-  ["M9", 53.540, 205.600],
-  ["M9", 61.540, 233.600],
-  ["M9", 61.540, 239.600],
-  ["M9", 61.540, 245.600],
-  ["M9", 53.540, 233.600],
-  ["M9", 53.540, 239.600],
-  ["M9", 53.540, 245.600],
-  ["M9", 61.540, 273.600],
-  ["M9", 61.540, 279.600],
-  ["M9", 61.540, 285.600],
-  ["M9", 53.540, 273.600],
-  ["M9", 53.540, 279.600],
-  ["M9", 53.540, 285.600],
-  ["M9", 101.540, 33.600],
-  ["M9", 101.540, 39.600],
-  ["M9", 101.540, 45.600],
-  ["M9", 93.540, 33.600],
-  ["M9", 93.540, 39.600],
-  ["M9", 93.540, 45.600],
-  ["M9", 101.540, 73.600],
-  ["M9", 101.540, 79.600],
-  ["M9", 101.540, 85.600],
-  ["M9", 93.540, 73.600],
-  ["M9", 93.540, 79.600],
-  ["M9", 93.540, 85.600],
-  ["M9", 101.540, 113.600],
-  ["M9", 101.540, 119.600],
-  ["M9", 101.540, 125.600],
-  ["M9", 93.540, 113.600],
-  ["M9", 93.540, 119.600],
-  ["M9", 93.540, 125.600],
-  ["M9", 101.540, 153.600],
-  ["M9", 101.540, 159.600],
-  ["M9", 101.540, 165.600],
-  ["M9", 93.540, 153.600],
-  ["M9", 93.540, 159.600],
-  ["M9", 93.540, 165.600],
-  ["M9", 101.540, 193.600],
-  ["M9", 101.540, 199.600],
-  ["M9", 101.540, 205.600],
-  ["M9", 93.540, 193.600],
-  ["M9", 93.540, 199.600],
-  ["M9", 93.540, 205.600],
-  ["M9", 101.540, 233.600],
-  ["M9", 101.540, 239.600],
-  ["M9", 101.540, 245.600],
-  ["M9", 93.540, 233.600],
-  ["M9", 93.540, 239.600],
-  ["M9", 93.540, 245.600],
-  ["M9", 101.540, 273.600],
-  ["M9", 101.540, 279.600],
-  ["M9", 101.540, 285.600],
-  ["M9", 93.540, 273.600],
-  ["M9", 93.540, 279.600],
-  ["M9", 93.540, 285.600],
-  ["M9", 141.540, 33.600],
-  ["M9", 141.540, 39.600],
-  ["M9", 141.540, 45.600],
-  ["M9", 133.540, 33.600],
-  ["M9", 133.540, 39.600],
-  ["M9", 133.540, 45.600],
-  ["M9", 141.540, 73.600],
-  ["M9", 141.540, 79.600],
-  ["M9", 141.540, 85.600],
-  ["M9", 133.540, 73.600],
-  ["M9", 133.540, 79.600],
-  ["M9", 133.540, 85.600],
-  ["M9", 141.540, 113.600],
-  ["M9", 141.540, 119.600],
-  ["M9", 141.540, 125.600],
-  ["M9", 133.540, 113.600],
-  ["M9", 133.540, 119.600],
-  ["M9", 133.540, 125.600],
-  ["M9", 181.540, 33.600],
-  ["M9", 181.540, 39.600],
-  ["M9", 181.540, 45.600],
-  ["M9", 173.540, 33.600],
-  ["M9", 173.540, 39.600],
-  ["M9", 173.540, 45.600],
-  ["M9", 181.540, 73.600],
-  ["M9", 181.540, 79.600],
-  ["M9", 181.540, 85.600],
-  ["M9", 173.540, 73.600],
-  ["M9", 173.540, 79.600],
-  ["M9", 173.540, 85.600],
-  ["M9", 181.540, 113.600],
-  ["M9", 181.540, 119.600],
-  ["M9", 181.540, 125.600],
-  ["M9", 173.540, 113.600],
-  ["M9", 173.540, 119.600],
-  ["M9", 173.540, 125.600],
-  ["M9", 221.540, 33.600],
-  ["M9", 221.540, 39.600],
-  ["M9", 221.540, 45.600],
-  ["M9", 213.540, 33.600],
-  ["M9", 213.540, 39.600],
-  ["M9", 213.540, 45.600],
-  ["M9", 221.540, 73.600],
-  ["M9", 221.540, 79.600],
-  ["M9", 221.540, 85.600],
-  ["M9", 213.540, 73.600],
-  ["M9", 213.540, 79.600],
-  ["M9", 213.540, 85.600],
-  ["M9", 221.540, 113.600],
-  ["M9", 221.540, 119.600],
-  ["M9", 221.540, 125.600],
-  ["M9", 213.540, 113.600],
-  ["M9", 213.540, 119.600],
-  ["M9", 213.540, 125.600],
-  ["M9", 261.540, 33.600],
-  ["M9", 261.540, 39.600],
-  ["M9", 261.540, 45.600],
-  ["M9", 253.540, 33.600],
-  ["M9", 253.540, 39.600],
-  ["M9", 253.540, 45.600],
-  ["M9", 261.540, 73.600],
-  ["M9", 261.540, 79.600],
-  ["M9", 261.540, 85.600],
-  ["M9", 253.540, 73.600],
-  ["M9", 253.540, 79.600],
-  ["M9", 253.540, 85.600],
-  ["M9", 261.540, 113.600],
-  ["M9", 261.540, 119.600],
-  ["M9", 261.540, 125.600],
-  ["M9", 253.540, 113.600],
-  ["M9", 253.540, 119.600],
-  ["M9", 253.540, 125.600],
+  ["M9", 26.740, 36.288],
+  ["M9", 26.740, 42.288],
+  ["M9", 26.740, 48.288],
+  ["M9", 21.140, 36.288],
+  ["M9", 21.140, 42.288],
+  ["M9", 21.140, 48.288],
+  ["M9", 15.540, 36.288],
+  ["M9", 15.540, 42.288],
+  ["M9", 15.540, 48.288],
+  ["M9", 26.740, 76.288],
+  ["M9", 26.740, 82.288],
+  ["M9", 26.740, 88.288],
+  ["M9", 21.140, 76.288],
+  ["M9", 21.140, 82.288],
+  ["M9", 21.140, 88.288],
+  ["M9", 15.540, 76.288],
+  ["M9", 15.540, 82.288],
+  ["M9", 15.540, 88.288],
+  ["M9", 26.740, 116.288],
+  ["M9", 26.740, 122.288],
+  ["M9", 26.740, 128.288],
+  ["M9", 21.140, 116.288],
+  ["M9", 21.140, 122.288],
+  ["M9", 21.140, 128.288],
+  ["M9", 15.540, 116.288],
+  ["M9", 15.540, 122.288],
+  ["M9", 15.540, 128.288],
+  ["M9", 26.740, 156.288],
+  ["M9", 26.740, 162.288],
+  ["M9", 26.740, 168.288],
+  ["M9", 21.140, 156.288],
+  ["M9", 21.140, 162.288],
+  ["M9", 21.140, 168.288],
+  ["M9", 15.540, 156.288],
+  ["M9", 15.540, 162.288],
+  ["M9", 15.540, 168.288],
+  ["M9", 26.740, 196.288],
+  ["M9", 26.740, 202.288],
+  ["M9", 26.740, 208.288],
+  ["M9", 21.140, 196.288],
+  ["M9", 21.140, 202.288],
+  ["M9", 21.140, 208.288],
+  ["M9", 15.540, 196.288],
+  ["M9", 15.540, 202.288],
+  ["M9", 15.540, 208.288],
+  ["M9", 26.740, 236.288],
+  ["M9", 26.740, 242.288],
+  ["M9", 26.740, 248.288],
+  ["M9", 21.140, 236.288],
+  ["M9", 21.140, 242.288],
+  ["M9", 21.140, 248.288],
+  ["M9", 15.540, 236.288],
+  ["M9", 15.540, 242.288],
+  ["M9", 15.540, 248.288],
+  ["M9", 26.740, 276.288],
+  ["M9", 26.740, 282.288],
+  ["M9", 26.740, 288.288],
+  ["M9", 21.140, 276.288],
+  ["M9", 21.140, 282.288],
+  ["M9", 21.140, 288.288],
+  ["M9", 15.540, 276.288],
+  ["M9", 15.540, 282.288],
+  ["M9", 15.540, 288.288],
+  ["M9", 65.940, 36.288],
+  ["M9", 65.940, 42.288],
+  ["M9", 65.940, 48.288],
+  ["M9", 60.340, 36.288],
+  ["M9", 60.340, 42.288],
+  ["M9", 60.340, 48.288],
+  ["M9", 54.740, 36.288],
+  ["M9", 54.740, 42.288],
+  ["M9", 54.740, 48.288],
+  ["M9", 65.940, 76.288],
+  ["M9", 65.940, 82.288],
+  ["M9", 65.940, 88.288],
+  ["M9", 60.340, 76.288],
+  ["M9", 60.340, 82.288],
+  ["M9", 60.340, 88.288],
+  ["M9", 54.740, 76.288],
+  ["M9", 54.740, 82.288],
+  ["M9", 54.740, 88.288],
+  ["M9", 65.940, 116.288],
+  ["M9", 65.940, 122.288],
+  ["M9", 65.940, 128.288],
+  ["M9", 60.340, 116.288],
+  ["M9", 60.340, 122.288],
+  ["M9", 60.340, 128.288],
+  ["M9", 54.740, 116.288],
+  ["M9", 54.740, 122.288],
+  ["M9", 54.740, 128.288],
+  ["M9", 65.940, 156.288],
+  ["M9", 65.940, 162.288],
+  ["M9", 65.940, 168.288],
+  ["M9", 60.340, 156.288],
+  ["M9", 60.340, 162.288],
+  ["M9", 60.340, 168.288],
+  ["M9", 54.740, 156.288],
+  ["M9", 54.740, 162.288],
+  ["M9", 54.740, 168.288],
+  ["M9", 65.940, 196.288],
+  ["M9", 65.940, 202.288],
+  ["M9", 65.940, 208.288],
+  ["M9", 60.340, 196.288],
+  ["M9", 60.340, 202.288],
+  ["M9", 60.340, 208.288],
+  ["M9", 54.740, 196.288],
+  ["M9", 54.740, 202.288],
+  ["M9", 54.740, 208.288],
+  ["M9", 65.940, 236.288],
+  ["M9", 65.940, 242.288],
+  ["M9", 65.940, 248.288],
+  ["M9", 60.340, 236.288],
+  ["M9", 60.340, 242.288],
+  ["M9", 60.340, 248.288],
+  ["M9", 54.740, 236.288],
+  ["M9", 54.740, 242.288],
+  ["M9", 54.740, 248.288],
+  ["M9", 65.940, 276.288],
+  ["M9", 65.940, 282.288],
+  ["M9", 65.940, 288.288],
+  ["M9", 60.340, 276.288],
+  ["M9", 60.340, 282.288],
+  ["M9", 60.340, 288.288],
+  ["M9", 54.740, 276.288],
+  ["M9", 54.740, 282.288],
+  ["M9", 54.740, 288.288],
+  ["M9", 105.140, 36.288],
+  ["M9", 105.140, 42.288],
+  ["M9", 105.140, 48.288],
+  ["M9", 99.540, 36.288],
+  ["M9", 99.540, 42.288],
+  ["M9", 99.540, 48.288],
+  ["M9", 93.940, 36.288],
+  ["M9", 93.940, 42.288],
+  ["M9", 93.940, 48.288],
+  ["M9", 105.140, 76.288],
+  ["M9", 105.140, 82.288],
+  ["M9", 105.140, 88.288],
+  ["M9", 99.540, 76.288],
+  ["M9", 99.540, 82.288],
+  ["M9", 99.540, 88.288],
+  ["M9", 93.940, 76.288],
+  ["M9", 93.940, 82.288],
+  ["M9", 93.940, 88.288],
+  ["M9", 105.140, 116.288],
+  ["M9", 105.140, 122.288],
+  ["M9", 105.140, 128.288],
+  ["M9", 99.540, 116.288],
+  ["M9", 99.540, 122.288],
+  ["M9", 99.540, 128.288],
+  ["M9", 93.940, 116.288],
+  ["M9", 93.940, 122.288],
+  ["M9", 93.940, 128.288],
+  ["M9", 105.140, 156.288],
+  ["M9", 105.140, 162.288],
+  ["M9", 105.140, 168.288],
+  ["M9", 99.540, 156.288],
+  ["M9", 99.540, 162.288],
+  ["M9", 99.540, 168.288],
+  ["M9", 93.940, 156.288],
+  ["M9", 93.940, 162.288],
+  ["M9", 93.940, 168.288],
+  ["M9", 105.140, 196.288],
+  ["M9", 105.140, 202.288],
+  ["M9", 105.140, 208.288],
+  ["M9", 99.540, 196.288],
+  ["M9", 99.540, 202.288],
+  ["M9", 99.540, 208.288],
+  ["M9", 93.940, 196.288],
+  ["M9", 93.940, 202.288],
+  ["M9", 93.940, 208.288],
+  ["M9", 105.140, 236.288],
+  ["M9", 105.140, 242.288],
+  ["M9", 105.140, 248.288],
+  ["M9", 99.540, 236.288],
+  ["M9", 99.540, 242.288],
+  ["M9", 99.540, 248.288],
+  ["M9", 93.940, 236.288],
+  ["M9", 93.940, 242.288],
+  ["M9", 93.940, 248.288],
+  ["M9", 105.140, 276.288],
+  ["M9", 105.140, 282.288],
+  ["M9", 105.140, 288.288],
+  ["M9", 99.540, 276.288],
+  ["M9", 99.540, 282.288],
+  ["M9", 99.540, 288.288],
+  ["M9", 93.940, 276.288],
+  ["M9", 93.940, 282.288],
+  ["M9", 93.940, 288.288],
+  ["M9", 144.340, 36.288],
+  ["M9", 144.340, 42.288],
+  ["M9", 144.340, 48.288],
+  ["M9", 138.740, 36.288],
+  ["M9", 138.740, 42.288],
+  ["M9", 138.740, 48.288],
+  ["M9", 133.140, 36.288],
+  ["M9", 133.140, 42.288],
+  ["M9", 133.140, 48.288],
+  ["M9", 144.340, 76.288],
+  ["M9", 144.340, 82.288],
+  ["M9", 144.340, 88.288],
+  ["M9", 138.740, 76.288],
+  ["M9", 138.740, 82.288],
+  ["M9", 138.740, 88.288],
+  ["M9", 133.140, 76.288],
+  ["M9", 133.140, 82.288],
+  ["M9", 133.140, 88.288],
+  ["M9", 144.340, 116.288],
+  ["M9", 144.340, 122.288],
+  ["M9", 144.340, 128.288],
+  ["M9", 138.740, 116.288],
+  ["M9", 138.740, 122.288],
+  ["M9", 138.740, 128.288],
+  ["M9", 133.140, 116.288],
+  ["M9", 133.140, 122.288],
+  ["M9", 133.140, 128.288],
+  ["M9", 183.540, 36.288],
+  ["M9", 183.540, 42.288],
+  ["M9", 183.540, 48.288],
+  ["M9", 177.940, 36.288],
+  ["M9", 177.940, 42.288],
+  ["M9", 177.940, 48.288],
+  ["M9", 183.540, 76.288],
+  ["M9", 183.540, 82.288],
+  ["M9", 183.540, 88.288],
+  ["M9", 177.940, 76.288],
+  ["M9", 177.940, 82.288],
+  ["M9", 177.940, 88.288],
+  ["M9", 183.540, 116.288],
+  ["M9", 183.540, 122.288],
+  ["M9", 183.540, 128.288],
+  ["M9", 177.940, 116.288],
+  ["M9", 177.940, 122.288],
+  ["M9", 177.940, 128.288],
+  ["M9", 228.340, 36.288],
+  ["M9", 228.340, 42.288],
+  ["M9", 228.340, 48.288],
+  ["M9", 222.740, 36.288],
+  ["M9", 222.740, 42.288],
+  ["M9", 222.740, 48.288],
+  ["M9", 217.140, 36.288],
+  ["M9", 217.140, 42.288],
+  ["M9", 217.140, 48.288],
+  ["M9", 228.340, 76.288],
+  ["M9", 228.340, 82.288],
+  ["M9", 228.340, 88.288],
+  ["M9", 222.740, 76.288],
+  ["M9", 222.740, 82.288],
+  ["M9", 222.740, 88.288],
+  ["M9", 217.140, 76.288],
+  ["M9", 217.140, 82.288],
+  ["M9", 217.140, 88.288],
+  ["M9", 228.340, 116.288],
+  ["M9", 228.340, 122.288],
+  ["M9", 228.340, 128.288],
+  ["M9", 222.740, 116.288],
+  ["M9", 222.740, 122.288],
+  ["M9", 222.740, 128.288],
+  ["M9", 217.140, 116.288],
+  ["M9", 217.140, 122.288],
+  ["M9", 217.140, 128.288],
+  ["M9", 267.540, 36.288],
+  ["M9", 267.540, 42.288],
+  ["M9", 267.540, 48.288],
+  ["M9", 261.940, 36.288],
+  ["M9", 261.940, 42.288],
+  ["M9", 261.940, 48.288],
+  ["M9", 256.340, 36.288],
+  ["M9", 256.340, 42.288],
+  ["M9", 256.340, 48.288],
+  ["M9", 267.540, 76.288],
+  ["M9", 267.540, 82.288],
+  ["M9", 267.540, 88.288],
+  ["M9", 261.940, 76.288],
+  ["M9", 261.940, 82.288],
+  ["M9", 261.940, 88.288],
+  ["M9", 256.340, 76.288],
+  ["M9", 256.340, 82.288],
+  ["M9", 256.340, 88.288],
+  ["M9", 267.540, 116.288],
+  ["M9", 267.540, 122.288],
+  ["M9", 267.540, 128.288],
+  ["M9", 261.940, 116.288],
+  ["M9", 261.940, 122.288],
+  ["M9", 261.940, 128.288],
+  ["M9", 256.340, 116.288],
+  ["M9", 256.340, 122.288],
+  ["M9", 256.340, 128.288],
 ]
-# VSS: 33 bumps, 198 points
+# VSS: 33 bumps, 277 points
 sources.VSS = [
-  ["M9", 41.540, 13.600],
-  ["M9", 41.540, 19.600],
-  ["M9", 41.540, 25.600],
-  ["M9", 33.540, 13.600],
-  ["M9", 33.540, 19.600],
-  ["M9", 33.540, 25.600],
-  ["M9", 41.540, 53.600],
-  ["M9", 41.540, 59.600],
-  ["M9", 41.540, 65.600],
-  ["M9", 33.540, 53.600],
-  ["M9", 33.540, 59.600],
-  ["M9", 33.540, 65.600],
-  ["M9", 41.540, 93.600],
-  ["M9", 41.540, 99.600],
-  ["M9", 41.540, 105.600],
-  ["M9", 33.540, 93.600],
-  ["M9", 33.540, 99.600],
-  ["M9", 33.540, 105.600],
-  ["M9", 41.540, 133.600],
-  ["M9", 41.540, 139.600],
-  ["M9", 41.540, 145.600],
-  ["M9", 33.540, 133.600],
-  ["M9", 33.540, 139.600],
-  ["M9", 33.540, 145.600],
-  ["M9", 41.540, 173.600],
-  ["M9", 41.540, 179.600],
-  ["M9", 41.540, 185.600],
-  ["M9", 33.540, 173.600],
-  ["M9", 33.540, 179.600],
-  ["M9", 33.540, 185.600],
-  ["M9", 41.540, 213.600],
-  ["M9", 41.540, 219.600],
-  ["M9", 41.540, 225.600],
-  ["M9", 33.540, 213.600],
-  ["M9", 33.540, 219.600],
-  ["M9", 33.540, 225.600],
-  ["M9", 41.540, 253.600],
-  ["M9", 41.540, 259.600],
-  ["M9", 41.540, 265.600],
-  ["M9", 33.540, 253.600],
-  ["M9", 33.540, 259.600],
-  ["M9", 33.540, 265.600],
-  ["M9", 81.540, 13.600],
-  ["M9", 81.540, 19.600],
-  ["M9", 81.540, 25.600],
-  ["M9", 73.540, 13.600],
-  ["M9", 73.540, 19.600],
-  ["M9", 73.540, 25.600],
-  ["M9", 81.540, 53.600],
-  ["M9", 81.540, 59.600],
-  ["M9", 81.540, 65.600],
-  ["M9", 73.540, 53.600],
-  ["M9", 73.540, 59.600],
-  ["M9", 73.540, 65.600],
-  ["M9", 81.540, 93.600],
-  ["M9", 81.540, 99.600],
-  ["M9", 81.540, 105.600],
-  ["M9", 73.540, 93.600],
-  ["M9", 73.540, 99.600],
-  ["M9", 73.540, 105.600],
-  ["M9", 81.540, 133.600],
-  ["M9", 81.540, 139.600],
-  ["M9", 81.540, 145.600],
-  ["M9", 73.540, 133.600],
-  ["M9", 73.540, 139.600],
-  ["M9", 73.540, 145.600],
-  ["M9", 81.540, 173.600],
-  ["M9", 81.540, 179.600],
-  ["M9", 81.540, 185.600],
-  ["M9", 73.540, 173.600],
-  ["M9", 73.540, 179.600],
-  ["M9", 73.540, 185.600],
-  ["M9", 81.540, 213.600],
-  ["M9", 81.540, 219.600],
-  ["M9", 81.540, 225.600],
-  ["M9", 73.540, 213.600],
-  ["M9", 73.540, 219.600],
-  ["M9", 73.540, 225.600],
-  ["M9", 81.540, 253.600],
-  ["M9", 81.540, 259.600],
-  ["M9", 81.540, 265.600],
-  ["M9", 73.540, 253.600],
-  ["M9", 73.540, 259.600],
-  ["M9", 73.540, 265.600],
-  ["M9", 121.540, 13.600],
-  ["M9", 121.540, 19.600],
-  ["M9", 121.540, 25.600],
-  ["M9", 113.540, 13.600],
-  ["M9", 113.540, 19.600],
-  ["M9", 113.540, 25.600],
-  ["M9", 121.540, 53.600],
-  ["M9", 121.540, 59.600],
-  ["M9", 121.540, 65.600],
-  ["M9", 113.540, 53.600],
-  ["M9", 113.540, 59.600],
-  ["M9", 113.540, 65.600],
-  ["M9", 121.540, 93.600],
-  ["M9", 121.540, 99.600],
-  ["M9", 121.540, 105.600],
-  ["M9", 113.540, 93.600],
-  ["M9", 113.540, 99.600],
-  ["M9", 113.540, 105.600],
-  ["M9", 121.540, 133.600],
-  ["M9", 121.540, 139.600],
-  ["M9", 121.540, 145.600],
-  ["M9", 113.540, 133.600],
-  ["M9", 113.540, 139.600],
-  ["M9", 113.540, 145.600],
-  ["M9", 121.540, 173.600],
-  ["M9", 121.540, 179.600],
-  ["M9", 121.540, 185.600],
-  ["M9", 113.540, 173.600],
-  ["M9", 113.540, 179.600],
-  ["M9", 113.540, 185.600],
-  ["M9", 121.540, 213.600],
-  ["M9", 121.540, 219.600],
-  ["M9", 121.540, 225.600],
-  ["M9", 113.540, 213.600],
-  ["M9", 113.540, 219.600],
-  ["M9", 113.540, 225.600],
-  ["M9", 121.540, 253.600],
-  ["M9", 121.540, 259.600],
-  ["M9", 121.540, 265.600],
-  ["M9", 113.540, 253.600],
-  ["M9", 113.540, 259.600],
-  ["M9", 113.540, 265.600],
-  ["M9", 161.540, 13.600],
-  ["M9", 161.540, 19.600],
-  ["M9", 161.540, 25.600],
-  ["M9", 153.540, 13.600],
-  ["M9", 153.540, 19.600],
-  ["M9", 153.540, 25.600],
-  ["M9", 161.540, 53.600],
-  ["M9", 161.540, 59.600],
-  ["M9", 161.540, 65.600],
-  ["M9", 153.540, 53.600],
-  ["M9", 153.540, 59.600],
-  ["M9", 153.540, 65.600],
-  ["M9", 161.540, 93.600],
-  ["M9", 161.540, 99.600],
-  ["M9", 161.540, 105.600],
-  ["M9", 153.540, 93.600],
-  ["M9", 153.540, 99.600],
-  ["M9", 153.540, 105.600],
-  ["M9", 161.540, 133.600],
-  ["M9", 161.540, 139.600],
-  ["M9", 161.540, 145.600],
-  ["M9", 153.540, 133.600],
-  ["M9", 153.540, 139.600],
-  ["M9", 153.540, 145.600],
-  ["M9", 201.540, 13.600],
-  ["M9", 201.540, 19.600],
-  ["M9", 201.540, 25.600],
-  ["M9", 193.540, 13.600],
-  ["M9", 193.540, 19.600],
-  ["M9", 193.540, 25.600],
-  ["M9", 201.540, 53.600],
-  ["M9", 201.540, 59.600],
-  ["M9", 201.540, 65.600],
-  ["M9", 193.540, 53.600],
-  ["M9", 193.540, 59.600],
-  ["M9", 193.540, 65.600],
-  ["M9", 201.540, 93.600],
-  ["M9", 201.540, 99.600],
-  ["M9", 201.540, 105.600],
-  ["M9", 193.540, 93.600],
-  ["M9", 193.540, 99.600],
-  ["M9", 193.540, 105.600],
-  ["M9", 201.540, 133.600],
-  ["M9", 201.540, 139.600],
-  ["M9", 201.540, 145.600],
-  ["M9", 193.540, 133.600],
-  ["M9", 193.540, 139.600],
-  ["M9", 193.540, 145.600],
-  ["M9", 241.540, 13.600],
-  ["M9", 241.540, 19.600],
-  ["M9", 241.540, 25.600],
-  ["M9", 233.540, 13.600],
-  ["M9", 233.540, 19.600],
-  ["M9", 233.540, 25.600],
-  ["M9", 241.540, 53.600],
-  ["M9", 241.540, 59.600],
-  ["M9", 241.540, 65.600],
-  ["M9", 233.540, 53.600],
-  ["M9", 233.540, 59.600],
-  ["M9", 233.540, 65.600],
-  ["M9", 241.540, 93.600],
-  ["M9", 241.540, 99.600],
-  ["M9", 241.540, 105.600],
-  ["M9", 233.540, 93.600],
-  ["M9", 233.540, 99.600],
-  ["M9", 233.540, 105.600],
-  ["M9", 241.540, 133.600],
-  ["M9", 241.540, 139.600],
-  ["M9", 241.540, 145.600],
-  ["M9", 233.540, 133.600],
-  ["M9", 233.540, 139.600],
-  ["M9", 233.540, 145.600],
+  ["M9", 46.340, 16.288],
+  ["M9", 46.340, 22.288],
+  ["M9", 46.340, 28.288],
+  ["M9", 40.740, 16.288],
+  ["M9", 40.740, 22.288],
+  ["M9", 40.740, 28.288],
+  ["M9", 35.140, 16.288],
+  ["M9", 35.140, 22.288],
+  ["M9", 35.140, 28.288],
+  ["M9", 46.340, 56.288],
+  ["M9", 46.340, 62.288],
+  ["M9", 46.340, 68.288],
+  ["M9", 40.740, 56.288],
+  ["M9", 40.740, 62.288],
+  ["M9", 40.740, 68.288],
+  ["M9", 35.140, 56.288],
+  ["M9", 35.140, 62.288],
+  ["M9", 35.140, 68.288],
+  ["M9", 46.340, 96.288],
+  ["M9", 46.340, 102.288],
+  ["M9", 46.340, 108.288],
+  ["M9", 40.740, 96.288],
+  ["M9", 40.740, 102.288],
+  ["M9", 40.740, 108.288],
+  ["M9", 35.140, 96.288],
+  ["M9", 35.140, 102.288],
+  ["M9", 35.140, 108.288],
+  ["M9", 46.340, 136.288],
+  ["M9", 46.340, 142.288],
+  ["M9", 46.340, 148.288],
+  ["M9", 40.740, 136.288],
+  ["M9", 40.740, 142.288],
+  ["M9", 40.740, 148.288],
+  ["M9", 35.140, 136.288],
+  ["M9", 35.140, 142.288],
+  ["M9", 35.140, 148.288],
+  ["M9", 46.340, 176.288],
+  ["M9", 46.340, 182.288],
+  ["M9", 46.340, 188.288],
+  ["M9", 40.740, 176.288],
+  ["M9", 40.740, 182.288],
+  ["M9", 40.740, 188.288],
+  ["M9", 35.140, 176.288],
+  ["M9", 35.140, 182.288],
+  ["M9", 35.140, 188.288],
+  ["M9", 46.340, 216.288],
+  ["M9", 46.340, 222.288],
+  ["M9", 46.340, 228.288],
+  ["M9", 40.740, 216.288],
+  ["M9", 40.740, 222.288],
+  ["M9", 40.740, 228.288],
+  ["M9", 35.140, 216.288],
+  ["M9", 35.140, 222.288],
+  ["M9", 35.140, 228.288],
+  ["M9", 46.340, 256.288],
+  ["M9", 46.340, 262.288],
+  ["M9", 46.340, 268.288],
+  ["M9", 40.740, 256.288],
+  ["M9", 40.740, 262.288],
+  ["M9", 40.740, 268.288],
+  ["M9", 35.140, 256.288],
+  ["M9", 35.140, 262.288],
+  ["M9", 35.140, 268.288],
+  ["M9", 85.540, 16.288],
+  ["M9", 85.540, 22.288],
+  ["M9", 85.540, 28.288],
+  ["M9", 79.940, 16.288],
+  ["M9", 79.940, 22.288],
+  ["M9", 79.940, 28.288],
+  ["M9", 74.340, 16.288],
+  ["M9", 74.340, 22.288],
+  ["M9", 74.340, 28.288],
+  ["M9", 85.540, 56.288],
+  ["M9", 85.540, 62.288],
+  ["M9", 85.540, 68.288],
+  ["M9", 79.940, 56.288],
+  ["M9", 79.940, 62.288],
+  ["M9", 79.940, 68.288],
+  ["M9", 74.340, 56.288],
+  ["M9", 74.340, 62.288],
+  ["M9", 74.340, 68.288],
+  ["M9", 85.540, 96.288],
+  ["M9", 85.540, 102.288],
+  ["M9", 85.540, 108.288],
+  ["M9", 79.940, 96.288],
+  ["M9", 79.940, 102.288],
+  ["M9", 79.940, 108.288],
+  ["M9", 74.340, 96.288],
+  ["M9", 74.340, 102.288],
+  ["M9", 74.340, 108.288],
+  ["M9", 85.540, 136.288],
+  ["M9", 85.540, 142.288],
+  ["M9", 85.540, 148.288],
+  ["M9", 79.940, 136.288],
+  ["M9", 79.940, 142.288],
+  ["M9", 79.940, 148.288],
+  ["M9", 74.340, 136.288],
+  ["M9", 74.340, 142.288],
+  ["M9", 74.340, 148.288],
+  ["M9", 85.540, 176.288],
+  ["M9", 85.540, 182.288],
+  ["M9", 85.540, 188.288],
+  ["M9", 79.940, 176.288],
+  ["M9", 79.940, 182.288],
+  ["M9", 79.940, 188.288],
+  ["M9", 74.340, 176.288],
+  ["M9", 74.340, 182.288],
+  ["M9", 74.340, 188.288],
+  ["M9", 85.540, 216.288],
+  ["M9", 85.540, 222.288],
+  ["M9", 85.540, 228.288],
+  ["M9", 79.940, 216.288],
+  ["M9", 79.940, 222.288],
+  ["M9", 79.940, 228.288],
+  ["M9", 74.340, 216.288],
+  ["M9", 74.340, 222.288],
+  ["M9", 74.340, 228.288],
+  ["M9", 85.540, 256.288],
+  ["M9", 85.540, 262.288],
+  ["M9", 85.540, 268.288],
+  ["M9", 79.940, 256.288],
+  ["M9", 79.940, 262.288],
+  ["M9", 79.940, 268.288],
+  ["M9", 74.340, 256.288],
+  ["M9", 74.340, 262.288],
+  ["M9", 74.340, 268.288],
+  ["M9", 124.740, 16.288],
+  ["M9", 124.740, 22.288],
+  ["M9", 124.740, 28.288],
+  ["M9", 119.140, 16.288],
+  ["M9", 119.140, 22.288],
+  ["M9", 119.140, 28.288],
+  ["M9", 113.540, 16.288],
+  ["M9", 113.540, 22.288],
+  ["M9", 113.540, 28.288],
+  ["M9", 124.740, 56.288],
+  ["M9", 124.740, 62.288],
+  ["M9", 124.740, 68.288],
+  ["M9", 119.140, 56.288],
+  ["M9", 119.140, 62.288],
+  ["M9", 119.140, 68.288],
+  ["M9", 113.540, 56.288],
+  ["M9", 113.540, 62.288],
+  ["M9", 113.540, 68.288],
+  ["M9", 124.740, 96.288],
+  ["M9", 124.740, 102.288],
+  ["M9", 124.740, 108.288],
+  ["M9", 119.140, 96.288],
+  ["M9", 119.140, 102.288],
+  ["M9", 119.140, 108.288],
+  ["M9", 113.540, 96.288],
+  ["M9", 113.540, 102.288],
+  ["M9", 113.540, 108.288],
+  ["M9", 124.740, 136.288],
+  ["M9", 124.740, 142.288],
+  ["M9", 124.740, 148.288],
+  ["M9", 119.140, 136.288],
+  ["M9", 119.140, 142.288],
+  ["M9", 119.140, 148.288],
+  ["M9", 113.540, 136.288],
+  ["M9", 113.540, 142.288],
+  ["M9", 113.540, 148.288],
+  ["M9", 124.740, 176.288],
+  ["M9", 124.740, 182.288],
+  ["M9", 124.740, 188.288],
+  ["M9", 119.140, 176.288],
+  ["M9", 119.140, 182.288],
+  ["M9", 119.140, 188.288],
+  ["M9", 113.540, 176.288],
+  ["M9", 113.540, 182.288],
+  ["M9", 113.540, 188.288],
+  ["M9", 124.740, 216.288],
+  ["M9", 124.740, 222.288],
+  ["M9", 124.740, 228.288],
+  ["M9", 119.140, 216.288],
+  ["M9", 119.140, 222.288],
+  ["M9", 119.140, 228.288],
+  ["M9", 113.540, 216.288],
+  ["M9", 113.540, 222.288],
+  ["M9", 113.540, 228.288],
+  ["M9", 124.740, 256.288],
+  ["M9", 124.740, 262.288],
+  ["M9", 124.740, 268.288],
+  ["M9", 119.140, 256.288],
+  ["M9", 119.140, 262.288],
+  ["M9", 119.140, 268.288],
+  ["M9", 113.540, 256.288],
+  ["M9", 113.540, 262.288],
+  ["M9", 113.540, 268.288],
+  ["M9", 163.940, 16.288],
+  ["M9", 163.940, 22.288],
+  ["M9", 163.940, 28.288],
+  ["M9", 158.340, 16.288],
+  ["M9", 158.340, 22.288],
+  ["M9", 158.340, 28.288],
+  ["M9", 163.940, 56.288],
+  ["M9", 163.940, 62.288],
+  ["M9", 163.940, 68.288],
+  ["M9", 158.340, 56.288],
+  ["M9", 158.340, 62.288],
+  ["M9", 158.340, 68.288],
+  ["M9", 163.940, 96.288],
+  ["M9", 163.940, 102.288],
+  ["M9", 163.940, 108.288],
+  ["M9", 158.340, 96.288],
+  ["M9", 158.340, 102.288],
+  ["M9", 158.340, 108.288],
+  ["M9", 163.940, 136.288],
+  ["M9", 163.940, 142.288],
+  ["M9", 158.340, 136.288],
+  ["M9", 158.340, 142.288],
+  ["M9", 208.740, 16.288],
+  ["M9", 208.740, 22.288],
+  ["M9", 208.740, 28.288],
+  ["M9", 203.140, 16.288],
+  ["M9", 203.140, 22.288],
+  ["M9", 203.140, 28.288],
+  ["M9", 197.540, 16.288],
+  ["M9", 197.540, 22.288],
+  ["M9", 197.540, 28.288],
+  ["M9", 208.740, 56.288],
+  ["M9", 208.740, 62.288],
+  ["M9", 208.740, 68.288],
+  ["M9", 203.140, 56.288],
+  ["M9", 203.140, 62.288],
+  ["M9", 203.140, 68.288],
+  ["M9", 197.540, 56.288],
+  ["M9", 197.540, 62.288],
+  ["M9", 197.540, 68.288],
+  ["M9", 208.740, 96.288],
+  ["M9", 208.740, 102.288],
+  ["M9", 208.740, 108.288],
+  ["M9", 203.140, 96.288],
+  ["M9", 203.140, 102.288],
+  ["M9", 203.140, 108.288],
+  ["M9", 197.540, 96.288],
+  ["M9", 197.540, 102.288],
+  ["M9", 197.540, 108.288],
+  ["M9", 208.740, 136.288],
+  ["M9", 208.740, 142.288],
+  ["M9", 203.140, 136.288],
+  ["M9", 203.140, 142.288],
+  ["M9", 197.540, 136.288],
+  ["M9", 197.540, 142.288],
+  ["M9", 247.940, 16.288],
+  ["M9", 247.940, 22.288],
+  ["M9", 247.940, 28.288],
+  ["M9", 242.340, 16.288],
+  ["M9", 242.340, 22.288],
+  ["M9", 242.340, 28.288],
+  ["M9", 236.740, 16.288],
+  ["M9", 236.740, 22.288],
+  ["M9", 236.740, 28.288],
+  ["M9", 247.940, 56.288],
+  ["M9", 247.940, 62.288],
+  ["M9", 247.940, 68.288],
+  ["M9", 242.340, 56.288],
+  ["M9", 242.340, 62.288],
+  ["M9", 242.340, 68.288],
+  ["M9", 236.740, 56.288],
+  ["M9", 236.740, 62.288],
+  ["M9", 236.740, 68.288],
+  ["M9", 247.940, 96.288],
+  ["M9", 247.940, 102.288],
+  ["M9", 247.940, 108.288],
+  ["M9", 242.340, 96.288],
+  ["M9", 242.340, 102.288],
+  ["M9", 242.340, 108.288],
+  ["M9", 236.740, 96.288],
+  ["M9", 236.740, 102.288],
+  ["M9", 236.740, 108.288],
+  ["M9", 247.940, 136.288],
+  ["M9", 247.940, 142.288],
+  ["M9", 242.340, 136.288],
+  ["M9", 242.340, 142.288],
+  ["M9", 236.740, 136.288],
+  ["M9", 236.740, 142.288],
 ]
 
 # ports that the function leaves constant or unread
