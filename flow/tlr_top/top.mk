@@ -50,7 +50,7 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/global_place.tcl \
 TOP_CTS_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/flow/common/asap7_rc.tcl \
   $(TOP_ROOT)/constraints/tlr_top.sdc
 TOP_ROUTE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/route_report.tcl \
-  $(TOP_FLOW)/band_use.tcl
+  $(TOP_FLOW)/band_use.tcl $(TOP_FLOW)/grt_repair.tcl
 TOP_FINAL_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_detail_route.tcl $(TOP_FLOW)/final_report.tcl $(TOP_SLICE_GDS)
 TOP_ECO_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/pre_detail_route.tcl
 
@@ -116,17 +116,23 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key $(TOP_STAMPS)/place.done
 	$(TOP_ORFS) cts
 	touch $@
 
-# global route only; the detailed route waits for a clean global route and near setup closure.
-# The repair after global route is skipped: it spent over 20 minutes on the 438 slice endpoints
-# behind scan_en, which the flow's constraints leave free and sign-off holds at 0 in func, and the
-# hold misses it would mend are left to the repair on the routed database.
+# Global route, then the repairs at global route (grt_repair.tcl): slew and capacitance with the
+# test controls free, hold with them at 0. The flow's own repair after global route is skipped: it
+# spent over 20 minutes on the 438 slice endpoints behind scan_en, which the flow's constraints
+# leave free and sign-off holds at 0 in func.
+# hold margin of the repair, and extra hold margin of the scan inputs (see grt_repair.tcl), in ps
+export TOP_ECO_HOLD_MARGIN ?= 15
+export TOP_ECO_SCAN_IN_HOLD ?= 45
+
 $(TOP_STAMPS)/route.key: FORCE $(TOP_STAMPS)/cts.key
-	$(call top_key,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key)
+	$(call top_key,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SCAN_IN_HOLD))
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key $(TOP_STAMPS)/cts.done
 	$(TOP_ORFS) clean_route
 	rm -f $(TOP_WORK)/reports/asap7/tlr_top/base/congestion*.rpt
 	$(TOP_ORFS) SKIP_INCREMENTAL_REPAIR=1 grt
+	mv $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_plain.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/route_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report
 	touch $@
 
@@ -142,10 +148,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/route.done
 	touch $@
 
 # Repairs on the routed database (eco.tcl) take 5_route.odb to 6_1_fill.odb, from which the final
-# report and the GDS are written again.
-# hold margin of the routed repair, and extra hold margin of the scan inputs (see eco.tcl), in ps
-export TOP_ECO_HOLD_MARGIN ?= 15
-export TOP_ECO_SCAN_IN_HOLD ?= 45
+# report and the GDS are written again; they use the margins of the repair at global route.
 
 $(TOP_STAMPS)/eco.key: FORCE $(TOP_STAMPS)/final.key
 	$(call top_key,$@,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.key,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SCAN_IN_HOLD))

@@ -1,0 +1,69 @@
+# usage: make run RUN_SCRIPT=grt_repair.tcl in the top's flow; 5_1_grt_plain.odb to 5_1_grt.odb
+#
+# Repairs at global route, ahead of the detailed route: slew and capacitance, then hold at both
+# corners, on parasitics estimated from the global routes. The flow's own repair after global
+# route is skipped (top.mk): with scan_en free, its setup repair loops on the slices' scan_en
+# pins, whose setup is met in shift. Repairing here, before the only detailed route, replaces
+# a repair on the routed database, whose full reroute did not converge.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt_plain.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The scan inputs get hold margin: their budgets refer to the mean clock arrival, which in flat
+# timing counts the slices' registers and lies about 30 ps earlier at SS than at the top alone,
+# so their hold paths into the top's first chain flops were short there. Their min input delay
+# is taken TOP_ECO_SCAN_IN_HOLD ps below the flow's, at the same reference pin, for this repair.
+set scan_in_hold $::env(TOP_ECO_SCAN_IN_HOLD)
+if {$scan_in_hold > 0} {
+  set stream [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+  set sdc_text [read $stream]
+  close $stream
+  if {![regexp {set_input_delay (\S+) -clock \[get_clocks \{clk\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{scan_in\[0\]\}\]} \
+          $sdc_text -> flow_min reference]} {
+    error "grt_repair: no min input delay of scan_in\[0\] in 5_1_grt.sdc"
+  }
+  set scan_inputs [get_ports scan_in*]
+  puts "min input delay of [llength $scan_inputs] scan inputs taken from $flow_min to [expr {$flow_min - $scan_in_hold}] ps"
+  set_input_delay [expr {$flow_min - $scan_in_hold}] -clock clk -min -add_delay -reference_pin [get_pins $reference] $scan_inputs
+}
+
+estimate_parasitics -global_routing
+
+proc repair_summary {label} {
+  puts "== $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  puts "slew violations: [sta::max_slew_violation_count]; capacitance violations: [sta::max_capacitance_violation_count]"
+}
+repair_summary "before repair"
+
+global_route -start_incremental
+# Slew first, with both test controls free: under case analysis repair_design leaves nets of
+# constant value alone, and the scan enable pins of the top's flops (478 of them) then kept slews
+# up to 625 ps at SS on the routed top.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_summary "after slew and capacitance repair"
+
+# For the hold repair both test controls are held at 0, as in the func mode of sign-off, which
+# keeps it off the slices' scan_en pins (their setup is met in shift, where the period is 10 ns).
+# The scan inputs (SI) of every flop keep their hold checks, so the chains are repaired as well.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+repair_summary "after hold repair"
+detailed_placement
+check_placement -verbose
+
+# repeaters that landed below the band on nets joining two columns move up into it (see
+# pre_global_route.tcl, which also makes the incremental route accept congestion)
+source $::env(TLR_ROOT)/flow/tlr_top/pre_global_route.tcl
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -global_routing
+repair_summary "after the incremental route (test controls free)"
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
