@@ -136,13 +136,18 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key $(TOP_STAMPS)/cts.done
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/route_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report
 	touch $@
 
-# detailed route, fill, final report and GDS
+# Detailed route, fill, final report and GDS. The route stops after TOP_ROUTE_PASSES passes: on
+# the top of top-build-2 two markers stayed from the 10th pass to the 20th at up to 5 minutes a
+# pass on one thread, and the router's default is 64 passes. Markers left are the routing check's.
+export TOP_ROUTE_PASSES ?= 7
+
 $(TOP_STAMPS)/final.key: FORCE $(TOP_STAMPS)/route.key
-	$(call top_key,$@,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.key)
+	$(call top_key,$@,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.key,$(TOP_ROUTE_PASSES))
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/route.done
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) do-5_2_route
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	touch $@
