@@ -92,7 +92,7 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
        62%, and the bin-work pins sit by the corner.
      - ``flow/check/floorplan_top`` (after top placement, crossing nets against tracks), top global route with slice
        abstracts
-     - global route of the top with the routed slice's views (run top-route): 72.6% at the worst cut, over the 70% limit (open); 69.4% on the placed top (top-tall2); no overflow in the band
+     - global route of the top with the routed slice's views: 68.0% at the worst cut with the band set from 575 wires (run top-build-2), where the narrower band of top-route had 72.6%; no overflow in the band
    * - R10
      - The top owns only 24 um of the south edge for 561 pins, and the triangle ports have no top row for
        their port buffers.

@@ -220,6 +220,46 @@ estimates, because their views are typical only.
      - 0 judged (deck on 36 of 117 windows)
      - SIGNOFF OPEN: 22 passed, open routing, ir, slack, clocks, electrical; 29,353 cells, 4,992.8 um2
      - slice-route.rst
+   * - slice-fixes
+     - f2f30d0
+     - GDS (flow c73afc1, branch slice-fixes)
+     - +30.6
+     - 0.0
+     - -7.4 (FF)
+     - 0
+     - 0 router markers
+     - 29,332 cells, 5,016.4 um2, 68%
+     - slice-fixes.rst
+   * - slice-fixes-signoff
+     - f2f30d0
+     - whole signoff run (flow c73afc1)
+     - +19.3
+     - 0.0
+     - -15.8 (SS), -6.4 (FF)
+     - 0
+     - 0 judged (deck on 36 of 117 windows)
+     - SIGNOFF FAIL: 22 passed; routing, ir, clocks pass but kept pending rows (removed); open slack, electrical; 29,396 cells, 5,019.2 um2
+     - slice-fixes.rst
+   * - slice-fixes-2
+     - f2f30d0
+     - GDS (flow 46a1d86, branch slice-fixes)
+     - +28.5
+     - 0.0
+     - -36.7 (SS), -53.1 (FF)
+     - 0
+     - 0 router markers
+     - 31,390 cells, 5,173.3 um2, hold buffers 7.30%
+     - slice-fixes.rst
+   * - slice-fixes-2-signoff
+     - f2f30d0
+     - whole signoff run (flow of slice-fixes-2)
+     - +11.5
+     - 0.0
+     - -36.7 (SS), -48.8 (TT), -55.6 (FF)
+     - 0
+     - 0 judged (deck on 36 of 117 windows)
+     - SIGNOFF FAIL: 23 passed; failed clocks, ir; open slack, electrical; 31,454 cells, 5,176.1 um2, 69.89%
+     - slice-fixes.rst
    * - top-place-final
      - 0f406d9
      - detailed placement (func mode)
@@ -370,6 +410,16 @@ estimates, because their views are typical only.
      - 0 router markers on the grid
      - 22,939 cells, 3,004.5 um2, band 67.7%, drop estimate 1.32% VDD, 1.27% VSS
      - top-next.rst
+   * - top-build-2
+     - 0f406d9
+     - global route with repairs; detailed route stopped in pass 20 at 2 markers
+     - -139.5 at global route (scan_en only, free in the flow); +50.6 with the test controls at 0
+     - n/a
+     - +31.6 (SS), +12.2 (FF) at global route
+     - 0
+     - 2 router markers from pass 10 on (stopped)
+     - 24,896 cells, 3,157.7 um2, band 68.0%, hold buffers 8.94% of the top's cell area
+     - top-build-2.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 
@@ -415,3 +465,16 @@ and routing, ir, slack, clocks and electrical failed only on items of the pendin
 36 of the die's 117 windows, which it draws at random, and found no judged marker there.
 The antenna check is not applicable, because the kit has no antenna rules.
 
+The slice of slice-fixes (flow commit c73afc1, branch slice-fixes) had a second whole run,
+``signoff run signoff/tlr_slice.toml -j 4 --record --out build/signoff/tlr_slice``, which took
+32 minutes. Routing, ir and clocks passed; slack (hold -15.8 ps at SS) and electrical (66 slew
+pins) stayed open, and its signal pins had moved against the top's abstract.
+Its figures are in slice-fixes.rst; runs/signoff.csv keeps those of the main slice.
+
+The slice of slice-fixes-2, with its pins fixed to the top's abstract, had a third whole run,
+``signoff run signoff/tlr_slice.toml -j 6 --record --out build/signoff/tlr_slice_run2``, which
+took 33 minutes and ended SIGNOFF FAIL: clocks (port skew 65.1 ps, one clock pin at 74.3 ps) and
+ir (0.506% on VSS) failed without pending rows, and slack (hold -55.6 ps at FF) and electrical (114
+slew pins) stayed open. The fresh global route taken before detailed routing was not repaired,
+which slice-fixes.rst explains. Its figures are in slice-fixes.rst; runs/signoff.csv keeps those
+of the main slice.

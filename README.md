@@ -23,16 +23,26 @@ on five checks (hold at FF, clock-pin slew, scan_en slew, two routing markers, I
 whole run (top-signoff-1) passes gate-level simulation, equivalence with the synthesized netlist
 and with the RTL, LVS (metal traced to the cells' pins, since the kit has no LVS deck) and DRC (no
 judged marker in the 168 of 840 windows that it drew), and is open on hold at FF (-9.5 ps), slew
-(790 pins), IR drop (2.51%) and the open slice run. The repair on the routed top (`make top-eco`)
-mended hold and slew in its own timing, but its full reroute kept one marker for eight passes
-and was stopped, so it is not in the routed top.
+(790 pins), IR drop (2.51%) and the open slice run.
 
-The figures below come from the runs named in the table, gathered up to commit 9afd16a;
-[runs/README.rst](runs/README.rst) gives each run's RTL commit. Both routed levels come from RTL
-0f406d9. The top's constraints changed after its routed database was built: chain 20's scan ports
-now refer to reg_clk, and a timing run with them on the same database (top-shift-sdc) passes
-setup in shift. `make` therefore builds the top again from synthesis. `make signoff` is written
-but has not yet been run from a clean checkout: the runs were made stage by stage.
+The top is being built again from synthesis (top-build-2): chain 20's scan ports are constrained
+against reg_clk, the power grid is the denser one whose drop is estimated at 1.32% on VDD and
+1.27% on VSS, the band is wider (68.0% of its tracks at the worst cut at global route, against
+70%), and slew and hold are repaired at global route ahead of the only detailed route (no slew
+miss, hold +12.2 ps at FF on the global routes). Its first detailed route kept two markers from
+its 10th pass to its 20th and was stopped; the flow now ends the route after seven passes. The
+routed database of that build has not been judged yet, so the routed top's figures below are
+still those of top-signoff-1.
+
+Two further slice builds (slice-fixes, runs/slice-fixes.rst) mended the clock-pin slew, the bank
+markers and the IR drop, and then fixed the slice's pins to the top's abstract, but the second
+one missed hold by 55.6 ps at FF after an unrepaired global route, so their flow is not part of
+the main flow, and the slice of slice-route stays the one that the top is built on.
+
+The figures below come from the runs named in the table, gathered up to commit aa683b8, whose
+flow made top-build-2; [runs/README.rst](runs/README.rst) gives each run's RTL commit. Both routed
+levels come from RTL 0f406d9. `make signoff` is written but has not yet been run from a clean
+checkout: the runs were made stage by stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,8 +64,8 @@ but has not yet been run from a clean checkout: the runs were made stage by stag
 | hold buffers | under 10% of cell area | 5.76% slice, 4.37% top, 5.58% block | shares-final |
 | SLVT share | at most 35% of cells | 11.29% slice, 9.47% top, 10.99% block (140,189 cells) | shares-final |
 | L utilization | 52% to start | 52.00% at placement, 55.76% routed | top-place-final, shares-final |
-| band track use (M2, M4, M6) | at most 70% | 72.6% at the worst cut at global route (open) | top-route |
-| global-route overflow | none | 0 at both levels | slice-route, top-route |
+| band track use (M2, M4, M6) | at most 70% | 68.0% at the worst cut at global route (72.6% on the routed top of top-route) | top-build-2 |
+| global-route overflow | none | 0 at both levels | slice-route, top-route, top-build-2 |
 | routing violations and DRC, top | none | 0 routing violations; DRC deck clean on the 168 of 840 windows drawn | top-signoff-1 |
 | LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-1 |
 | static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS; top 2.51% VDD, 2.05% VSS (open) | slice-signoff, top-signoff-1 |
@@ -71,16 +81,16 @@ but has not yet been run from a clean checkout: the runs were made stage by stag
 What is open is listed in [signoff/pending](signoff/pending), one row a check, with its reason.
 The main open items are:
 
-- on the top, hold at FF (-9.5 ps) and the slew misses, which the routed repair mends once its
-  route completes, and IR drop over the top's 2.0% share, which lies in the cache strip (10 to
-  17.6 mV there, at most 4.5 mV elsewhere) and needs more M5 to M7 strap metal over it;
+- on the top, hold at FF (-9.5 ps), the slew misses and IR drop over the top's 2.0% share on the
+  routed top of top-signoff-1; the build of top-build-2 repairs the first two at global route and
+  has the denser grid, and its routed database is still to be judged;
 - inside the slice, clock-pin slew up to 190 ps against 60 ps on 59 clock-gate driver nets, which
   also causes the FF hold misses, a scan_en slew 7 ps over its limit, two M4 spacing markers where
-  the vertex banks abut, and IR drop over the slice's 0.5% share at the reorder-buffer macro;
+  the vertex banks abut, and IR drop over the slice's 0.5% share at the reorder-buffer macro; the
+  remedies of slice-fixes are known, but their routed slice missed hold;
 - block-wide skew (144 ps at SS against 100 ps), most of it the slice's own spread of 119 ps, and
   flat hold at SS on the scan inputs of the top's chains (-29.8 ps), whose port budgets refer to
-  the mean clock arrival over both levels;
-- band track use at the worst cut, 72.6% against 70%.
+  the mean clock arrival over both levels.
 
 ## Building
 
@@ -97,8 +107,8 @@ which `.ci/run` calls after installing what it lacks.
 | `make slice-cts slice-route slice-final` | the slice's clock tree, global route, detailed route, fill and GDS |
 | `make slice-views` | the slice's LEF, GDS and one Liberty view per corner, copied to `build/views` |
 | `make top-place` | tlr_top with the slice views through detailed placement (`build/flow/tlr_top`) |
-| `make top-cts top-route top-final` | the top's clock tree, global route, detailed route and GDS |
-| `make top-eco` | the repair on the routed top: hold, slew and a full reroute (its route has not yet completed) |
+| `make top-cts top-route top-final` | the top's clock tree, global route with its slew and hold repair, detailed route (seven passes) and GDS |
+| `make top-eco` | a repair on the routed top: hold, slew and a full reroute (stopped after 20 passes; not part of `make signoff`) |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the scripts below |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make flat-timing clock-report shares` | flat timing of both levels, the clock report, L utilization, hold-buffer and SLVT shares |
