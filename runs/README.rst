@@ -453,6 +453,8 @@ A third, of commit bb4714c (both levels routed, crossings and allowed ports list
 configuration), passed in 17 min 18 s.
 A fourth, of commit c0c4c47 (the mask-arbitration case in the bench, chain 20's scan ports against
 reg_clk in the top's constraints), passed in 18 min 42 s with an empty environment and HOME.
+A fifth, of commit b16db9d (the top's grid, band and repair at global route of top-build-2),
+passed in 20 min 31 s with an empty environment and HOME.
 
 Whole signoff run of the slice
 ------------------------------
