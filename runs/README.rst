@@ -420,6 +420,16 @@ estimates, because their views are typical only.
      - 2 router markers from pass 10 on (stopped)
      - 24,896 cells, 3,157.7 um2, band 68.0%, hold buffers 8.94% of the top's cell area
      - top-build-2.rst
+   * - top-build-2-layout
+     - 0f406d9
+     - second route (seven passes), sign-off timing, routing, ir, power and layout checks
+     - +60.5 (func), +359.1 (shift)
+     - 0.0
+     - +34.5 (SS), +8.1 (FF)
+     - 0
+     - 4 router markers on two nets; deck not run
+     - IR 1.93% VDD, 1.21% VSS; 29 slew pins at SS; skew 53.3 ps; 194.2 mW
+     - top-build-2.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 

@@ -71,8 +71,37 @@ on M6 between a register-file net (``u_regs/_0711_``) and S1's obstruction at it
 The route was stopped in its 20th pass, and the final stage now stops the router after seven
 passes (``TOP_ROUTE_PASSES``), so that the markers left, four after pass 6 in this build, go to
 the routing check and a scripted repair instead of hours of single-threaded passes. The same
-global route is being routed again with that setting; its routed database has not been judged
-yet, and the routed top's figures in the README remain those of top-signoff-1.
+global route was then routed again with that setting (below).
 
-What was not run on this build: the drop analysis and timing of a routed database, the whole
-sign-off run, flat timing, the clock report and the scan shift simulation.
+Second route and its sign-off checks
+------------------------------------
+
+The second route (``make top-final NUM_CORES=8`` at commit 4208122) repeated the first one pass
+for pass (8,391, 1,195, 838, 80, 40, 4 and 4 markers) and stopped after pass 6 with four markers
+on two nets. The final stage then wrote the fill, the final report and the GDS. The bump points
+that bumps.tcl places on the final database equal the 565 of signoff/tlr_top.toml.
+
+``signoff run signoff/tlr_top.toml --only timing,routing,ir,power,placement,macros,grid -j 8
+--out build/signoff/top_build2`` (not a whole run) gave:
+
+.. code-block:: text
+
+   slack       setup func +60.5 SS, +168.9 TT, +232.3 FF; shift +359.1 SS
+               hold +34.5 SS, +18.9 TT, +8.1 FF in both modes
+               (fails only because the pending row had nothing left to cover)
+   ir          drop/VDD 1.9259 % (at most 2), 13.5 mV at a read-arbiter leaf buffer
+               drop/VSS 1.2127 % (at most 2), 8.49 mV at u_slice2
+               (fails only because the pending row had nothing left to cover)
+   electrical  slew/func/SS 29 pins over, worst u_regs/_2352_/A 0.4358 ns; TT 1 pin (open)
+   clocks      pass: latency 364.4 ps at SS, skew 53.3 ps, port skew 21.0 ps, clock slew 48.3 ps
+   routing     4 markers: reg_rdata[10] against S1 (M5, M6 spacing) and a VDD strap (M7 short)
+               at 40.3, 127.0 um; u_regs/_0711_ against S1's west edge (M6 short) at 85.1, 27.4 um
+   passed      placement, grid, parasitics, corners, macros, power (194.2 mW), constrained,
+               exceptions, sdc
+   figures     24,896 cells, 3,157.7 um2 of cells, utilization 59.78%, 318,173 um of wire
+
+The rows for slack and ir are removed from signoff/pending, electrical is restated, and routing
+has a row for the four markers. Not run on this database: drc, lvs, gatesim, equiv, rtl,
+structure, crossings, levels and the other function checks of a whole run, flat timing, the
+clock report and the scan shift simulation; the whole run started afterwards was stopped at the
+end of the session.

@@ -25,21 +25,22 @@ and with the RTL, LVS (metal traced to the cells' pins, since the kit has no LVS
 judged marker in the 168 of 840 windows that it drew), and is open on hold at FF (-9.5 ps), slew
 (790 pins), IR drop (2.51%) and the open slice run.
 
-The top is being built again from synthesis (top-build-2): chain 20's scan ports are constrained
-against reg_clk, the power grid is the denser one whose drop is estimated at 1.32% on VDD and
-1.27% on VSS, the band is wider (68.0% of its tracks at the worst cut at global route, against
-70%), and slew and hold are repaired at global route ahead of the only detailed route (no slew
-miss, hold +12.2 ps at FF on the global routes). Its first detailed route kept two markers from
-its 10th pass to its 20th and was stopped; the flow now ends the route after seven passes. The
-routed database of that build has not been judged yet, so the routed top's figures below are
-still those of top-signoff-1.
+The top was built again from synthesis (top-build-2): chain 20's scan ports are constrained
+against reg_clk, the power grid is denser, the band is wider (68.0% of its tracks at the worst
+cut at global route, against 70%), and slew and hold are repaired at global route ahead of the
+only detailed route, which now stops after seven passes. Sign-off's timing, routing, IR, power
+and layout checks on that routed top (top-build-2-layout, not a whole run) pass slack (setup
++60.5 ps, hold +8.1 ps at FF), clocks and IR (1.93% on VDD, 1.21% on VSS), and leave four router
+markers on two nets and 29 slew pins at SS open. DRC, LVS, gate-level simulation, equivalence and
+the other checks of a whole run, flat timing and the clock report have not yet been run on it;
+the figures of those rows are from the routed top of top-signoff-1, which this build replaced.
 
 Two further slice builds (slice-fixes, runs/slice-fixes.rst) mended the clock-pin slew, the bank
 markers and the IR drop, and then fixed the slice's pins to the top's abstract, but the second
 one missed hold by 55.6 ps at FF after an unrepaired global route, so their flow is not part of
 the main flow, and the slice of slice-route stays the one that the top is built on.
 
-The figures below come from the runs named in the table, gathered up to commit aa683b8, whose
+The figures below come from the runs named in the table, gathered up to commit 4208122, whose
 flow made top-build-2; [runs/README.rst](runs/README.rst) gives each run's RTL commit. Both routed
 levels come from RTL 0f406d9. `make signoff` is written but has not yet been run from a clean
 checkout: the runs were made stage by stage.
@@ -54,9 +55,9 @@ checkout: the runs were made stage by stage.
 | setup at SS, slice (routed, extracted) | WNS 0 or better | +38.2 ps | slice-signoff |
 | hold, slice (routed, extracted) | 0 or better at SS and FF | -10.5 ps at FF on 197 scan inputs (open) | slice-signoff |
 | placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 | top-place-final |
-| setup at SS, top (routed, extracted) | WNS 0 or better | +71.3 ps in func, +231 ps in shift | top-signoff-1, top-shift-sdc |
-| hold, top (routed, extracted) | 0 or better at SS and FF | +3.0 ps at SS, -9.5 ps at FF on 96 endpoints (open) | top-signoff-1 |
-| slew, both levels (routed) | at most 320 ps | slice 327 ps at 16 clock-gate enables (open); top 790 pins over at SS, up to 625 ps (open) | slice-signoff, top-signoff-1 |
+| setup at SS, top (routed, extracted) | WNS 0 or better | +60.5 ps in func, +359.1 ps in shift | top-build-2-layout |
+| hold, top (routed, extracted) | 0 or better at SS and FF | +34.5 ps at SS, +8.1 ps at FF (was -9.5 ps at FF on the routed top of top-signoff-1) | top-build-2-layout |
+| slew, both levels (routed) | at most 320 ps | slice 327 ps at 16 clock-gate enables (open); top 29 pins over at SS, up to 435.8 ps (open; was 790) | slice-signoff, top-build-2-layout |
 | flat timing, both levels | setup and hold met at SS and FF | setup +71.3 ps SS, +301.7 ps FF; hold -29.8 ps SS, -16.3 ps FF (open) | flat-timing-final |
 | clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 405.6 ps at SS, 259.4 ps at FF | clock-report-final |
 | skew, block-wide | at most 100 ps | 144.1 ps at SS (open), 85.9 ps at FF; 119.4 ps inside each slice, 99.1 ps over slice port registers, top registers and macros | clock-report-final |
@@ -66,9 +67,9 @@ checkout: the runs were made stage by stage.
 | L utilization | 52% to start | 52.00% at placement, 55.76% routed | top-place-final, shares-final |
 | band track use (M2, M4, M6) | at most 70% | 68.0% at the worst cut at global route (72.6% on the routed top of top-route) | top-build-2 |
 | global-route overflow | none | 0 at both levels | slice-route, top-route, top-build-2 |
-| routing violations and DRC, top | none | 0 routing violations; DRC deck clean on the 168 of 840 windows drawn | top-signoff-1 |
+| routing violations and DRC, top | none | 4 router markers on two nets after the seven-pass route (open); the routed top of top-signoff-1 had none and a DRC deck clean on the 168 of 840 windows drawn | top-build-2-layout, top-signoff-1 |
 | LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-1 |
-| static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS; top 2.51% VDD, 2.05% VSS (open) | slice-signoff, top-signoff-1 |
+| static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS (open); top 1.93% VDD, 1.21% VSS | slice-signoff, top-build-2-layout |
 | DRC, routing markers, slice | none | DRC deck clean on the 36 of 117 windows that it drew; 2 M4 spacing markers where vertex banks abut (open) | slice-signoff |
 | sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs |
 | bench runs | all pass | 10 of 10 | rtl-regs, top-signoff-1 |
@@ -81,9 +82,8 @@ checkout: the runs were made stage by stage.
 What is open is listed in [signoff/pending](signoff/pending), one row a check, with its reason.
 The main open items are:
 
-- on the top, hold at FF (-9.5 ps), the slew misses and IR drop over the top's 2.0% share on the
-  routed top of top-signoff-1; the build of top-build-2 repairs the first two at global route and
-  has the denser grid, and its routed database is still to be judged;
+- on the top, four router markers on two nets and 29 slew pins at SS on the routed top of
+  top-build-2, and a whole sign-off run of it (DRC, LVS and the function checks);
 - inside the slice, clock-pin slew up to 190 ps against 60 ps on 59 clock-gate driver nets, which
   also causes the FF hold misses, a scan_en slew 7 ps over its limit, two M4 spacing markers where
   the vertex banks abut, and IR drop over the slice's 0.5% share at the reorder-buffer macro; the
