@@ -665,8 +665,3 @@ scheme = "qualified"
 from = ["u_regs.held_wdata", "u_regs.held_word", "u_regs.held_write"]
 reason = "address, write data and write flag are held from the request until the acknowledge, and the core reads them only after the synchronized request"
 
-[[crossing]]
-scheme = "static"
-from = ["u_reset.regs_port_rst_n"]
-to = ["scan_out"]
-reason = "scan_out[20] ends the reg_clk scan chain and carries data only in scan shift"
