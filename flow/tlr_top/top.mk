@@ -51,7 +51,8 @@ TOP_CTS_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tc
   $(TOP_ROOT)/constraints/tlr_top.sdc
 TOP_ROUTE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/route_report.tcl \
   $(TOP_FLOW)/band_use.tcl $(TOP_FLOW)/grt_repair.tcl
-TOP_FINAL_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_detail_route.tcl $(TOP_FLOW)/final_report.tcl $(TOP_SLICE_GDS)
+TOP_DROUTE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_detail_route.tcl
+TOP_FINAL_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_detail_route.tcl $(TOP_FLOW)/route_fix.tcl $(TOP_FLOW)/final_report.tcl $(TOP_SLICE_GDS)
 TOP_ECO_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/pre_detail_route.tcl
 
 # a stage's key is the hash of its inputs' content, of the settings passed to the flow (for
@@ -136,17 +137,29 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key $(TOP_STAMPS)/cts.done
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/route_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report
 	touch $@
 
-# Detailed route, fill, final report and GDS. The route stops after TOP_ROUTE_PASSES passes: on
-# the top of top-build-2 two markers stayed from the 10th pass to the 20th at up to 5 minutes a
-# pass on one thread, and the router's default is 64 passes. Markers left are the routing check's.
+# Detailed route. It stops after TOP_ROUTE_PASSES passes: on the top of top-build-2 two markers
+# stayed from the 10th pass to the 20th at up to 5 minutes a pass on one thread, and the router's
+# default is 64 passes. Its database is kept as 5_2_route_raw.odb for the repair below.
 export TOP_ROUTE_PASSES ?= 7
 
-$(TOP_STAMPS)/final.key: FORCE $(TOP_STAMPS)/route.key
-	$(call top_key,$@,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.key,$(TOP_ROUTE_PASSES))
+$(TOP_STAMPS)/droute.key: FORCE $(TOP_STAMPS)/route.key
+	$(call top_key,$@,$(TOP_DROUTE_INPUTS),$(TOP_STAMPS)/route.key,$(TOP_ROUTE_PASSES))
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/droute.done: $(TOP_STAMPS)/droute.key $(TOP_STAMPS)/route.done
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_raw.odb
+	touch $@
+
+# Nets left with markers are routed again (route_fix.tcl), then fill, final report and GDS.
+export TOP_FIX_PASSES ?= 10
+
+$(TOP_STAMPS)/final.key: FORCE $(TOP_STAMPS)/droute.key
+	$(call top_key,$@,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/droute.key,$(TOP_FIX_PASSES))
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/droute.done
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
