@@ -430,6 +430,76 @@ estimates, because their views are typical only.
      - 4 router markers on two nets; deck not run
      - IR 1.93% VDD, 1.21% VSS; 29 slew pins at SS; skew 53.3 ps; 194.2 mW
      - top-build-2.rst
+   * - slice-rebuild
+     - 0f406d9
+     - GDS (flow faf1406, empty build folder)
+     - +38.2
+     - 0.0
+     - -10.5 (FF)
+     - 0
+     - 2 router markers
+     - same as slice-route
+     - rebuild.rst
+   * - slice-signoff-2
+     - 0f406d9
+     - whole signoff run (flow faf1406)
+     - +38.2
+     - 0.0
+     - -10.5 (FF)
+     - 0
+     - 0 judged
+     - SIGNOFF OPEN: 22 passed, open routing, ir, slack, clocks, electrical; figures of slice-signoff
+     - rebuild.rst
+   * - top-rebuild
+     - 0f406d9
+     - GDS (flow faf1406, empty build folder)
+     - +60.5
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 4 router markers
+     - 24,896 cells, 3,157.7 um2 (as top-build-2)
+     - rebuild.rst
+   * - top-signoff-2
+     - 0f406d9
+     - whole signoff run (flow faf1406)
+     - +60.5
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0 judged (deck on 162 of 810 windows); 4 router markers
+     - SIGNOFF FAIL: 24 passed; failed crossings, lvs; open routing, electrical, levels
+     - rebuild.rst
+   * - flat-timing-2
+     - 0f406d9
+     - flat timing of top-signoff-2 and slice-signoff-2
+     - +41.5 (SS)
+     - 0.0
+     - +0.4 (SS), -10.5 (FF)
+     - n/a
+     - n/a
+     - hold misses only inside the slices
+     - rebuild.rst
+   * - clock-report-2
+     - 0f406d9
+     - clock report of the same netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - insertion at most 412.2 ps SS; skew 136.0 ps SS, 88.2 ps FF
+     - rebuild.rst
+   * - slice-next
+     - 0f406d9
+     - global route (flow 38f8f0c, branch slice-next)
+     - +25.6
+     - n/a
+     - -130.9 (FF)
+     - 0
+     - not routed
+     - 29,042 cells after the tree
+     - slice-next.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 
@@ -465,6 +535,8 @@ A fourth, of commit c0c4c47 (the mask-arbitration case in the bench, chain 20's 
 reg_clk in the top's constraints), passed in 18 min 42 s with an empty environment and HOME.
 A fifth, of commit b16db9d (the top's grid, band and repair at global route of top-build-2),
 passed in 20 min 31 s with an empty environment and HOME.
+A sixth, of commit 3458afd (the rebuild's records, the route repair stage), passed in 14 min 9 s
+with an empty environment and HOME on the faster machine of the rebuild.
 
 Whole signoff run of the slice
 ------------------------------
@@ -490,3 +562,8 @@ ir (0.506% on VSS) failed without pending rows, and slack (hold -55.6 ps at FF) 
 slew pins) stayed open. The fresh global route taken before detailed routing was not repaired,
 which slice-fixes.rst explains. Its figures are in slice-fixes.rst; runs/signoff.csv keeps those
 of the main slice.
+
+The rebuilt slice (rebuild.rst) had a fourth whole run, ``signoff run signoff/tlr_slice.toml -j 6
+--record``, which took 13 minutes and ended SIGNOFF OPEN with the figures of slice-signoff: 22
+checks passed, and routing, ir, slack, clocks and electrical stayed open on the items of the
+pending list.

@@ -28,22 +28,29 @@ judged marker in the 168 of 840 windows that it drew), and is open on hold at FF
 The top was built again from synthesis (top-build-2): chain 20's scan ports are constrained
 against reg_clk, the power grid is denser, the band is wider (68.0% of its tracks at the worst
 cut at global route, against 70%), and slew and hold are repaired at global route ahead of the
-only detailed route, which now stops after seven passes. Sign-off's timing, routing, IR, power
-and layout checks on that routed top (top-build-2-layout, not a whole run) pass slack (setup
-+60.5 ps, hold +8.1 ps at FF), clocks and IR (1.93% on VDD, 1.21% on VSS), and leave four router
-markers on two nets and 29 slew pins at SS open. DRC, LVS, gate-level simulation, equivalence and
-the other checks of a whole run, flat timing and the clock report have not yet been run on it;
-the figures of those rows are from the routed top of top-signoff-1, which this build replaced.
+only detailed route, which stops after seven passes.
 
-Two further slice builds (slice-fixes, runs/slice-fixes.rst) mended the clock-pin slew, the bank
-markers and the IR drop, and then fixed the slice's pins to the top's abstract, but the second
-one missed hold by 55.6 ps at FF after an unrepaired global route, so their flow is not part of
-the main flow, and the slice of slice-route stays the one that the top is built on.
+Both levels were then built again from an empty build folder with `make signoff-build`
+(runs/rebuild.rst) and repeated those builds exactly. The slice's whole run (slice-signoff-2)
+reads the figures of slice-signoff. The top's whole run (top-signoff-2) passes 24 checks, among
+them DRC, gate-level simulation, equivalence, slack (setup +60.5 ps, hold +8.1 ps at FF), clocks
+and IR drop (1.93% VDD, 1.21% VSS). It failed crossings on an entry left over from before chain
+20 was timed against reg_clk (removed, crossings now pass) and LVS on the M7 short of
+`reg_rdata[10]`, one of the four router markers on two nets that stay open with 29 slew pins at
+SS. Flat timing on these netlists (flat-timing-2) meets setup at both corners and hold at SS
+(+0.4 ps); at FF only the slices' own 197 scan inputs miss hold (-10.5 ps), as in the slice run.
+The final stage now routes the marker nets again (route_fix.tcl); its result is in
+runs/rebuild.rst.
 
-The figures below come from the runs named in the table, gathered up to commit 4208122, whose
-flow made top-build-2; [runs/README.rst](runs/README.rst) gives each run's RTL commit. Both routed
-levels come from RTL 0f406d9. `make signoff` is written but has not yet been run from a clean
-checkout: the runs were made stage by stage.
+Two further slice builds (slice-fixes and slice-next, runs/slice-fixes.rst and
+runs/slice-next.rst) mended parts of the slice's open items but did not give a routed slice that
+meets hold, so their flows stay on their branches and the slice of slice-route stays the one that
+the top is built on.
+
+The figures below come from the runs named in the table. The rebuilt levels come from the flow
+of commit faf1406 and RTL 0f406d9; [runs/README.rst](runs/README.rst) gives each run's RTL commit.
+`make signoff-build` has been run from an empty build folder on a clean tree; `make signoff` as
+one command has not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,12 +62,12 @@ checkout: the runs were made stage by stage.
 | setup at SS, slice (routed, extracted) | WNS 0 or better | +38.2 ps | slice-signoff |
 | hold, slice (routed, extracted) | 0 or better at SS and FF | -10.5 ps at FF on 197 scan inputs (open) | slice-signoff |
 | placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 | top-place-final |
-| setup at SS, top (routed, extracted) | WNS 0 or better | +60.5 ps in func, +359.1 ps in shift | top-build-2-layout |
+| setup at SS, top (routed, extracted) | WNS 0 or better | +60.5 ps in func, +359.1 ps in shift | top-build-2-layout, top-signoff-2 |
 | hold, top (routed, extracted) | 0 or better at SS and FF | +34.5 ps at SS, +8.1 ps at FF (was -9.5 ps at FF on the routed top of top-signoff-1) | top-build-2-layout |
 | slew, both levels (routed) | at most 320 ps | slice 327 ps at 16 clock-gate enables (open); top 29 pins over at SS, up to 435.8 ps (open; was 790) | slice-signoff, top-build-2-layout |
-| flat timing, both levels | setup and hold met at SS and FF | setup +71.3 ps SS, +301.7 ps FF; hold -29.8 ps SS, -16.3 ps FF (open) | flat-timing-final |
-| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 405.6 ps at SS, 259.4 ps at FF | clock-report-final |
-| skew, block-wide | at most 100 ps | 144.1 ps at SS (open), 85.9 ps at FF; 119.4 ps inside each slice, 99.1 ps over slice port registers, top registers and macros | clock-report-final |
+| flat timing, both levels | setup and hold met at SS and FF | setup +41.5 ps SS, +227.9 ps FF; hold +0.4 ps SS, -10.5 ps FF inside the slices on 197 scan inputs each (open; the top and the paths between levels meet hold) | flat-timing-2 |
+| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 412.2 ps at SS, 272.5 ps at FF | clock-report-2 |
+| skew, block-wide | at most 100 ps | 136.0 ps at SS (open), 88.2 ps at FF; 119.4 ps inside each slice, 102.3 ps over slice port registers, top registers and macros | clock-report-2 |
 | insertion inside a slice | at most 250 ps (plan), 200 ps first budget | mean 248 ps, 224 to 310 ps at SS | slice-route |
 | hold buffers | under 10% of cell area | 5.76% slice, 4.37% top, 5.58% block | shares-final |
 | SLVT share | at most 35% of cells | 11.29% slice, 9.47% top, 10.99% block (140,189 cells) | shares-final |
