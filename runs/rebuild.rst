@@ -68,9 +68,23 @@ route conflicts with them; such a blockage belongs in the floorplan of the next 
 is the final stage's (top.mk: the route keeps its database as 5_2_route_raw.odb, and the final
 stage runs route_fix.tcl with TOP_FIX_PASSES = 10 ahead of fill and GDS).
 
-The same stage then ran on the rebuilt route: the first pass of the nets' route had 173 markers,
-and the passes after it fell to 9 (the outcome of the last passes is added below once the
-stage has ended).
+The same stage then ran on the rebuilt route. The nets' first pass had 173 markers and the last
+three passes kept 3:
+
+.. code-block:: text
+
+   Short  inst:u_slice1 net:u_regs/_0711_   (85.109, 28.032) - (85.151, 28.064) on M6
+   Short  net:reg_rdata[10] net:VDD         (40.437, 126.208) - (40.811, 126.240) on M6
+   Short  net:reg_rdata[10] inst:u_slice1   (40.437, 126.208) - (40.811, 126.240) on M6
+
+The blocks moved the markers rather than removing them: ``u_regs/_0711_`` met S1's edge 0.64 um
+further north, just outside its block, and ``reg_rdata[10]`` now drops to M6 inside S1's outline,
+onto a VDD shape. Of the three versions, the first (the nets routed again without blocks) is the
+best, with two markers and no short to a supply, and the final stage returns to it. Both nets
+are held by the geometry at S1's edges: the unobstructed strip of the slice's abstract, and the
+top's M7 VDD strap that ends the net's only free M7 track north of S1. They need the strip
+blocked in the top's floorplan and the output buffer of ``reg_rdata[10]`` placed over its port's
+track, in the next build.
 
 Slice run, flat timing and clock report
 ---------------------------------------

@@ -39,7 +39,8 @@ and IR drop (1.93% VDD, 1.21% VSS). It failed crossings on an entry left over fr
 `reg_rdata[10]`, one of the four router markers on two nets that stay open with 29 slew pins at
 SS. Flat timing on these netlists (flat-timing-2) meets setup at both corners and hold at SS
 (+0.4 ps); at FF only the slices' own 197 scan inputs miss hold (-10.5 ps), as in the slice run.
-The final stage now routes the marker nets again (route_fix.tcl); its result is in
+The final stage now routes the marker nets again (route_fix.tcl). Of three attempts the best
+leaves two markers and no short, and the geometry at S1's edges that holds them is described in
 runs/rebuild.rst.
 
 Two further slice builds (slice-fixes and slice-next, runs/slice-fixes.rst and
@@ -74,8 +75,8 @@ one command has not.
 | L utilization | 52% to start | 52.00% at placement, 55.76% routed | top-place-final, shares-final |
 | band track use (M2, M4, M6) | at most 70% | 68.0% at the worst cut at global route (72.6% on the routed top of top-route) | top-build-2 |
 | global-route overflow | none | 0 at both levels | slice-route, top-route, top-build-2 |
-| routing violations and DRC, top | none | 4 router markers on two nets after the seven-pass route (open); the routed top of top-signoff-1 had none and a DRC deck clean on the 168 of 840 windows drawn | top-build-2-layout, top-signoff-1 |
-| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-1 |
+| routing violations and DRC, top | none | 4 router markers on two nets after the seven-pass route, 2 after routing them again (open); DRC deck clean on the 162 of 810 windows drawn | top-signoff-2, rebuild.rst |
+| LVS, gate-level simulation, equivalence, top | pass | gate-level simulation and equivalence pass; LVS (traced to the cells' pins, the kit has no LVS deck) fails on the M7 short of reg_rdata[10] to VDD (open) | top-signoff-2 |
 | static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS (open); top 1.93% VDD, 1.21% VSS | slice-signoff, top-build-2-layout |
 | DRC, routing markers, slice | none | DRC deck clean on the 36 of 117 windows that it drew; 2 M4 spacing markers where vertex banks abut (open) | slice-signoff |
 | sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs |
