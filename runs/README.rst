@@ -500,6 +500,26 @@ estimates, because their views are typical only.
      - not routed
      - 29,042 cells after the tree
      - slice-next.rst
+   * - shares-2
+     - 0f406d9
+     - shares of the rebuilt levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 142,288 cells, hold buffers 6.19%, SLVT 10.83%, L 56.04%
+     - rebuild.rst
+   * - top-signoff-3
+     - 0f406d9
+     - whole signoff run of the top after the route repair (flow bee1629)
+     - +61.1
+     - 0.0
+     - +8.2 (FF)
+     - 0
+     - 0 judged (deck on 162 of 810 windows); 2 router markers
+     - SIGNOFF OPEN: 26 passed; open routing, electrical, levels
+     - rebuild.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 

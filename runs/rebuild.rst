@@ -86,6 +86,14 @@ top's M7 VDD strap that ends the net's only free M7 track north of S1. They need
 blocked in the top's floorplan and the output buffer of ``reg_rdata[10]`` placed over its port's
 track, in the next build.
 
+``make top-final NUM_CORES=8`` with that stage (26 minutes) left two markers, as the first
+version had:
+
+.. code-block:: text
+
+   Short          inst:u_slice1 net:u_regs/_0711_   (85.109, 27.392) - (85.151, 27.424) on M6
+   Metal Spacing  net:reg_rdata[10] net:VDD         (40.032, 127.008) - (40.068, 127.211) on M7
+
 Slice run, flat timing and clock report
 ---------------------------------------
 
@@ -111,3 +119,34 @@ top-signoff-2 and slice-signoff-2 (runs flat-timing-2 and clock-report-2):
 Flat hold at SS, -29.8 ps on the top's scan inputs with the routed top of top-signoff-1, is met
 since the repair at global route gives the scan inputs 45 ps of extra margin. What misses at FF
 is the slice's own hold, which its own run reports too.
+
+``make shares CHECK_RUN=final2`` on the final databases of both levels (run shares-2):
+
+.. code-block:: text
+
+   level         cells    cell um2    hold   hold um2  hold %     slvt  slvt %
+   tlr_slice     29348      4992.8    3944      287.5    5.76     3313   11.29
+   tlr_top       24896      3157.7    3873      282.3    8.94     2161    8.68
+   block        142288     23129.1   19649     1432.4    6.19    15413   10.83
+   L utilization: top 3157.7 + cache macros 3160.1 + 4 x slice content 6671.5 over the L core
+   of 58891.5 um2 = 56.04%
+
+Third whole run of the top
+--------------------------
+
+``signoff run signoff/tlr_top.toml -j 12 --record`` on the top of that final stage (run
+top-signoff-3, flow commit bee1629) took 14 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tlr_top (not signed off): 26 passed; open: routing, electrical, levels
+   OPEN  routing     rules/Metal_Spacing/M7: VDD and reg_rdata[10] at 40.050 127.109 um
+                     rules/Short/M6: inst:u_slice1 and u_regs/_0711_ at 85.130 27.408 um
+   OPEN  electrical  slew/func/SS: 30 pins over; worst u_regs/_2352_/A 0.4358 ns
+   OPEN  levels      tlr_slice: build/signoff/tlr_slice/report.json says OPEN
+   PASS  lvs, drc (162 of 810 windows), crossings, gatesim, equiv, rtl, slack (setup +61.1 ps,
+         hold +8.2 ps at FF), clocks, ir (1.926% VDD, 1.2127% VSS), and the other checks
+
+LVS passes again, since the short to VDD is gone. The slew pins went from 29 to 30 at SS with the
+two nets' new wires. The run was not followed by flat timing or the clock report, whose figures
+above come from the netlists of top-signoff-2; the two runs differ only in two nets' wires.

@@ -24,11 +24,11 @@ tlr_top,core_area_um2,78522
 tlr_top,die_area_um2,79129.2
 tlr_top,excepted_endpoints,2238
 tlr_top,exceptions,10
-tlr_top,hold_slack_ns,0.008057
+tlr_top,hold_slack_ns,0.008221
 tlr_top,max_delays_ns,1.25
 tlr_top,period_ns,1.25
-tlr_top,power_mw,38.6967
-tlr_top,setup_slack_ns,0.060481
+tlr_top,power_mw,194.224
+tlr_top,setup_slack_ns,0.06112
 tlr_top,synth_cells,18403
 tlr_top,timed_endpoints,19211
-tlr_top,wire_length_um,318173
+tlr_top,wire_length_um,318189

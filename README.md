@@ -32,16 +32,16 @@ only detailed route, which stops after seven passes.
 
 Both levels were then built again from an empty build folder with `make signoff-build`
 (runs/rebuild.rst) and repeated those builds exactly. The slice's whole run (slice-signoff-2)
-reads the figures of slice-signoff. The top's whole run (top-signoff-2) passes 24 checks, among
-them DRC, gate-level simulation, equivalence, slack (setup +60.5 ps, hold +8.1 ps at FF), clocks
-and IR drop (1.93% VDD, 1.21% VSS). It failed crossings on an entry left over from before chain
-20 was timed against reg_clk (removed, crossings now pass) and LVS on the M7 short of
-`reg_rdata[10]`, one of the four router markers on two nets that stay open with 29 slew pins at
-SS. Flat timing on these netlists (flat-timing-2) meets setup at both corners and hold at SS
-(+0.4 ps); at FF only the slices' own 197 scan inputs miss hold (-10.5 ps), as in the slice run.
-The final stage now routes the marker nets again (route_fix.tcl). Of three attempts the best
-leaves two markers and no short, and the geometry at S1's edges that holds them is described in
-runs/rebuild.rst.
+reads the figures of slice-signoff. The top's whole run (top-signoff-2) passed 24 checks and failed crossings, on an entry left over
+from before chain 20 was timed against reg_clk (removed), and LVS, on an M7 short of
+`reg_rdata[10]` to VDD, one of four router markers on two nets. The final stage now routes the
+marker nets again (route_fix.tcl). On that top the third whole run (top-signoff-3) ends SIGNOFF
+OPEN with 26 checks passed, among them DRC, LVS, crossings, gate-level simulation, equivalence,
+slack (setup +61.1 ps at SS, hold +8.2 ps at FF), clocks and IR drop (1.93% VDD, 1.21% VSS). It
+is open on two router markers at the edges of S1 (an M7 spacing marker, no short), 30 slew pins
+at SS and the open slice run. Flat timing on the netlists of top-signoff-2 (flat-timing-2)
+meets setup at both corners and hold at SS (+0.4 ps); at FF only the slices' own 197 scan inputs
+miss hold (-10.5 ps), as in the slice run.
 
 Two further slice builds (slice-fixes and slice-next, runs/slice-fixes.rst and
 runs/slice-next.rst) mended parts of the slice's open items but did not give a routed slice that
@@ -63,21 +63,21 @@ one command has not.
 | setup at SS, slice (routed, extracted) | WNS 0 or better | +38.2 ps | slice-signoff |
 | hold, slice (routed, extracted) | 0 or better at SS and FF | -10.5 ps at FF on 197 scan inputs (open) | slice-signoff |
 | placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 | top-place-final |
-| setup at SS, top (routed, extracted) | WNS 0 or better | +60.5 ps in func, +359.1 ps in shift | top-build-2-layout, top-signoff-2 |
-| hold, top (routed, extracted) | 0 or better at SS and FF | +34.5 ps at SS, +8.1 ps at FF (was -9.5 ps at FF on the routed top of top-signoff-1) | top-build-2-layout |
-| slew, both levels (routed) | at most 320 ps | slice 327 ps at 16 clock-gate enables (open); top 29 pins over at SS, up to 435.8 ps (open; was 790) | slice-signoff, top-build-2-layout |
+| setup at SS, top (routed, extracted) | WNS 0 or better | +61.1 ps in func | top-signoff-3 |
+| hold, top (routed, extracted) | 0 or better at SS and FF | +34.5 ps at SS, +8.2 ps at FF (was -9.5 ps at FF on the routed top of top-signoff-1) | top-build-2-layout, top-signoff-3 |
+| slew, both levels (routed) | at most 320 ps | slice 327 ps at 16 clock-gate enables (open); top 30 pins over at SS, up to 435.8 ps (open; was 790) | slice-signoff-2, top-signoff-3 |
 | flat timing, both levels | setup and hold met at SS and FF | setup +41.5 ps SS, +227.9 ps FF; hold +0.4 ps SS, -10.5 ps FF inside the slices on 197 scan inputs each (open; the top and the paths between levels meet hold) | flat-timing-2 |
 | clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 412.2 ps at SS, 272.5 ps at FF | clock-report-2 |
 | skew, block-wide | at most 100 ps | 136.0 ps at SS (open), 88.2 ps at FF; 119.4 ps inside each slice, 102.3 ps over slice port registers, top registers and macros | clock-report-2 |
 | insertion inside a slice | at most 250 ps (plan), 200 ps first budget | mean 248 ps, 224 to 310 ps at SS | slice-route |
-| hold buffers | under 10% of cell area | 5.76% slice, 4.37% top, 5.58% block | shares-final |
-| SLVT share | at most 35% of cells | 11.29% slice, 9.47% top, 10.99% block (140,189 cells) | shares-final |
-| L utilization | 52% to start | 52.00% at placement, 55.76% routed | top-place-final, shares-final |
+| hold buffers | under 10% of cell area | 5.76% slice, 8.94% top, 6.19% block | shares-2 |
+| SLVT share | at most 35% of cells | 11.29% slice, 8.68% top, 10.83% block (142,288 cells) | shares-2 |
+| L utilization | 52% to start | 52.00% at placement, 56.04% routed | top-place-final, shares-2 |
 | band track use (M2, M4, M6) | at most 70% | 68.0% at the worst cut at global route (72.6% on the routed top of top-route) | top-build-2 |
 | global-route overflow | none | 0 at both levels | slice-route, top-route, top-build-2 |
-| routing violations and DRC, top | none | 4 router markers on two nets after the seven-pass route, 2 after routing them again (open); DRC deck clean on the 162 of 810 windows drawn | top-signoff-2, rebuild.rst |
-| LVS, gate-level simulation, equivalence, top | pass | gate-level simulation and equivalence pass; LVS (traced to the cells' pins, the kit has no LVS deck) fails on the M7 short of reg_rdata[10] to VDD (open) | top-signoff-2 |
-| static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS (open); top 1.93% VDD, 1.21% VSS | slice-signoff, top-build-2-layout |
+| routing violations and DRC, top | none | 2 router markers on two nets at S1's edges after routing them again (open; 4 after the seven-pass route); DRC deck clean on the 162 of 810 windows drawn | top-signoff-3 |
+| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-3 |
+| static IR drop | 0.5% in a slice, 2.0% in the top | slice 1.30% VDD, 1.23% VSS (open); top 1.93% VDD, 1.21% VSS | slice-signoff-2, top-signoff-3 |
 | DRC, routing markers, slice | none | DRC deck clean on the 36 of 117 windows that it drew; 2 M4 spacing markers where vertex banks abut (open) | slice-signoff |
 | sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs |
 | bench runs | all pass | 10 of 10 | rtl-regs, top-signoff-1 |
@@ -90,15 +90,16 @@ one command has not.
 What is open is listed in [signoff/pending](signoff/pending), one row a check, with its reason.
 The main open items are:
 
-- on the top, four router markers on two nets and 29 slew pins at SS on the routed top of
-  top-build-2, and a whole sign-off run of it (DRC, LVS and the function checks);
+- on the top, two router markers on two nets at the edges of S1 (the slice abstract's strip
+  without obstruction, and a VDD strap on M7 that ends a net's only free track), which routing
+  the nets again does not clear and the next floorplan has to, and 30 slew pins at SS on
+  register-file nets;
 - inside the slice, clock-pin slew up to 190 ps against 60 ps on 59 clock-gate driver nets, which
   also causes the FF hold misses, a scan_en slew 7 ps over its limit, two M4 spacing markers where
   the vertex banks abut, and IR drop over the slice's 0.5% share at the reorder-buffer macro; the
-  remedies of slice-fixes are known, but their routed slice missed hold;
-- block-wide skew (144 ps at SS against 100 ps), most of it the slice's own spread of 119 ps, and
-  flat hold at SS on the scan inputs of the top's chains (-29.8 ps), whose port budgets refer to
-  the mean clock arrival over both levels.
+  remedies of slice-fixes and slice-next are known, but neither gave a routed slice that meets
+  hold, because the gate nets are slower on their global routes than the tree was balanced for;
+- block-wide skew (136 ps at SS against 100 ps), most of it the slice's own spread of 119 ps.
 
 ## Building
 
@@ -115,7 +116,7 @@ which `.ci/run` calls after installing what it lacks.
 | `make slice-cts slice-route slice-final` | the slice's clock tree, global route, detailed route, fill and GDS |
 | `make slice-views` | the slice's LEF, GDS and one Liberty view per corner, copied to `build/views` |
 | `make top-place` | tlr_top with the slice views through detailed placement (`build/flow/tlr_top`) |
-| `make top-cts top-route top-final` | the top's clock tree, global route with its slew and hold repair, detailed route (seven passes) and GDS |
+| `make top-cts top-route top-final` | the top's clock tree, global route with its slew and hold repair, detailed route (seven passes), a second route of the nets left with markers, and GDS |
 | `make top-eco` | a repair on the routed top: hold, slew and a full reroute (stopped after 20 passes; not part of `make signoff`) |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the scripts below |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
