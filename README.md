@@ -48,8 +48,8 @@ runs/slice-next.rst) mended parts of the slice's open items but did not give a r
 meets hold, so their flows stay on their branches and the slice of slice-route stays the one that
 the top is built on.
 
-The figures below come from the runs named in the table. The rebuilt levels come from the flow
-of commit faf1406 and RTL 0f406d9; [runs/README.rst](runs/README.rst) gives each run's RTL commit.
+The figures below come from the runs named in the table. The rebuilt slice comes from the flow
+of commit faf1406, the top of top-signoff-3 from that of commit bee1629, both from RTL 0f406d9; [runs/README.rst](runs/README.rst) gives each run's RTL commit.
 `make signoff-build` has been run from an empty build folder on a clean tree; `make signoff` as
 one command has not.
 
