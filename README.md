@@ -19,11 +19,11 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 
 The design is **not signed off**. The RTL is frozen (see the specification, section RTL freeze).
 Both levels have been taken to GDS and through a whole `signoff run`. The slice's run ends open
-on five checks (hold at FF, clock-pin slew, scan_en slew, two routing markers, IR drop). The top's
-whole run (top-signoff-1) passes gate-level simulation, equivalence with the synthesized netlist
-and with the RTL, LVS (metal traced to the cells' pins, since the kit has no LVS deck) and DRC (no
-judged marker in the 168 of 840 windows that it drew), and is open on hold at FF (-9.5 ps), slew
-(790 pins), IR drop (2.51%) and the open slice run.
+on five checks (hold at FF, clock-pin slew, scan_en slew, two routing markers, IR drop). The
+top's latest whole run (top-signoff-3) ends open on two router markers, 30 slew pins and the
+slice's open run, and passes every other check. The first whole run of the top (top-signoff-1)
+was open on hold at FF (-9.5 ps), slew (790 pins) and IR drop (2.51%), which the next build
+mended.
 
 The top was built again from synthesis (top-build-2): chain 20's scan ports are constrained
 against reg_clk, the power grid is denser, the band is wider (68.0% of its tracks at the worst
@@ -32,8 +32,9 @@ only detailed route, which stops after seven passes.
 
 Both levels were then built again from an empty build folder with `make signoff-build`
 (runs/rebuild.rst) and repeated those builds exactly. The slice's whole run (slice-signoff-2)
-reads the figures of slice-signoff. The top's whole run (top-signoff-2) passed 24 checks and failed crossings, on an entry left over
-from before chain 20 was timed against reg_clk (removed), and LVS, on an M7 short of
+reads the figures of slice-signoff. The top's whole run (top-signoff-2) passed 24 checks and
+failed crossings, on an entry left over from before chain 20 was timed against reg_clk
+(removed), and LVS, on an M7 short of
 `reg_rdata[10]` to VDD, one of four router markers on two nets. The final stage now routes the
 marker nets again (route_fix.tcl). On that top the third whole run (top-signoff-3) ends SIGNOFF
 OPEN with 26 checks passed, among them DRC, LVS, crossings, gate-level simulation, equivalence,
@@ -49,7 +50,8 @@ meets hold, so their flows stay on their branches and the slice of slice-route s
 the top is built on.
 
 The figures below come from the runs named in the table. The rebuilt slice comes from the flow
-of commit faf1406, the top of top-signoff-3 from that of commit bee1629, both from RTL 0f406d9; [runs/README.rst](runs/README.rst) gives each run's RTL commit.
+of commit faf1406, the top of top-signoff-3 from that of commit bee1629, both from RTL 0f406d9.
+[runs/README.rst](runs/README.rst) gives each run's RTL commit.
 `make signoff-build` has been run from an empty build folder on a clean tree; `make signoff` as
 one command has not.
 
