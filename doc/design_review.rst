@@ -145,7 +145,7 @@ Bench results are from one sign-off bench check of all ten runs, and model resul
        macro balanced to it, to keep the port timing that the chip sees close to the budgets. The slice's
        tree needs about 250 ps, so the target is now about 400 ps.
      - signoff ``slack`` and ``clocks`` at both corners, flat timing script, clock report
-     - clock report on both routed levels (run flat-timing-final): insertion at most 405.6 ps at SS, skew 144.1 ps at SS against 100 ps (open), 85.9 ps at FF; flat setup +71.3 ps at SS
+     - clock report on both rebuilt routed levels (run clock-report-2): insertion at most 412.2 ps at SS, skew 136.0 ps at SS against 100 ps (open), 88.2 ps at FF; flat setup +41.5 ps at SS (run flat-timing-2)
    * - S3
      - Software rewrites base set 1 for the next frame while a descriptor that selected it still has INDEX
        reads to send. Addresses formed from the live registers then mix the two frames.
