@@ -557,6 +557,8 @@ A fifth, of commit b16db9d (the top's grid, band and repair at global route of t
 passed in 20 min 31 s with an empty environment and HOME.
 A sixth, of commit 3458afd (the rebuild's records, the route repair stage), passed in 14 min 9 s
 with an empty environment and HOME on the faster machine of the rebuild.
+A seventh, of commit 0634fee (the route repair without blocks, the records of top-signoff-3),
+passed in 8 min 48 s with an empty environment and HOME.
 
 Whole signoff run of the slice
 ------------------------------
