@@ -102,10 +102,21 @@ SLICE_ROUTE_CONFIG = $(CURDIR)/flow/tlr_slice/route.mk
 SLICE_ORFS_ROUTE = $(SLICE_ORFS) DESIGN_CONFIG=$(SLICE_ROUTE_CONFIG)
 SLICE_VIEWS = $(CURDIR)/build/views
 
+# With SLICE_FIX=1 the routed wires are repaired (route_fix.tcl): slew and capacitance with a margin
+# in percent of the limit, hold with a margin in ps, and a detailed route of the repaired nets of at
+# most SLICE_FIX_PASSES passes; then fill, final report and GDS. The top is built on a slice without
+# that repair until a top has been built and signed off on the repaired slice's views.
+SLICE_FIX ?= 0
+export SLICE_FIX_SLEW_MARGIN ?= 10
+export SLICE_FIX_HOLD_MARGIN ?= 8
+export SLICE_FIX_PASSES ?= 10
+
 SLICE_CTS_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG) flow/tlr_slice/clock_tree.tcl flow/tlr_slice/clock_balance.tcl flow/common/post_cts.tcl,$(SLICE_PLACE_KEY))
 SLICE_ROUTE_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG),$(SLICE_CTS_KEY) route)
 SLICE_DROUTE_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG),$(SLICE_ROUTE_KEY) droute)
-SLICE_FINAL_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG),$(SLICE_DROUTE_KEY) final)
+SLICE_FIX_INPUTS = $(if $(filter 1,$(SLICE_FIX)),flow/tlr_slice/route_fix.tcl)
+SLICE_FIX_SETTINGS = $(if $(filter 1,$(SLICE_FIX)),fix $(SLICE_FIX_SLEW_MARGIN) $(SLICE_FIX_HOLD_MARGIN) $(SLICE_FIX_PASSES))
+SLICE_FINAL_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG) $(SLICE_FIX_INPUTS),$(SLICE_DROUTE_KEY) final $(SLICE_FIX_SETTINGS))
 SLICE_VIEWS_KEY := $(call hash_of,flow/tlr_slice/abstract.tcl,$(SLICE_FINAL_KEY))
 
 slice_clock_report = REPORT_ODB=$(SLICE_RESULTS)/$(1).odb REPORT_SDC=$(SLICE_RESULTS)/$(2).sdc \
@@ -135,10 +146,14 @@ $(SLICE_STAMPS)/route.$(SLICE_ROUTE_KEY): $(SLICE_STAMPS)/cts.$(SLICE_CTS_KEY)
 $(SLICE_STAMPS)/droute.$(SLICE_DROUTE_KEY): $(SLICE_STAMPS)/route.$(SLICE_ROUTE_KEY)
 	rm -f $(SLICE_STAMPS)/droute.* $(SLICE_STAMPS)/final.* $(SLICE_STAMPS)/views.*
 	$(SLICE_ORFS_ROUTE) do-5_2_route
+	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_raw.odb
 	touch $@
+
 
 $(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY): $(SLICE_STAMPS)/droute.$(SLICE_DROUTE_KEY)
 	rm -f $(SLICE_STAMPS)/final.* $(SLICE_STAMPS)/views.*
+	rm -f $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route.* $(SLICE_RESULTS)/6_*
+	$(if $(filter 1,$(SLICE_FIX)),$(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix,cp $(SLICE_RESULTS)/5_2_route_raw.odb $(SLICE_RESULTS)/5_2_route.odb)
 	$(SLICE_ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(SLICE_ORFS_ROUTE) do-finish
 	$(SLICE_ORFS_ROUTE) do-gds

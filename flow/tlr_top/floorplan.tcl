@@ -125,6 +125,87 @@ foreach inst [$::block getInsts] {
   }
 }
 
+# The slice's abstract obstructs, on each of its layers, the box of its own shapes, which ends a
+# little inside its outline (0.45 um at its east edge). The top's router took that strip for free
+# and left an M6 short to a slice there, so each strip between the abstract's obstruction and
+# the outline is blocked on that layer, except a strip that holds a pin of the slice on it.
+proc strip_obstructions {inst} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    utl::error FLW 106 "[$inst getName]: orientation $orient not handled"
+  }
+  # obstruction extent per layer, in the master's coordinates
+  set extent [dict create]
+  foreach obs [$master getObstructions] {
+    set layer [$obs getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    set name [$layer getName]
+    set rect [list [$obs xMin] [$obs yMin] [$obs xMax] [$obs yMax]]
+    if {[dict exists $extent $name]} {
+      lassign [dict get $extent $name] x0 y0 x1 y1
+      set rect [list [expr {min($x0, [lindex $rect 0])}] [expr {min($y0, [lindex $rect 1])}] \
+        [expr {max($x1, [lindex $rect 2])}] [expr {max($y1, [lindex $rect 3])}]]
+    }
+    dict set extent $name $rect
+  }
+  # pin shapes per layer, in the master's coordinates
+  set pins [dict create]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer eq "NULL"} continue
+        dict lappend pins [$layer getName] [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+      }
+    }
+  }
+  set created 0
+  set kept {}
+  dict for {name rect} $extent {
+    lassign $rect x0 y0 x1 y1
+    set strips [list \
+      west [list 0 0 $x0 $height] east [list $x1 0 $width $height] \
+      south [list $x0 0 $x1 $y0] north [list $x0 $y1 $x1 $height]]
+    foreach {side strip} $strips {
+      lassign $strip sx0 sy0 sx1 sy1
+      if {$sx1 - $sx0 <= 0 || $sy1 - $sy0 <= 0} continue
+      set holds_pin 0
+      if {[dict exists $pins $name]} {
+        foreach pin [dict get $pins $name] {
+          lassign $pin px0 py0 px1 py1
+          if {$px1 > $sx0 && $px0 < $sx1 && $py1 > $sy0 && $py0 < $sy1} {
+            set holds_pin 1
+            break
+          }
+        }
+      }
+      if {$holds_pin} {
+        lappend kept "$name/$side"
+        continue
+      }
+      set gx0 [expr {[$box xMin] + $sx0}]
+      set gx1 [expr {[$box xMin] + $sx1}]
+      if {$orient eq "R0"} {
+        set gy0 [expr {[$box yMin] + $sy0}]
+        set gy1 [expr {[$box yMin] + $sy1}]
+      } else {
+        set gy0 [expr {[$box yMax] - $sy1}]
+        set gy1 [expr {[$box yMax] - $sy0}]
+      }
+      odb::dbObstruction_create $::block [$::tech findLayer $name] $gx0 $gy0 $gx1 $gy1
+      incr created
+    }
+  }
+  puts "[$inst getName]: $created strips between the abstract's obstructions and its outline blocked; left open for pins: $kept"
+}
+foreach k {0 1 2 3} {
+  strip_obstructions $slice($k)
+}
+
 # pins
 proc track {layer_name coordinate} {
   set layer [$::tech findLayer $layer_name]

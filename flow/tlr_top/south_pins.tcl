@@ -1,13 +1,17 @@
 # The register and test pins under S1 reach the band on M7 alone, over the slice. A pin in the
 # column of an M7 supply strap has no straight track and the router jogs along the slice edge, so
-# the pins are spread again over the columns that the straps leave free, with a clearance of one
-# routing cell either side of each strap.
+# the pins are spread again over the columns that the straps leave free, with a clearance either
+# side of each strap.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set m7 [$tech findLayer M7]
 set s1 [[$block findInst u_slice1] getBBox]
-set clearance [expr {round(0.6 * $dbu)}]
+# The clearance is 0.3 um, about five M7 tracks: the wires run straight in their columns and need no
+# room to jog. With 0.6 um, each band strap, which stands in the middle of the gap between two of
+# the slice's straps, closed that gap, and 125 pins had 18 um of columns, 0.14 um apart.
+set clearance [expr {round(0.3 * $dbu)}]
+set reach [expr {round(5.0 * $dbu)}]
 
 # pins on the south edge under S1, west to east
 set pins {}
@@ -20,9 +24,11 @@ foreach bterm [$block getBTerms] {
 }
 set pins [lsort -integer -index 0 $pins]
 
-# straps over S1, widened by the clearance
-# Those of the band above S1 stand in other columns and are left out, because the wires can
-# change layer in the band.
+# straps over S1 and those that begin in the band within 5 um of S1's north edge, widened by
+# the clearance. The band's straps stand in other columns than the
+# slice's; a pin in the column of one met its end at S1's edge, where the wire could neither leave
+# M7 nor jog (an M7 spacing marker against VDD at 40.05, 127.11 um on the routed top of
+# top-signoff-3).
 set blocked {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
@@ -30,7 +36,7 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $m7} continue
       if {[$box xMax] < [$s1 xMin] || [$box xMin] > [$s1 xMax]} continue
-      if {[$box yMin] >= [$s1 yMax]} continue
+      if {[$box yMin] >= [$s1 yMax] + $reach} continue
       lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
     }
   }

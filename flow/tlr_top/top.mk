@@ -52,7 +52,7 @@ TOP_CTS_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tc
 TOP_ROUTE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/route_report.tcl \
   $(TOP_FLOW)/band_use.tcl $(TOP_FLOW)/grt_repair.tcl
 TOP_DROUTE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_detail_route.tcl
-TOP_FINAL_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_detail_route.tcl $(TOP_FLOW)/route_fix.tcl $(TOP_FLOW)/final_report.tcl $(TOP_SLICE_GDS)
+TOP_FINAL_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_detail_route.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/route_fix.tcl $(TOP_FLOW)/final_report.tcl $(TOP_SLICE_GDS)
 TOP_ECO_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/pre_detail_route.tcl
 
 # a stage's key is the hash of its inputs' content, of the settings passed to the flow (for
@@ -151,11 +151,14 @@ $(TOP_STAMPS)/droute.done: $(TOP_STAMPS)/droute.key $(TOP_STAMPS)/route.done
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_raw.odb
 	touch $@
 
-# Nets left with markers are routed again (route_fix.tcl), then fill, final report and GDS.
+# Slew and capacitance are repaired on the routed wires, and nets left with markers and the nets
+# of the repair are routed again (route_fix.tcl), then fill, final report and GDS. The slew
+# margin is in percent of the limit.
 export TOP_FIX_PASSES ?= 10
+export TOP_FIX_SLEW_MARGIN ?= 10
 
 $(TOP_STAMPS)/final.key: FORCE $(TOP_STAMPS)/droute.key
-	$(call top_key,$@,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/droute.key,$(TOP_FIX_PASSES))
+	$(call top_key,$@,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/droute.key,$(TOP_FIX_PASSES) $(TOP_FIX_SLEW_MARGIN))
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/droute.done
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*

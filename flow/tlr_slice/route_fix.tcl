@@ -1,0 +1,86 @@
+# usage: make run RUN_SCRIPT=route_fix.tcl in the slice's flow; 5_2_route_raw.odb to 5_2_route.odb
+#
+# Repairs on the routed slice, on parasitics extracted from its wires at both corners. The repairs
+# at global route met hold on their estimates, yet the routed slice of slice-route missed hold by
+# 10.5 ps at FF on 197 scan inputs (and 3.6 ps at TT on 8) behind its slow clock-gate nets, and
+# scan_en reached 327 ps at 16 clock-gate enables. Slew and capacitance are repaired with the
+# test controls free, then hold with SLICE_FIX_HOLD_MARGIN, which also covers the few ps by which
+# hold inside a slice reads worse in flat timing than alone. Only new and resized cells move, and
+# only their nets are routed again, from new guides, with every other wire kept.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_raw.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_fix.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+proc fix_summary {label} {
+  puts "== $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  puts "slew violations: [sta::max_slew_violation_count]; capacitance violations: [sta::max_capacitance_violation_count]"
+}
+fix_summary "routed wires, before repair"
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+# the global router keeps the layers and adjustments that the floorplan stored in the database
+global_route -start_incremental
+repair_design -slew_margin $::env(SLICE_FIX_SLEW_MARGIN) -cap_margin 10 -verbose
+fix_summary "after slew and capacitance repair"
+repair_timing -hold -hold_margin $::env(SLICE_FIX_HOLD_MARGIN) -verbose
+fix_summary "after hold repair"
+
+# only new and resized cells move; resized ones may now overlap a neighbour
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# nets of new, resized or moved cells lose their wires
+set changed 0
+set names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getName] ni $names} {
+      lappend names [$net getName]
+    }
+  }
+}
+foreach name $names {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "new, resized or moved cells: $changed; nets routed again: [llength $names]"
+global_route -end_incremental -allow_congestion
+
+if {[llength $names] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -droute_end_iter $::env(SLICE_FIX_PASSES) -verbose 1
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
