@@ -50,8 +50,14 @@ repair_summary "after slew and capacitance repair"
 # The scan inputs (SI) of every flop keep their hold checks, so the chains are repaired as well.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+# The repair is bounded in passes (see hold_fix.tcl); what it leaves gets one buffer per endpoint
+# and round, except where setup has less than 60 ps.
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_passes $::env(TOP_GRT_HOLD_PASSES) -verbose
 repair_summary "after hold repair"
+detailed_placement
+source $::env(TLR_ROOT)/flow/tlr_top/hold_fix.tcl
+hold_fix $::env(TOP_ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_L 3 60
+repair_summary "after the hold fix"
 detailed_placement
 check_placement -verbose
 

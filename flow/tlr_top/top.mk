@@ -50,7 +50,7 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/global_place.tcl \
 TOP_CTS_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/flow/common/asap7_rc.tcl \
   $(TOP_ROOT)/constraints/tlr_top.sdc
 TOP_ROUTE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/route_report.tcl \
-  $(TOP_FLOW)/band_use.tcl $(TOP_FLOW)/grt_repair.tcl
+  $(TOP_FLOW)/band_use.tcl $(TOP_FLOW)/grt_repair.tcl $(TOP_FLOW)/hold_fix.tcl
 TOP_DROUTE_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_detail_route.tcl
 TOP_FINAL_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/pre_detail_route.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/route_fix.tcl $(TOP_FLOW)/final_report.tcl $(TOP_SLICE_GDS)
 TOP_ECO_INPUTS = $(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/pre_detail_route.tcl
@@ -124,9 +124,11 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key $(TOP_STAMPS)/place.done
 # hold margin of the repair, and extra hold margin of the scan inputs (see grt_repair.tcl), in ps
 export TOP_ECO_HOLD_MARGIN ?= 15
 export TOP_ECO_SCAN_IN_HOLD ?= 45
+# passes of the hold repair at global route, after which hold_fix.tcl mends what is left
+export TOP_GRT_HOLD_PASSES ?= 1000
 
 $(TOP_STAMPS)/route.key: FORCE $(TOP_STAMPS)/cts.key
-	$(call top_key,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SCAN_IN_HOLD))
+	$(call top_key,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SCAN_IN_HOLD) $(TOP_GRT_HOLD_PASSES))
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key $(TOP_STAMPS)/cts.done
 	$(TOP_ORFS) clean_route
@@ -151,14 +153,15 @@ $(TOP_STAMPS)/droute.done: $(TOP_STAMPS)/droute.key $(TOP_STAMPS)/route.done
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_raw.odb
 	touch $@
 
-# Slew and capacitance are repaired on the routed wires, and nets left with markers and the nets
-# of the repair are routed again (route_fix.tcl), then fill, final report and GDS. The slew
-# margin is in percent of the limit.
+# Nets left with markers are routed again (route_fix.tcl), with TOP_FIX_SLEW=1 after a repair of
+# slew and capacitance on the routed wires (margin in percent of the limit), then fill, final
+# report and GDS.
 export TOP_FIX_PASSES ?= 10
+export TOP_FIX_SLEW ?= 0
 export TOP_FIX_SLEW_MARGIN ?= 10
 
 $(TOP_STAMPS)/final.key: FORCE $(TOP_STAMPS)/droute.key
-	$(call top_key,$@,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/droute.key,$(TOP_FIX_PASSES) $(TOP_FIX_SLEW_MARGIN))
+	$(call top_key,$@,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/droute.key,$(TOP_FIX_PASSES) $(TOP_FIX_SLEW) $(TOP_FIX_SLEW_MARGIN))
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/droute.done
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
