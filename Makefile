@@ -109,7 +109,7 @@ SLICE_VIEWS = $(CURDIR)/build/views
 SLICE_FIX ?= 0
 export SLICE_FIX_SLEW_MARGIN ?= 10
 export SLICE_FIX_HOLD_MARGIN ?= 8
-export SLICE_FIX_PASSES ?= 10
+export SLICE_FIX_PASSES ?= 64
 
 SLICE_CTS_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG) flow/tlr_slice/clock_tree.tcl flow/tlr_slice/clock_balance.tcl flow/common/post_cts.tcl,$(SLICE_PLACE_KEY))
 SLICE_ROUTE_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG),$(SLICE_CTS_KEY) route)

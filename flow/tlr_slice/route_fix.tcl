@@ -5,8 +5,10 @@
 # 10.5 ps at FF on 197 scan inputs (and 3.6 ps at TT on 8) behind its slow clock-gate nets, and
 # scan_en reached 327 ps at 16 clock-gate enables. Slew and capacitance are repaired with the
 # test controls free, then hold with SLICE_FIX_HOLD_MARGIN, which also covers the few ps by which
-# hold inside a slice reads worse in flat timing than alone. Only new and resized cells move, and
-# only their nets are routed again, from new guides, with every other wire kept.
+# hold inside a slice reads worse in flat timing than alone. Only new and resized cells move. Every
+# signal wire but the clock nets' is then removed and routed again from a new global route: an
+# incremental route of the repaired nets alone, with the other wires kept, crashed the detailed
+# router (runs/slice-fix.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_raw.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -33,8 +35,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
-# the global router keeps the layers and adjustments that the floorplan stored in the database
-global_route -start_incremental
 repair_design -slew_margin $::env(SLICE_FIX_SLEW_MARGIN) -cap_margin 10 -verbose
 fix_summary "after slew and capacitance repair"
 repair_timing -hold -hold_margin $::env(SLICE_FIX_HOLD_MARGIN) -verbose
@@ -56,31 +56,28 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# nets of new, resized or moved cells lose their wires
+# every signal wire but the clock nets' is removed
 set changed 0
-set names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getName] ni $names} {
-      lappend names [$net getName]
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getMaster] [$inst getLocation]]} {
+    incr changed
   }
 }
-foreach name $names {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set removed 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    incr kept
+    continue
   }
+  odb::dbWire_destroy [$net getWire]
+  incr removed
 }
-puts "new, resized or moved cells: $changed; nets routed again: [llength $names]"
-global_route -end_incremental -allow_congestion
+puts "new, resized or moved cells: $changed; signal nets routed again: $removed; clock nets kept: $kept"
 
-if {[llength $names] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -droute_end_iter $::env(SLICE_FIX_PASSES) -verbose 1
-}
+# the global router keeps the layers and adjustments that the floorplan stored in the database
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_fix.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -droute_end_iter $::env(SLICE_FIX_PASSES) -verbose 1
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

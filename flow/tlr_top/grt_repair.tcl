@@ -50,13 +50,24 @@ repair_summary "after slew and capacitance repair"
 # The scan inputs (SI) of every flop keep their hold checks, so the chains are repaired as well.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-# The repair is bounded in passes (see hold_fix.tcl); what it leaves gets one buffer per endpoint
-# and round, except where setup has less than 60 ps.
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_passes $::env(TOP_GRT_HOLD_PASSES) -verbose
+# Setup in func mode first: on the top of top-build-3 the reset gating of tri1_valid missed setup
+# by 31.9 ps at SS on the global routes (the AND gate at the end of the reset's repeaters).
+repair_timing -setup -setup_margin 10 -verbose
+repair_summary "after setup repair"
+# The repair stalls on this top (see hold_fix.tcl), so it stops at TOP_GRT_HOLD_BUFFERS buffers, which
+# it reports as an error (RSZ-0060); what it leaves gets one buffer per endpoint and round, except
+# where setup has less than 40 ps.
+set hold_cap [expr {100.0 * $::env(TOP_GRT_HOLD_BUFFERS) / [llength [[ord::get_db_block] getInsts]]}]
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent $hold_cap -verbose} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "hold repair stopped at its cap of $::env(TOP_GRT_HOLD_BUFFERS) buffers"
+}
 repair_summary "after hold repair"
 detailed_placement
 source $::env(TLR_ROOT)/flow/tlr_top/hold_fix.tcl
-hold_fix $::env(TOP_ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_L 3 60
+hold_fix $::env(TOP_ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_L 4 40
 repair_summary "after the hold fix"
 detailed_placement
 check_placement -verbose

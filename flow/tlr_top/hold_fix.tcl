@@ -1,8 +1,10 @@
 # Hold endpoints that repair_timing leaves within its margin get one buffer each in front of the
-# endpoint pin, up to three rounds. On the top of top-build-3 the repair at global route stalled on
-# one scan input (u_read_arbiter/fill_data[2], 13 ps of a 15 ps margin) and went on adding a buffer
-# a pass elsewhere for over 1,900 passes, so the repair is bounded in passes and this mends what it
-# leaves. Endpoints are read from report_checks; a line that does not parse stops the stage.
+# endpoint pin, round after round. On the top of top-build-3 the repair at global route found 1,750
+# endpoints, brought their total from -3,171 ps to -449 ps in about 400 repairs, then stalled on a
+# scan input that it cannot mend (u_read_arbiter/fill_data[2], its buffer undone each time) and
+# went on adding buffers elsewhere without gain for over 1,500 repairs; neither -max_passes nor
+# -max_iterations stopped it. So the repair is capped in buffers (grt_repair.tcl) and this mends
+# what it leaves. Endpoints are read from report_checks; a line that does not parse stops the stage.
 
 # endpoint pins whose worst hold slack is below margin (ps), at most limit of them
 proc hold_endpoints_below {margin limit} {

@@ -124,11 +124,11 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key $(TOP_STAMPS)/place.done
 # hold margin of the repair, and extra hold margin of the scan inputs (see grt_repair.tcl), in ps
 export TOP_ECO_HOLD_MARGIN ?= 15
 export TOP_ECO_SCAN_IN_HOLD ?= 45
-# passes of the hold repair at global route, after which hold_fix.tcl mends what is left
-export TOP_GRT_HOLD_PASSES ?= 1000
+# buffers of the hold repair at global route, after which hold_fix.tcl mends what is left
+export TOP_GRT_HOLD_BUFFERS ?= 700
 
 $(TOP_STAMPS)/route.key: FORCE $(TOP_STAMPS)/cts.key
-	$(call top_key,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SCAN_IN_HOLD) $(TOP_GRT_HOLD_PASSES))
+	$(call top_key,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SCAN_IN_HOLD) $(TOP_GRT_HOLD_BUFFERS))
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key $(TOP_STAMPS)/cts.done
 	$(TOP_ORFS) clean_route
