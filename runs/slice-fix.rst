@@ -13,10 +13,12 @@ Set-up
 the detailed route (``5_2_route_raw.odb``, the copy that the droute stage keeps), extracts the
 wires with the flow's RC rules and reads the result at both corners, repairs slew and
 capacitance (10% margin) with the test controls free, repairs hold (SLICE_FIX_HOLD_MARGIN),
-legalizes the new and resized cells with every other cell locked, removes the wires of the
-nets of every new, resized or moved cell, routes those nets globally (incremental route) and
-then in detail with every other wire kept. The runs were made on a copy of the routed slice of
-the rebuild (commit e8aecbb for the flow):
+legalizes the new and resized cells with every other cell locked, and routes again. In the
+first two runs (the script of commit e8aecbb) it removed the wires of the nets of every new,
+resized or moved cell, routed those nets globally (incremental route) and then in detail with
+every other wire kept; in the third (commit e5e6e56) it removes every signal wire but the
+clock nets' and routes from a full global route. The runs were made on a copy of the routed
+slice of the rebuild:
 
 .. code-block:: text
 
@@ -45,14 +47,23 @@ nets (the first with the layer settings given again in the script, the second wi
 the floorplan stored), broke connectivity on seven nets, the clock among them, and crashed with
 a segmentation fault in its first pass. No database was written.
 
+A third run (flow of commit e5e6e56, hold margin 8 ps, ``NUM_CORES=3``) removed every signal
+wire but the 882 clock nets' after the repair and routed the other 29,133 nets again from a full
+global route in the same session. The global route had no overflow (37.98% of the resources),
+but the detailed route's first pass ended with 215,133 markers, against 15,469 in the flow's own
+first pass on this slice, and with pins outside their guides on clock-gate driver nets (for
+instance clock_gate_driver_45_clk4251, 19 pins), whose kept wires the new guides no longer
+covered. The run was stopped there, 39 minutes in, to free the cores for the top.
+
 What is open
 ------------
 
 * The repair itself holds on extracted wires (hold +8.0 ps with a margin of 8 ps, no slew
-  miss), so the hold and slew items need only a route that the router accepts. The next attempt
-  should route the repaired nets from guides written in the flow's own global route session
-  (for instance, repairing on the extracted wires, then removing every signal wire but the
-  clock's and routing again from the flow's global route), and is a full detailed route of the
-  slice (42 minutes on this machine).
+  miss), so the hold and slew items need only a route that the router accepts. Kept wires,
+  whether of the repaired nets' neighbours or of the clock nets, did not survive new guides.
+  The next attempt should either remove every wire, the clock's too, and check hold again on
+  the new route, or carry the extracted margin back into the repair at global route before the
+  flow's only detailed route; either is a full detailed route of the slice (42 minutes on this
+  machine at 8 threads).
 * The same incremental route is why the slew repair on the routed top (``TOP_FIX_SLEW=1``) is
   off in the main flow.
