@@ -520,6 +520,46 @@ estimates, because their views are typical only.
      - 0 judged (deck on 162 of 810 windows); 2 router markers
      - SIGNOFF OPEN: 26 passed; open routing, electrical, levels
      - rebuild.rst
+   * - slice-rebuild-2
+     - 0f406d9
+     - GDS and views (flow e8aecbb, empty build folder, new machine)
+     - +38.2
+     - 0.0
+     - -10.5 (FF)
+     - 0
+     - 2 router markers
+     - same as slice-route
+     - rebuild-3.rst
+   * - slice-signoff-3
+     - 0f406d9
+     - whole signoff run of the slice of slice-rebuild-2
+     - +38.2
+     - 0.0
+     - -10.5 (FF)
+     - 0
+     - 0 judged (deck on 36 of 117 windows); 2 router markers
+     - SIGNOFF OPEN: 22 passed; open routing, ir, slack, clocks, electrical
+     - rebuild-3.rst
+   * - slice-fix
+     - 0f406d9
+     - repair of the routed slice (SLICE_FIX=1), three runs; no routed slice
+     - +36.4
+     - n/a
+     - +8.0 (extracted, before rerouting)
+     - 0 (third run)
+     - router crashed (first two), 215,133 markers after one pass (third, stopped)
+     - 1,724 hold buffers
+     - slice-fix.rst
+   * - top-build-3
+     - 0f406d9
+     - global route with repairs (flow e5e6e56)
+     - +30.4 (func)
+     - n/a
+     - +32.0 (SS), +13.2 (FF)
+     - 0
+     - not run
+     - 25,201 cells, 3,178.0 um2, hold buffers 9.10%
+     - rebuild-3.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 
@@ -559,6 +599,9 @@ A sixth, of commit 3458afd (the rebuild's records, the route repair stage), pass
 with an empty environment and HOME on the faster machine of the rebuild.
 A seventh, of commit 0634fee (the route repair without blocks, the records of top-signoff-3),
 passed in 8 min 48 s with an empty environment and HOME.
+An eighth, of commit afab07f (the top's floorplan strips, register pins and repair at global
+route), passed in 22 min 56 s with an empty environment and HOME on the new machine of
+rebuild-3.rst, with the top's detailed route running beside it on 12 threads.
 
 Whole signoff run of the slice
 ------------------------------

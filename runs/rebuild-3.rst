@@ -81,3 +81,17 @@ violation. The route stage of the build:
    incremental route  0 overflow edges; 2 repeaters moved into the band
    report             band 68.9% of its tracks at the worst cut; setup +128.1 ps FF; hold +32.0 ps SS, +13.2 ps FF
                       cells 25,201, area 3,178.0 um2, SLVT 8.6%, hold buffers 3,968 (9.10% of cell area)
+
+Detailed route
+--------------
+
+The detailed route (seven passes, 12 threads) took 22 minutes for its first pass and stood at
+8,550 markers after it, then 1,511, 1,037, 134, 57 and 53 after the sixth pass, which alone took
+32 minutes (one tile held it for 28). The build of top-signoff-3 stood at 4 markers after seven
+passes. The markers after the sixth pass lie on M2 to M7 (spacing 15, short 14, end-of-line
+keep-out 13, end-of-line 5, cut spacing 4), not at the slices' edges in particular. The more
+crowded route follows the 1,608 buffers of the hold fix, each placed at its endpoint's pin, on
+top of the 701 of the repair (the build before had 1,853 hold buffers at global route).
+
+When this record was written the seventh pass was running; the stage then routes the marker
+nets again (route_fix.tcl), and fill, the final report, GDS and the whole sign-off run follow.

@@ -46,12 +46,27 @@ miss hold (-10.5 ps), as in the slice run.
 
 Two further slice builds (slice-fixes and slice-next, runs/slice-fixes.rst and
 runs/slice-next.rst) mended parts of the slice's open items but did not give a routed slice that
-meets hold, so their flows stay on their branches and the slice of slice-route stays the one that
-the top is built on.
+meets hold, so their flows were not merged (their records say what they changed) and the slice
+of slice-route stays the one that the top is built on. A repair of the routed slice
+(slice-fix, runs/slice-fix.rst) met hold (+8.0 ps) and slew on the extracted wires, but the
+router did not accept the repaired nets in three attempts; the stage stays behind `SLICE_FIX=1`.
 
-The figures below come from the runs named in the table. The rebuilt slice comes from the flow
-of commit faf1406, the top of top-signoff-3 from that of commit bee1629, both from RTL 0f406d9.
-[runs/README.rst](runs/README.rst) gives each run's RTL commit.
+On a new machine both levels were built again from an empty build folder
+(runs/rebuild-3.rst). The slice repeats slice-route, and its whole run (slice-signoff-3) gives
+the figures of slice-signoff-2. The top was built with two floorplan changes that answer the
+two router markers of top-signoff-3: the strips of each slice between its abstract's
+obstruction and its outline are blocked on M1 to M6, and the register and test pins under S1
+stay out of the columns of the band's M7 straps. Its hold repair at global route stalled on
+one scan input and is now capped at 700 buffers and completed by one buffer per endpoint
+left (top-build-3: band 68.9%, no overflow, hold +13.2 ps at FF and setup +30.4 ps at SS on
+the global routes, hold buffers 9.10% of cell area). Its detailed route stood at 53 markers after
+six of its seven passes (the build of top-signoff-3 stood at 4 after seven), and it had not yet
+reached GDS or a sign-off run when these figures were written, so the top's figures in the table
+remain those of top-signoff-3.
+
+The figures below come from the runs named in the table. The slice comes from the flow of
+commit faf1406 (repeated by that of e8aecbb), the top of top-signoff-3 from that of commit
+bee1629, both from RTL 0f406d9. [runs/README.rst](runs/README.rst) gives each run's RTL commit.
 `make signoff-build` has been run from an empty build folder on a clean tree; `make signoff` as
 one command has not.
 
@@ -101,7 +116,10 @@ The main open items are:
   the vertex banks abut, and IR drop over the slice's 0.5% share at the reorder-buffer macro; the
   remedies of slice-fixes and slice-next are known, but neither gave a routed slice that meets
   hold, because the gate nets are slower on their global routes than the tree was balanced for;
-- block-wide skew (136 ps at SS against 100 ps), most of it the slice's own spread of 119 ps.
+- block-wide skew (136 ps at SS against 100 ps), most of it the slice's own spread of 119 ps;
+- the top of top-build-3, with the floorplan changes for the two markers, has no routed result
+  or sign-off run yet, and its detailed route leaves more markers (53 after six passes) than the
+  build before it.
 
 ## Building
 
@@ -115,10 +133,10 @@ which `.ci/run` calls after installing what it lacks.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage on the top, the four-state run, the slice flow through global placement with its checks, `signoff run --early` on both levels |
 | `make slice-place` | tlr_slice from RTL through detailed placement (`build/flow/tlr_slice`) |
-| `make slice-cts slice-route slice-final` | the slice's clock tree, global route, detailed route, fill and GDS |
+| `make slice-cts slice-route slice-final` | the slice's clock tree, global route, detailed route, fill and GDS; `SLICE_FIX=1` adds a repair of the routed wires that has not yet given a routed slice (runs/slice-fix.rst) |
 | `make slice-views` | the slice's LEF, GDS and one Liberty view per corner, copied to `build/views` |
 | `make top-place` | tlr_top with the slice views through detailed placement (`build/flow/tlr_top`) |
-| `make top-cts top-route top-final` | the top's clock tree, global route with its slew and hold repair, detailed route (seven passes), a second route of the nets left with markers, and GDS |
+| `make top-cts top-route top-final` | the top's clock tree, global route with its slew, setup and hold repair (the hold repair capped at 700 buffers, then one buffer per endpoint left), detailed route (seven passes), a second route of the nets left with markers, and GDS |
 | `make top-eco` | a repair on the routed top: hold, slew and a full reroute (stopped after 20 passes; not part of `make signoff`) |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the scripts below |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
