@@ -560,6 +560,16 @@ estimates, because their views are typical only.
      - not run
      - 25,201 cells, 3,178.0 um2, hold buffers 9.10%
      - rebuild-3.rst
+   * - top-build-3-route
+     - 0f406d9
+     - detailed route, stopped in its eighth pass (flow e5e6e56)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 53 router markers after the fifth to seventh passes (47 at S1's north-east corner)
+     - as top-build-3
+     - rebuild-3.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 

@@ -85,13 +85,28 @@ violation. The route stage of the build:
 Detailed route
 --------------
 
-The detailed route (seven passes, 12 threads) took 22 minutes for its first pass and stood at
-8,550 markers after it, then 1,511, 1,037, 134, 57 and 53 after the sixth pass, which alone took
-32 minutes (one tile held it for 28). The build of top-signoff-3 stood at 4 markers after seven
-passes. The markers after the sixth pass lie on M2 to M7 (spacing 15, short 14, end-of-line
-keep-out 13, end-of-line 5, cut spacing 4), not at the slices' edges in particular. The more
-crowded route follows the 1,608 buffers of the hold fix, each placed at its endpoint's pin, on
-top of the 701 of the repair (the build before had 1,853 hold buffers at global route).
+The detailed route (``DETAILED_ROUTE_END_ITERATION=7``, eight passes, 12 threads) took 22
+minutes for its first pass and stood at 8,550 markers after it, then 1,511, 1,037, 134, 57, 53
+and 53 after the seventh; the sixth and seventh passes took 32 and 31 minutes each, one tile
+holding each for about 28, and changed nothing. The build of top-signoff-3 stood at 4 markers
+after its passes. The router's report after the fifth pass (``5_route_drc.rpt-5.rpt``, 53
+markers) places them:
 
-When this record was written the seventh pass was running; the stage then routes the marker
-nets again (route_fix.tcl), and fill, the final report, GDS and the whole sign-off run follow.
+.. code-block:: text
+
+   47   S1's north-east corner, x 84.5 to 88 um, y 124 to 132 um, where the S1-S2 channel opens
+        into the band: shorts, spacing and end-of-line markers among u_regs nets, one net
+        (net8923) against the new strip obstructions at the corner
+    5   S1's north edge at y 127 um: reg_rdata[4] (x 40 um, a short to VDD), scan_in[2] (62 um)
+        and scan_out[0] (72 um) against the starts of the band's VDD straps
+    1   scan_out[15] at 85, 121 um, beside S1's east strip
+
+So the floorplan changes did not clear the markers. The register-port nets still meet the band's
+straps where they leave M7 at S1's edge: keeping the pins out of the straps' columns is not
+enough, and the band's M7 straps have to start some microns north of the slices (or the nets
+leave M7 further north). The corner cluster is new: the channel mouth holds the register logic
+and, in this build, hold buffers that the hold fix placed at their endpoints' pins; a
+placement blockage or density limit at the channel mouths, and the hold fix placing its buffers
+away from that corner, are the next changes. The run was stopped in its eighth pass, so the
+build has no routed database, GDS or sign-off run, and the pending rows of the top stay those
+of top-signoff-3.

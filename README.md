@@ -59,10 +59,11 @@ obstruction and its outline are blocked on M1 to M6, and the register and test p
 stay out of the columns of the band's M7 straps. Its hold repair at global route stalled on
 one scan input and is now capped at 700 buffers and completed by one buffer per endpoint
 left (top-build-3: band 68.9%, no overflow, hold +13.2 ps at FF and setup +30.4 ps at SS on
-the global routes, hold buffers 9.10% of cell area). Its detailed route stood at 53 markers after
-six of its seven passes (the build of top-signoff-3 stood at 4 after seven), and it had not yet
-reached GDS or a sign-off run when these figures were written, so the top's figures in the table
-remain those of top-signoff-3.
+the global routes, hold buffers 9.10% of cell area). Its detailed route stayed at 53 markers from
+its fifth pass to its seventh (the build of top-signoff-3 stood at 4): 47 at S1's north-east
+corner, where the S1-S2 channel opens into the band, and 5 where register pins leave M7 at the
+starts of the band's straps, so the changes did not clear the markers. That build has no GDS
+or sign-off run, and the top's figures in the table remain those of top-signoff-3.
 
 The figures below come from the runs named in the table. The slice comes from the flow of
 commit faf1406 (repeated by that of e8aecbb), the top of top-signoff-3 from that of commit
@@ -117,9 +118,10 @@ The main open items are:
   remedies of slice-fixes and slice-next are known, but neither gave a routed slice that meets
   hold, because the gate nets are slower on their global routes than the tree was balanced for;
 - block-wide skew (136 ps at SS against 100 ps), most of it the slice's own spread of 119 ps;
-- the top of top-build-3, with the floorplan changes for the two markers, has no routed result
-  or sign-off run yet, and its detailed route leaves more markers (53 after six passes) than the
-  build before it.
+- the top of top-build-3, with the floorplan changes for the two markers, left 53 router
+  markers (47 at S1's north-east corner, 5 at band strap starts on S1's north edge) and has no
+  GDS or sign-off run; the band's M7 straps have to start clear of the slices and the channel
+  mouth needs a placement limit (runs/rebuild-3.rst).
 
 ## Building
 
