@@ -612,6 +612,8 @@ passed in 8 min 48 s with an empty environment and HOME.
 An eighth, of commit afab07f (the top's floorplan strips, register pins and repair at global
 route), passed in 22 min 56 s with an empty environment and HOME on the new machine of
 rebuild-3.rst, with the top's detailed route running beside it on 12 threads.
+A ninth, of commit dc8b125 (records of top-build-3), passed in 16 min 8 s with an empty
+environment and HOME and nothing else running.
 
 Whole signoff run of the slice
 ------------------------------
