@@ -199,10 +199,12 @@ puts [format "SRAM clock pins: target %.1f ps, %d moved up, %d padded, arrivals 
 source $::env(TLR_FLOW)/tlr_slice/scan_order.tcl
 
 # signal nets to the moved gates
-# The enables and the test enable now reach every gate copy, and the copies moved after placement's
-# repair, so the slew and fan-out of those nets are repaired again here.
+# The enables and the test enable now reach every gate copy, up to 90 um apart. Their estimates
+# read 40 ps of slew where the routed nets of slice-build-4 gave up to 519 ps, so every net is
+# buffered to at most 60 um of wire, whatever its estimate (a 40 um limit overflowed the global
+# route in slice-build-5b).
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 60
 
 # timing repair against the constraints as read after the tree
 source $::env(TLR_FLOW)/common/post_cts.tcl

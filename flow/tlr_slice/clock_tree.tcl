@@ -67,13 +67,10 @@ proc load_sinks {net} {
 # the far pins. Each gate is cloned once for every compact cluster of its registers (at most 16 within
 # 36 um), and each copy sits at its cluster and drives it directly. The copies share the clock, the
 # enable and the test enable, so function and scan are unchanged.
+# Copies of two to four registers over 30 um left 95 ps of slew at SS behind an ICGx2 once routed,
+# so the size follows the wire as much as the count.
 proc gate_master {count} {
-  if {$count <= 4} {
-    return ICGx2_ASAP7_75t_L
-  } elseif {$count <= 8} {
-    return ICGx3_ASAP7_75t_L
-  }
-  return ICGx4_ASAP7_75t_L
+  return [expr {$count <= 8 ? "ICGx4_ASAP7_75t_L" : "ICGx5_ASAP7_75t_L"}]
 }
 
 set db [ord::get_db]

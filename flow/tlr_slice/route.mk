@@ -12,6 +12,10 @@ export POST_CTS_TCL = $(TLR_FLOW)/tlr_slice/clock_balance.tcl
 # ran the repair out of buffers.
 export HOLD_SLACK_MARGIN = 6
 
+# setup repair
+# slice-build-4 met setup at global route without margin and missed it by 9 ps once extracted.
+export SETUP_SLACK_MARGIN = 10
+
 # views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 

@@ -105,10 +105,13 @@ foreach group $ordered_groups {
 }
 
 # old links
+set old_nets {}
 foreach flop $flops {
+  lappend old_nets [[[$flop findITerm SI] getNet] getName]
   [$flop findITerm SI] disconnect
 }
 foreach tail $chain_tails {
+  lappend old_nets [[$tail getNet] getName]
   $tail disconnect
 }
 
@@ -155,25 +158,26 @@ foreach index $chain_indices clock $chain_clocks length $chain_lengths head $cha
 }
 close $listing
 
-# Buffers that repair put on the old links are left without loads, and are removed.
+# Buffers that repair put on the old links are left without loads, and are removed up to the flop.
 set removed 0
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1)} {
-      continue
-    }
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
-    set changed 1
+set pending $old_nets
+while {[llength $pending]} {
+  set pending [lassign $pending name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set output [lindex [$net getITerms] 0]
+  set driver [$output getInst]
+  if {![$output isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set upstream [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$upstream ne "NULL"} {
+    lappend pending [$upstream getName]
   }
 }
 
