@@ -29,7 +29,20 @@ if {$routed} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -scene $view_corner $view
+
+# Each input port drives the slice's own input buffer, whose limit is the kit's 320 ps at every
+# corner; write_timing_model gives the ports no limit, so the top's slews at them would go unchecked.
+set handle [open $view]
+set text [read $handle]
+close $handle
+if {![regsub {(\n\s*time_unit\s*:\s*"1ps"\s*;)} $text "\\1\n  default_max_transition : 320;" text]} {
+  utl::error FLW 202 "no time_unit of 1ps in $view"
+}
+set handle [open $view w]
+puts -nonewline $handle $text
+close $handle
 
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
