@@ -117,8 +117,11 @@ SLICE_CTS_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG) flow/tlr_slice/clock_tree.
 SLICE_GRT_HOLD_MARGIN ?= 11
 SLICE_ROUTE_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG),$(SLICE_CTS_KEY) route $(SLICE_GRT_HOLD_MARGIN))
 SLICE_DROUTE_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG),$(SLICE_ROUTE_KEY) droute)
-SLICE_FIX_INPUTS = $(if $(filter 1,$(SLICE_FIX)),flow/tlr_slice/route_fix.tcl)
-SLICE_FIX_SETTINGS = $(if $(filter 1,$(SLICE_FIX)),fix $(SLICE_FIX_SLEW_MARGIN) $(SLICE_FIX_HOLD_MARGIN) $(SLICE_FIX_PASSES))
+# Without SLICE_FIX, the nets of any markers left by the detailed route are routed again with every
+# other wire kept (route_eco.tcl), in at most SLICE_ECO_PASSES passes.
+export SLICE_ECO_PASSES ?= 20
+SLICE_FIX_INPUTS = $(if $(filter 1,$(SLICE_FIX)),flow/tlr_slice/route_fix.tcl,flow/tlr_slice/route_eco.tcl)
+SLICE_FIX_SETTINGS = $(if $(filter 1,$(SLICE_FIX)),fix $(SLICE_FIX_SLEW_MARGIN) $(SLICE_FIX_HOLD_MARGIN) $(SLICE_FIX_PASSES),eco $(SLICE_ECO_PASSES))
 SLICE_FINAL_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG) $(SLICE_FIX_INPUTS),$(SLICE_DROUTE_KEY) final $(SLICE_FIX_SETTINGS))
 SLICE_VIEWS_KEY := $(call hash_of,flow/tlr_slice/abstract.tcl,$(SLICE_FINAL_KEY))
 
@@ -154,7 +157,7 @@ $(SLICE_STAMPS)/droute.$(SLICE_DROUTE_KEY): $(SLICE_STAMPS)/route.$(SLICE_ROUTE_
 $(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY): $(SLICE_STAMPS)/droute.$(SLICE_DROUTE_KEY)
 	rm -f $(SLICE_STAMPS)/final.* $(SLICE_STAMPS)/views.*
 	rm -f $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route.* $(SLICE_RESULTS)/6_*
-	$(if $(filter 1,$(SLICE_FIX)),$(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix,cp $(SLICE_RESULTS)/5_2_route_raw.odb $(SLICE_RESULTS)/5_2_route.odb)
+	$(if $(filter 1,$(SLICE_FIX)),$(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix,$(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco)
 	$(SLICE_ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(SLICE_ORFS_ROUTE) do-finish
 	$(SLICE_ORFS_ROUTE) do-gds
