@@ -49,8 +49,8 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# stages of one buffer each in front of a clock pin, placed at the pin
-proc pad {iterm count {cell BUFx2_ASAP7_75t_L}} {
+# stages of one buffer each in front of a clock pin, placed at the pin, or dx dbu beside it
+proc pad {iterm count {cell BUFx2_ASAP7_75t_L} {dx 0}} {
   set box [$iterm getBBox]
   for {set k 0} {$k < $count} {incr k} {
     incr ::clock_pad_count
@@ -65,7 +65,7 @@ proc pad {iterm count {cell BUFx2_ASAP7_75t_L}} {
     connect_pin $input [get_pins -of_objects $buffer -filter "direction == input"]
     connect_pin $output [get_pins -of_objects $buffer -filter "direction == output"]
     set inst [sta::sta_to_db_inst $buffer]
-    $inst setLocation [$box xMin] [$box yMin]
+    $inst setLocation [expr {[$box xMin] + $dx}] [$box yMin]
     $inst setPlacementStatus PLACED
     [sta::sta_to_db_net $output] setSigType CLOCK
   }
@@ -159,8 +159,19 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
+# The buffer stands one core strap pitch (5.4 um) into the core from the pin. At the pin it landed
+# on the row end beside the macro's halo, which its row's rail feeds from one side only: at 14 uW
+# it gave the slice's worst static drop (0.506% on VDD in slice-signoff-4).
 foreach iterm $sram_clocks {
-  pad $iterm 1 BUFx12_ASAP7_75t_L
+  set macro_box [[$iterm getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set macro_x [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+  set dx [expr {round(5.4 * $dbu)}]
+  if {$pin_x < $macro_x} {
+    set dx [expr {-$dx}]
+  }
+  pad $iterm 1 BUFx12_ASAP7_75t_L $dx
 }
 estimate_parasitics -placement
 
