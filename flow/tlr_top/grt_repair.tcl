@@ -42,9 +42,9 @@ global_route -start_incremental
 # Slew first, with both test controls free: under case analysis repair_design leaves nets of
 # constant value alone, and the scan enable pins of the top's flops (478 of them) then kept slews
 # up to 625 ps at SS on the routed top.
-# The slice's Liberty view gives its input pins no limit, so the design-wide 320 ps stands in for
-# it: without it the broadcast response and mask nets ran unbuffered from one INVx3 to all four
-# slices, at up to 716 ps at S3's pins once extracted. The margin of 25% (a 240 ps target) covers
+# The design-wide 320 ps matches the limit that the slice's views give their input pins (before
+# they had one, the broadcast response and mask nets ran unbuffered from one INVx3 to all four
+# slices, at up to 716 ps at S3's pins once extracted). The margin of 25% (a 240 ps target) covers
 # the routed top's extracted slews, which read up to 1.3 times the global-route estimate, except
 # on the register-port nets that run on M7 over S1 (up to 1.9 times).
 set_max_transition 320 [current_design]

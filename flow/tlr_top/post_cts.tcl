@@ -232,6 +232,31 @@ global_connect
 # is built, so the constraints are read again before the timing repair that the stock step skips.
 read_sdc $::env(TLR_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The output ports under S1 are reached over about 130 um of M7 across the slice, where no repeater
+# can stand. The flow's port buffers there are BUFx2, which the later repairs leave as they are:
+# on top-trial-6 they left 300 to 360 ps at the ports at global route, and on top-trial-4 up to
+# 548 ps once extracted. Each becomes a BUFx12f, whose drive leaves the slew to the wire.
+set s1 [[$::block findInst u_slice1] getBBox]
+set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set swapped 0
+foreach bterm [$::block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} continue
+  set box [[lindex $bpins 0] getBBox]
+  if {[$box yMax] > [$s1 yMax] || [$box xMin] < [$s1 xMin] || [$box xMax] > [$s1 xMax]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getMaster] ne $strong} {
+      $inst swapMaster $strong
+      incr swapped
+    }
+  }
+}
+puts "port buffers under S1 made BUFx12f: $swapped"
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
