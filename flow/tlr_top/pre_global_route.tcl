@@ -1,3 +1,8 @@
+# The clock nets' layers (M4 and up, fastroute.tcl) are set in the floorplan stage's session and are
+# not kept in the database, so the global route of top-trial-6 routed clock nets on M2 and M3 as
+# well (about 10,000 of their 16,500 guides). They are set again in each session that routes.
+set_routing_layers -clock M4-M8
+
 # The stock step routes again after each repair without -allow_congestion, so a single
 # overflowing edge stops the flow before anything is written. The incremental calls get the
 # flag here, and route_report.tcl counts what overflows in the last congestion report.
