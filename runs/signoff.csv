@@ -3,18 +3,18 @@ tlr_slice,bench_cycles,36057
 tlr_slice,bench_read_beats_per_kcycle,969
 tlr_slice,bench_window_end_ns,42619
 tlr_slice,bench_window_start_ns,8262
-tlr_slice,cell_area_um2,4992.83
+tlr_slice,cell_area_um2,5083.94
 tlr_slice,core_area_um2,9890.61
 tlr_slice,die_area_um2,10112.3
 tlr_slice,excepted_endpoints,0
 tlr_slice,exceptions,4
-tlr_slice,hold_slack_ns,-0.010488
+tlr_slice,hold_slack_ns,0.005426
 tlr_slice,period_ns,1.25
-tlr_slice,power_mw,38.8817
-tlr_slice,setup_slack_ns,0.038246
+tlr_slice,power_mw,41.1573
+tlr_slice,setup_slack_ns,0.009997
 tlr_slice,synth_cells,24848
-tlr_slice,timed_endpoints,32442
-tlr_slice,wire_length_um,258848
+tlr_slice,timed_endpoints,34124
+tlr_slice,wire_length_um,298849
 tlr_top,bench_cycles,36057
 tlr_top,bench_read_beats_per_kcycle,969
 tlr_top,bench_window_end_ns,42619
