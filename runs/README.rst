@@ -640,6 +640,136 @@ estimates, because their views are typical only.
      - not run (detailed route stopped unfinished)
      - 26,083 cells, 3,395.3 um2, hold buffers 9.21%
      - top-trial-4.rst
+   * - slice-build-6
+     - 0f406d9
+     - GDS and views (flow 57c1d67; tree and global route of slice-trial-7 at NUM_CORES 7)
+     - +27.2 (slice-signoff-5)
+     - 0.0
+     - +4.2 (FF)
+     - 0
+     - 0 router markers after 30 passes
+     - 27,746 cells, 5,082.8 um2
+     - rebuild-4.rst
+   * - slice-signoff-5
+     - 0f406d9
+     - whole signoff run of slice-build-6 (-j 6, not recorded)
+     - +27.2
+     - 0.0
+     - +4.2 (FF)
+     - 0
+     - clean on 36 windows
+     - SIGNOFF FAIL: 23 passed; failed slack (pending row no longer needed) and record; open ir (0.506%), clocks (118.1 ps), electrical (408 pins)
+     - rebuild-4.rst
+   * - slice-build-7
+     - 0f406d9
+     - GDS and views (flow 327e43f)
+     - +10.0 (slice-signoff-6)
+     - 0.0
+     - +5.4 (FF)
+     - 0
+     - 0 router markers after 10 passes
+     - 27,781 cells, 5,083.9 um2, hold buffers 1.01%
+     - rebuild-4.rst
+   * - slice-signoff-6
+     - 0f406d9
+     - whole signoff run of slice-build-7 (-j 6, recorded)
+     - +10.0
+     - 0.0
+     - +5.4 (FF)
+     - 0
+     - clean on 36 windows
+     - SIGNOFF FAIL: 24 passed; failed ir (pending row no longer needed; drop 0.338%); open clocks (184.7 ps on 5 pins), electrical (481 pins)
+     - rebuild-4.rst
+   * - slice-build-8
+     - 0f406d9
+     - detailed route, stopped (flow d4f329d: clock layers set at global route)
+     - not judged
+     - n/a
+     - not judged
+     - 0
+     - not run
+     - global route identical to slice-build-7
+     - rebuild-4.rst
+   * - slice-build-9
+     - 0f406d9
+     - global route, stopped (flow 40ad485: last slew repair at global route)
+     - not run
+     - n/a
+     - not run
+     - not run
+     - not run
+     - not run
+     - rebuild-4.rst
+   * - slice-eco-1
+     - 0f406d9
+     - repair on the routed wires of slice-build-6; the detailed router stopped (checkConnectivity)
+     - not judged
+     - n/a
+     - not judged
+     - n/a
+     - no database written
+     - 448 to 231 slew violations before the route
+     - rebuild-4.rst
+   * - top-trial-6
+     - 0f406d9
+     - global route (flow e92686c and 726c0d8, slice-build-4 views, NUM_CORES 6 and 4)
+     - +58.2 (func, global route)
+     - n/a
+     - +14.6 (FF, global route)
+     - 0
+     - not run
+     - 25,620 cells, 3,361.8 um2, hold buffers 8.79%
+     - rebuild-4.rst
+   * - top-build-4
+     - 0f406d9
+     - GDS (flow 30a4f0a, slice-build-7 views, NUM_CORES 8 then 7)
+     - +63.3 (top-signoff-4)
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - 0 router markers after seven passes
+     - 24,805 cells, 3,145.9 um2, hold buffers 7.79% at global route
+     - rebuild-4.rst
+   * - top-signoff-4
+     - 0f406d9
+     - whole signoff run of top-build-4 (-j 8, recorded, 43 minutes)
+     - +63.3
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - 1,696 M4.W.3 markers on 162 of 810 windows
+     - SIGNOFF FAIL: 25 passed; failed routing (pending row no longer needed), drc; open electrical (5 pins), levels
+     - rebuild-4.rst
+   * - flat-timing-3
+     - 0f406d9
+     - flat timing of top-signoff-4 and slice-signoff-6, func and shift, SS and FF
+     - +63.3 (SS), +309.4 (FF)
+     - 0.0
+     - +9.1 (SS), +2.0 (FF)
+     - n/a
+     - n/a
+     - PASS; 34,179 of 34,179 register clock pins clocked in both modes
+     - rebuild-4.rst
+   * - clock-report-3
+     - 0f406d9
+     - clock report of the same databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - block skew 129.3 ps at SS (FAIL), 93.9 ps at FF; insertion at most 427.5 ps at SS
+     - rebuild-4.rst
+   * - shares-3
+     - 0f406d9
+     - hold-buffer and SLVT shares of the databases of top-build-4 and slice-build-7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: hold buffers 1.01% slice, 7.79% top, 1.92% block; SLVT 12.10%, 8.65%, 11.47%; L 56.64%
+     - rebuild-4.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 

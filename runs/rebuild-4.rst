@@ -155,3 +155,100 @@ buffers), no slew violation after the repair. Detailed route: markers per pass 4
 The top's pre_global_route.tcl sets the clock layers again in the global route's session
 (d4f329d). At the slice that setting changed nothing; whether it changed the top's route was not
 measured.
+
+Top sign-off run (top-signoff-4)
+--------------------------------
+
+``signoff run signoff/tlr_top.toml -j 8 --record --out build/signoff/tlr_top`` on top-build-4
+with the views and GDS of slice-build-7 took 44 minutes and ended SIGNOFF FAIL: 25 checks passed,
+routing failed only because its pending row was no longer needed (now removed), and drc failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-3
+     - top-signoff-4
+   * - setup at SS (func), hold at SS / FF (ps)
+     - +61.1, +34.5 / +8.2
+     - +63.3, +26.9 / +8.7
+   * - pins over 320 ps at SS
+     - 30, up to 435.8 ps
+     - 5, up to 340.2 ps (input341/A, input350/A: input port buffers at the end of about 130 um
+       of M7 from the pins under S1)
+   * - router markers
+     - 2
+     - 0
+   * - static drop
+     - 1.93% VDD
+     - 1.54%
+   * - clocks, LVS, equivalence, gate-level simulation, die-area goal
+     - pass
+     - pass (die 79,129.2 um2)
+   * - DRC on the windows drawn
+     - clean on 162 of 810
+     - 1,696 markers of M4.W.3 on 162 of 810
+
+The M4.W.3 markers (an M4 edge of 96 nm, twice the layer's minimum width) all lie inside the four
+slices' footprints: 332 in u_slice0, 282 in u_slice1, 590 in u_slice2 and 492 in u_slice3. Taken in
+each slice's own coordinates, only u_slice2 and u_slice3 share positions (144), which may only
+reflect which windows were drawn. The slice's own runs
+(slice-signoff-5 and -6) drew 36 of the slice's 117 windows and met none; top-signoff-3, on the
+slice of slice-signoff-3, met none either. Which shapes of the slice's GDS they are was not found
+in this session; the next slice run should draw other windows (``--seed``) or the whole die.
+
+Flat timing (flat-timing-3), clock report (clock-report-3) and shares (shares-3)
+---------------------------------------------------------------------------------
+
+``make flat-timing``, ``make clock-report`` and ``make shares`` read the netlists and parasitics
+of top-signoff-4 and slice-signoff-6 and the databases of top-build-4 and slice-build-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func, SS
+     - +63.3
+     - +9.1
+   * - func, FF
+     - +309.4
+     - +2.0
+   * - shift, SS
+     - +544.3
+     - +9.1
+   * - shift, FF
+     - +872.7
+     - +2.0
+
+Every run found 34,179 of 34,179 register clock pins clocked and no unconstrained endpoint, and
+passed. Hold inside the slices is +22.6 ps at SS there; the worst hold is inside the top (+9.1 ps
+at SS at a cache data macro's address input).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock insertion (ps), min / mean / max, skew
+     - SS
+     - FF
+   * - each slice's registers
+     - 335.6 / 353.4 / 427.2, 91.6 (u_slice0)
+     - 206.7 / 220.2 / 277.4, 70.7
+   * - slice port registers
+     - 317.5 / 347.7 / 360.1, 42.6
+     - 206.9 / 221.4 / 232.7, 25.8
+   * - top core registers
+     - 324.6 / 367.7 / 398.9, 74.3
+     - 197.1 / 225.1 / 247.5, 50.3
+   * - cache data, tag macros
+     - 321.2, 298.2
+     - 208.5, 187.5
+   * - clk, block (34,097 sinks)
+     - 298.2 / 349.6 / 427.5, 129.3 (FAIL)
+     - 187.5 / 221.0 / 281.4, 93.9
+
+The block's skew at SS comes from the slice registers behind the detoured gate-copy nets, which
+arrive up to 74 ps after the slice's mean; over slice port registers, top registers and macros it
+is 100.6 ps. Shares: hold buffers 1.01% of cell area in the slice, 7.79% in the top and 1.92% in
+the block; SLVT 12.10%, 8.65% and 11.47% of cells; L utilization 56.64% routed.

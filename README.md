@@ -8,7 +8,7 @@ built in ASAP7 for 800 MHz at SS: a top level `tlr_top` with the dispatcher, the
 mask cache and the register port, around four instances of the hardened partition `tlr_slice`
 (walker, coverage decoder, reorder buffer, vertex gatherer, output stage), in an L-shaped outline.
 
-![routed block of top-trial-4: the four slices, the cache macros in the strip, the band of top logic north of S1 to S3 and the clock trunk](runs/img/tlr_top_routed.png)
+![routed block of top-build-4: the four slices, the cache macros in the strip, the band of top logic north of S1 to S3 and the clock trunk](runs/img/tlr_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the partition budgets in [doc/budgets.rst](doc/budgets.rst),
@@ -20,45 +20,44 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 The design is **not signed off**. The RTL is frozen (see the specification, section RTL freeze).
 Both levels have been taken to GDS and through a whole `signoff run`, and both runs end open.
 
-The slice's clock was rebuilt (runs/slice-clock.rst). Each clock gate is now cloned by location,
-one copy for every compact cluster of its registers, on one balanced tree with the free
-registers' leaf drivers; the scan chains are restitched in tree order, the SRAM clock pins are
-tapped within the registers' skew, the stacked vertex banks stand 2.16 um apart, and a macro grid
-on M5 and 0.544 um M6 pin straps carry the supply (runs/slice-grid.rst). On that slice (slice-build-4, flow of commit
-e302c02) the sign-off run slice-signoff-4 passes hold at every corner (+6.6 ps at FF, was
--10.5 ps), routing (no marker, was two), DRC, LVS, equivalence and gate-level simulation, and
-ends open on four items: static drop 0.506% on VDD against 0.5%, setup -0.7 ps at one output
-port, clock-pin slew 66.3 ps at TT on 16 of 7,673 pins (was 190 ps on 753), and signal slew over
-320 ps at 464 pins on the clock gates' enable nets, whose global-route estimates read a tenth of
-their extracted slew. Its verdict was SIGNOFF FAIL only because the routing row of the pending
-list was no longer needed (now removed) and its figures moved against runs/signoff.csv, which
-still holds those of slice-signoff-3. Two further builds aimed at these items overflowed the global route and
-were taken back, so the slice flow at HEAD is that of slice-build-4: slice-build-5 with the
-core's M5 straps 2.7 um apart (140 edges), and slice-build-5b with gate copies ICGx4 and ICGx5,
-every net buffered to at most 40 um of wire after the copies are placed and a 10 ps setup
-margin (35 edges, 9% more wire). The same copies and margin with a 60 um limit routed globally
-without overflow (slice-trial-7) and are the candidate for the next slice build.
+**Slice.** The slice of slice-build-7 (flow of commit 327e43f) has gate copies ICGx4 and ICGx5,
+its enable nets buffered to at most 60 um of wire after the copies are placed, a 10 ps setup margin
+after the tree and at global route, and each SRAM clock buffer one core strap pitch into the core
+(runs/rebuild-4.rst). Its sign-off run slice-signoff-6 passes 24 checks, among them slack at every
+corner in both modes (setup +10.0 ps at SS, hold +5.4 ps at FF), the static drop (0.338% on VDD,
+was 0.506%), routing (no marker), DRC, LVS, equivalence and gate-level simulation. It ends
+SIGNOFF FAIL because the drop's pending row is no longer needed (now removed), and open on two
+items: register clock-pin slew of 184.7 ps at TT on 5 of 7,673 pins, behind gate copies whose
+clock nets the global route detoured over M2 and M3, and signal slew over 320 ps at 481 pins at
+SS, up to 503 ps, behind a few long nets with small drivers. The slice flow at HEAD (40ad485) adds
+one more slew repair at the end of the global route, which on slice-build-6's own global route
+removed every estimated violation; it has not yet been run to a routed slice (slice-build-9 was
+stopped), so HEAD does not rebuild slice-build-7.
 
-![routed slice of slice-build-4: the 2 x 2 vertex banks with their gap, the reorder buffer, the clock trunk and the gate copies](runs/img/tlr_slice_routed.png)
+![routed slice of slice-build-7: the 2 x 2 vertex banks with their gap, the reorder buffer, the clock trunk and the gate copies](runs/img/tlr_slice_routed.png)
 
-The top's figures still come from top-signoff-3 (flow of commit bee1629), built on the slice
-before the new clock; the top has not yet been rebuilt on the new slice views. Its floorplan was
-changed for the router markers (runs/top-trial-4.rst): the register and test pins under S1 are
-seen at S1's north edge during global placement, so the register file stays in the band, soft
-blockages cover the channel mouths, and the band's M7 straps start 4 um clear of the slices. On
-the views of slice-signoff-3 that top (top-trial-4) routed with no marker after eight passes,
-against 53 left by top-build-3, with the band at 65.1%. The repair at global route now works
-against 320 ps on every pin with a 25% margin, since the slice's views give their input pins no
-limit (top-trial-5, judged at global route only).
+**Top.** The top was rebuilt from synthesis on the views of slice-build-7 (top-build-4, flow of
+commit 30a4f0a), with the floorplan of top-trial-4, the slice views' new 320 ps input limit, and
+the 54 output port buffers under S1 made BUFx12f. It routed with no marker after seven passes,
+with hold buffers at 7.79% of its cell area (was 8.94%). Its sign-off run top-signoff-4 passes 25
+checks, among them slack (setup +63.3 ps at SS, hold +8.7 ps at FF), clocks, IR (1.54%), LVS,
+routing and the die-area goal (79,129.2 um2). It ends SIGNOFF FAIL on drc: 1,696 markers of rule
+M4.W.3 (an M4 shape 96 nm high, twice the minimum width) inside the slices' footprints, which the
+slice's own run, drawing 36 of its 117 windows, did not meet; their source is not yet found. It
+is open on electrical (5 input port buffers at up to 340.2 ps, at the end of 130 um of M7 from
+the pins under S1) and on levels (the slice is not signed off). The routing row of the pending
+list is no longer needed and is removed.
 
-The flat timing script now times shift as well as func (runs/shift-coverage.rst): OpenSTA drops
-a clock gate's rising arc when its test enable is held at 1, which left 23,746 register clock
-pins unclocked in shift; sign-off already times them from its own copy of the views.
+Flat timing over both levels (flat-timing-3, on the databases of top-signoff-4 and
+slice-signoff-6) meets setup and hold at SS and FF in func and shift, with every register clock
+pin clocked in both modes (hold +9.1 ps at SS, +2.0 ps at FF). Block skew (clock-report-3) is
+129.3 ps at SS against 100 ps: the slice registers behind the detoured gate-copy nets arrive up to
+74 ps after the slice's mean.
 
-The figures below come from the runs named in the table. Slice figures come from the flow of
-commit e302c02 (slice-signoff-4), top and block figures from top-signoff-3 (flow of commit
-bee1629) and the runs of that rebuild. [runs/README.rst](runs/README.rst) gives each run's RTL
-commit.
+The figures below come from the runs named in the table. Slice figures come from slice-signoff-6
+(flow of commit 327e43f), top and block figures from top-signoff-4 (flow of commit 30a4f0a) and
+the check runs on those databases, unless the row names an earlier run.
+[runs/README.rst](runs/README.rst) gives each run's RTL commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -67,26 +66,26 @@ commit.
 | cells, block (synthesis) | about 113,000 | 117,795 (4% over) | slice-synth-8, rtl-regs |
 | PRIMS_PER_CYCLE | 8 to 16, nearest the estimate | 8 | slice-synth-8 |
 | placed setup at SS, slice | WNS -62 ps or better | +43.9 ps, TNS 0 | slice-place-8 |
-| setup at SS, slice (routed, extracted) | WNS 0 or better | -0.7 ps at one output port, done_group[0] (open; +38.2 ps before the new clock) | slice-signoff-4 |
-| hold, slice (routed, extracted) | 0 or better at SS and FF | +18.1 ps at SS, +13.4 ps at TT, +6.6 ps at FF (was -10.5 ps at FF) | slice-signoff-4 |
+| setup at SS, slice (routed, extracted) | WNS 0 or better | +10.0 ps, TNS 0, in func and shift (was -0.7 ps at one output port in slice-signoff-4) | slice-signoff-6 |
+| hold, slice (routed, extracted) | 0 or better at SS and FF | +20.3 ps at SS, +12.6 ps at TT, +5.4 ps at FF | slice-signoff-6 |
 | placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 | top-place-final |
-| setup at SS, top (routed, extracted) | WNS 0 or better | +61.1 ps in func | top-signoff-3 |
-| hold, top (routed, extracted) | 0 or better at SS and FF | +34.5 ps at SS, +8.2 ps at FF (was -9.5 ps at FF on the routed top of top-signoff-1) | top-build-2-layout, top-signoff-3 |
-| slew, both levels (routed) | at most 320 ps | slice 464 pins over at SS, up to 519 ps, on clock-gate enable nets (open); top 30 pins over at SS, up to 435.8 ps (open; was 790) | slice-signoff-4, top-signoff-3 |
-| register clock-pin slew, slice | at most 60 ps at TT | 66.3 ps on 16 of 7,673 pins (open; was 190 ps on 753) | slice-signoff-4 |
-| flat timing, both levels | setup and hold met at SS and FF | setup +41.5 ps SS, +227.9 ps FF; hold +0.4 ps SS, -10.5 ps FF inside the slices on 197 scan inputs each (open; the top and the paths between levels meet hold) | flat-timing-2 |
-| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 412.2 ps at SS, 272.5 ps at FF | clock-report-2 |
-| skew, block-wide | at most 100 ps | 136.0 ps at SS (open), 88.2 ps at FF; 119.4 ps inside each slice, 102.3 ps over slice port registers, top registers and macros | clock-report-2 |
-| insertion inside a slice | at most 250 ps (plan), 200 ps first budget | 261.0 ps at SS, skew 53.8 ps inside the slice (was 224 to 310 ps) | slice-signoff-4 |
-| hold buffers | under 10% of cell area | slice 1.18% (812 buffers, flow report of slice-build-4; 5.76% before the new clock); 8.94% top, 6.19% block | slice-build-4, shares-2 |
-| SLVT share | at most 35% of cells | 11.29% slice, 8.68% top, 10.83% block (142,288 cells) | shares-2 |
-| L utilization | 52% to start | 52.00% at placement, 56.04% routed | top-place-final, shares-2 |
-| band track use (M2, M4, M6) | at most 70% | 68.0% at the worst cut at global route (72.6% on the routed top of top-route) | top-build-2 |
-| global-route overflow | none | 0 at both levels | slice-route, top-route, top-build-2 |
-| routing violations and DRC, top | none | 2 router markers on two nets at S1's edges (open); DRC deck clean on the 162 of 810 windows drawn; no marker after eight passes on the new floorplan (no GDS or sign-off yet) | top-signoff-3, top-trial-4 |
-| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-3 |
-| static IR drop | 0.5% in a slice, 2.0% in the top | slice 0.506% VDD (open; was 1.30%); top 1.93% VDD, 1.21% VSS | slice-signoff-4, top-signoff-3 |
-| DRC, routing markers, slice | none | no router marker, DRC clean (was two M4 markers where the vertex banks abutted) | slice-signoff-4 |
+| setup at SS, top (routed, extracted) | WNS 0 or better | +63.3 ps in func | top-signoff-4 |
+| hold, top (routed, extracted) | 0 or better at SS and FF | +26.9 ps at SS, +8.7 ps at FF | top-signoff-4 |
+| slew, both levels (routed) | at most 320 ps | slice 481 pins over at SS, up to 503 ps, behind a few long nets with small drivers (open); top 5 pins over at SS, up to 340.2 ps, input port buffers at the end of 130 um of M7 from the pins under S1 (open; was 30 pins up to 435.8 ps) | slice-signoff-6, top-signoff-4 |
+| register clock-pin slew, slice | at most 60 ps at TT | 184.7 ps on 5 of 7,673 pins, behind gate copies whose clock nets were routed over M2 and M3 (open; 66.3 ps on 16 pins in slice-signoff-4) | slice-signoff-6 |
+| flat timing, both levels | setup and hold met at SS and FF | met in func and shift: setup +63.3 ps SS, +309.4 ps FF; hold +9.1 ps SS, +2.0 ps FF; 34,179 of 34,179 register clock pins clocked in both modes | flat-timing-3 |
+| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 427.5 ps at SS, 281.4 ps at FF | clock-report-3 |
+| skew, block-wide | at most 100 ps | 129.3 ps at SS (open), 93.9 ps at FF; 91.6 ps inside each slice, 100.6 ps over slice port registers, top registers and macros | clock-report-3 |
+| insertion inside a slice | at most 250 ps (plan), 200 ps first budget | 238.7 ps at SS, skew 91.3 ps inside the slice (53.8 ps in slice-signoff-4) | slice-signoff-6 |
+| hold buffers | under 10% of cell area | slice 1.01% (706 buffers, flow report of slice-build-7); top 7.79% (3,360 buffers at global route of top-build-4); block 1.92% (6,184 buffers) | slice-build-7, top-build-4, shares-3 |
+| SLVT share | at most 35% of cells | 12.10% slice, 8.65% top, 11.47% block (135,929 cells) | shares-3 |
+| L utilization | 52% to start | 52.00% at placement, 56.64% routed | top-place-final, shares-3 |
+| band track use (M2, M4, M6) | at most 70% | 65.7% at the worst cut at global route | top-build-4 |
+| global-route overflow | none | 0 at both levels | slice-build-7, top-build-4 |
+| routing violations and DRC, top | none | no router marker after seven passes; DRC 1,696 markers of M4.W.3 (M4 shapes 96 nm high) inside the slices' footprints, on the 162 of 810 windows drawn (open) | top-signoff-4 |
+| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-4 |
+| static IR drop | 0.5% in a slice, 2.0% in the top | slice 0.338% VDD (was 0.506%); top 1.54% | slice-signoff-6, top-signoff-4 |
+| DRC, routing markers, slice | none | no router marker, DRC clean on the 36 of 117 windows drawn | slice-signoff-6 |
 | sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs |
 | bench runs | all pass | 10 of 10 | rtl-regs, top-signoff-1 |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is unreachable, see runs/bench-mutants.rst) | tb-mut-mutants |
@@ -98,19 +97,14 @@ commit.
 What is open is listed in [signoff/pending](signoff/pending), one row a check, with its reason.
 The main open items are:
 
-- the top is not yet rebuilt on the slice with the new clock; its figures are those of
-  top-signoff-3, with two router markers at S1's edges and 30 slew pins at SS. The floorplan of
-  top-trial-4 routes without markers on the old views, and the top's block skew, flat timing and
-  hold buffers have to be measured again on the new ones;
-- inside the slice, the drop of 0.506% at row ends beside the banks' halos, the clock-pin slew of
-  66.3 ps on 16 pins, the enable-net slews and the -0.7 ps port setup of slice-signoff-4; the
-  fixes tried for them overflowed the global route (runs/slice-clock.rst);
-- the slice's Liberty views carry no transition limit on their input pins, so the top's repair
-  and checks see the slices' input slews only through the design-wide limit that the top's
-  repair at global route now sets (top-trial-4 had 906 slice input pins over 320 ps once
-  extracted);
-- block-wide skew (136 ps at SS against 100 ps in clock-report-2, on the old slice, whose own
-  spread was 119 ps; the new slice's is 53.8 ps).
+- inside the slice, the clock-pin slew behind gate copies whose clock nets the global route sent
+  over M2 and M3 (184.7 ps at TT on 5 pins), which is also what puts block skew at 129.3 ps, and
+  the signal slews behind a few long nets with small drivers (481 pins at SS); the flow at HEAD
+  adds a last slew repair at global route that has not yet been routed, and a repair on the
+  routed wires stopped the detailed router (runs/rebuild-4.rst);
+- in the top, 1,696 DRC markers of rule M4.W.3 inside the slices' footprints, whose source is not
+  yet found, and 5 input port buffers at up to 340.2 ps at the end of the M7 wires over S1;
+- the top's levels check, which follows the slice.
 
 ## Building
 
