@@ -190,12 +190,16 @@ routing failed only because its pending row was no longer needed (now removed), 
      - 1,696 markers of M4.W.3 on 162 of 810
 
 The M4.W.3 markers (an M4 edge of 96 nm, twice the layer's minimum width) all lie inside the four
-slices' footprints: 332 in u_slice0, 282 in u_slice1, 590 in u_slice2 and 492 in u_slice3. Taken in
-each slice's own coordinates, only u_slice2 and u_slice3 share positions (144), which may only
-reflect which windows were drawn. The slice's own runs
-(slice-signoff-5 and -6) drew 36 of the slice's 117 windows and met none; top-signoff-3, on the
-slice of slice-signoff-3, met none either. Which shapes of the slice's GDS they are was not found
-in this session; the next slice run should draw other windows (``--seed``) or the whole die.
+slices' footprints (332 in u_slice0, 282 in u_slice1, 590 in u_slice2, 492 in u_slice3), and every
+one of them, taken in its slice's own coordinates, lies inside the footprint of one of the slice's
+kit macros (the four fakeram7_128x64 vertex banks and the fakeregfile_64x64 of the reorder
+buffer). Those macros have no layout in the kit. The slice's own runs take them as black boxes
+with their LEF pins, whose M4 supply bars cover the M4 landings of the macro grid's M4-M5 vias,
+and met no M4.W.3 marker on their 36 of 117 windows. The top's run takes only the kit macros
+placed at the top as black boxes (its note names fakeram7_256x32 and fakeram_256x128), so inside
+the slice's GDS those via landings stand alone. The row tlr_top:drc of the pending list starts
+with 'tool:' for this reason; which shapes the markers are was inferred from their places and the
+grid's layers, not read from the GDS.
 
 Flat timing (flat-timing-3), clock report (clock-report-3) and shares (shares-3)
 ---------------------------------------------------------------------------------

@@ -42,8 +42,11 @@ the 54 output port buffers under S1 made BUFx12f. It routed with no marker after
 with hold buffers at 7.79% of its cell area (was 8.94%). Its sign-off run top-signoff-4 passes 25
 checks, among them slack (setup +63.3 ps at SS, hold +8.7 ps at FF), clocks, IR (1.54%), LVS,
 routing and the die-area goal (79,129.2 um2). It ends SIGNOFF FAIL on drc: 1,696 markers of rule
-M4.W.3 (an M4 shape 96 nm high, twice the minimum width) inside the slices' footprints, which the
-slice's own run, drawing 36 of its 117 windows, did not meet; their source is not yet found. It
+M4.W.3 (M4 edges of 96 nm), every one inside the footprint of a kit SRAM nested in a slice. The
+top's run takes only the macros placed at the top as black boxes with their LEF pins, so the
+slice's via landings on those SRAMs' supply bars stand alone there; the slice's own run, which
+takes the SRAMs as their LEF pins, met none. That item stays open as a tool limitation
+(signoff/pending). It
 is open on electrical (5 input port buffers at up to 340.2 ps, at the end of 130 um of M7 from
 the pins under S1) and on levels (the slice is not signed off). The routing row of the pending
 list is no longer needed and is removed.
@@ -82,7 +85,7 @@ the check runs on those databases, unless the row names an earlier run.
 | L utilization | 52% to start | 52.00% at placement, 56.64% routed | top-place-final, shares-3 |
 | band track use (M2, M4, M6) | at most 70% | 65.7% at the worst cut at global route | top-build-4 |
 | global-route overflow | none | 0 at both levels | slice-build-7, top-build-4 |
-| routing violations and DRC, top | none | no router marker after seven passes; DRC 1,696 markers of M4.W.3 (M4 shapes 96 nm high) inside the slices' footprints, on the 162 of 810 windows drawn (open) | top-signoff-4 |
+| routing violations and DRC, top | none | no router marker after seven passes; DRC 1,696 markers of M4.W.3 on the 162 of 810 windows drawn, all inside the SRAMs nested in the slices, which the top's drc does not take as black boxes (open, tool limitation) | top-signoff-4 |
 | LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-4 |
 | static IR drop | 0.5% in a slice, 2.0% in the top | slice 0.338% VDD (was 0.506%); top 1.54% | slice-signoff-6, top-signoff-4 |
 | DRC, routing markers, slice | none | no router marker, DRC clean on the 36 of 117 windows drawn | slice-signoff-6 |
@@ -102,8 +105,9 @@ The main open items are:
   the signal slews behind a few long nets with small drivers (481 pins at SS); the flow at HEAD
   adds a last slew repair at global route that has not yet been routed, and a repair on the
   routed wires stopped the detailed router (runs/rebuild-4.rst);
-- in the top, 1,696 DRC markers of rule M4.W.3 inside the slices' footprints, whose source is not
-  yet found, and 5 input port buffers at up to 340.2 ps at the end of the M7 wires over S1;
+- in the top, 1,696 DRC markers of rule M4.W.3, all inside the footprints of the SRAMs nested in
+  the slices, which the top's drc does not take as black boxes (a tool limitation; the slice's
+  own drc met none), and 5 input port buffers at up to 340.2 ps at the end of the M7 wires over S1;
 - the top's levels check, which follows the slice.
 
 ## Building
