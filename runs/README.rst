@@ -820,6 +820,9 @@ eight threads.
 An eleventh, of commit e6ac7b4 (the slice flow back to that of slice-build-4, records), passed in
 19 min 7 s with an empty environment and HOME, at low priority beside two slice trials on seven
 threads each.
+A twelfth, of commit dbfb927 (the flows of slice-build-7 and top-build-4 and their records), passed
+in 15 min 19 s with an empty environment and HOME, at low priority beside the flat timing and
+clock report runs.
 
 Whole signoff run of the slice
 ------------------------------

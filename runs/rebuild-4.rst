@@ -256,3 +256,11 @@ The block's skew at SS comes from the slice registers behind the detoured gate-c
 arrive up to 74 ps after the slice's mean; over slice port registers, top registers and macros it
 is 100.6 ps. Shares: hold buffers 1.01% of cell area in the slice, 7.79% in the top and 1.92% in
 the block; SLVT 12.10%, 8.65% and 11.47% of cells; L utilization 56.64% routed.
+
+Scan shift (scan-shift-4)
+-------------------------
+
+``make scan-shift`` on the netlists of slice-signoff-6 and top-signoff-4 shifted every chain: 4 of
+4 slice chains and 21 of 21 block chains pass (1,918 or 1,919 flops in each slice chain, 845 in
+each of the top's chains 16 to 19, 80 on reg_clk in chain 20); the four reset synchronizer flops
+are left out of the chains. The four-state run was not repeated on these netlists.

@@ -93,7 +93,7 @@ the check runs on those databases, unless the row names an earlier run.
 | bench runs | all pass | 10 of 10 | rtl-regs, top-signoff-1 |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is unreachable, see runs/bench-mutants.rst) | tb-mut-mutants |
 | line and branch coverage | 90% | 99.4% lines, 98.8% branches | rtl-regs |
-| scan shift through every chain | every chain shifts | 4 of 4 slice chains, 21 of 21 block chains, on the routed netlists | scan-shift-final |
+| scan shift through every chain | every chain shifts | 4 of 4 slice chains, 21 of 21 block chains, on the netlists of slice-signoff-6 and top-signoff-4 | scan-shift-4 |
 | four-state run | no unknown control output after reset | none | four-state |
 | Murphi models | no error | read protocol 5,634,994 states, mask cache 957,861 states, no error | model |
 
