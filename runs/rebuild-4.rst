@@ -38,8 +38,8 @@ Slice builds
      - 40ad485
      - one more ``repair_design`` after the stock step's repairs at global route, 40% below the
        320 ps limit (post_global_route.tcl)
-     - stopped during its global route, when the session had no time left for a detailed route
-       and a sign-off run; not judged
+     - stopped during its global route, so that the sign-off runs of slice-build-7 and
+       top-build-4 had the machine; not judged
 
 The slice flow at HEAD (40ad485) is that of slice-build-9, so it does not rebuild slice-build-7:
 the extra repair at global route comes on top of it.
