@@ -823,6 +823,8 @@ threads each.
 A twelfth, of commit dbfb927 (the flows of slice-build-7 and top-build-4 and their records), passed
 in 15 min 19 s with an empty environment and HOME, at low priority beside the flat timing and
 clock report runs.
+A thirteenth, of commit 2551f4e (records of the sign-off runs of both levels), passed in 15 min
+5 s with an empty environment and HOME and nothing else running.
 
 Whole signoff run of the slice
 ------------------------------
