@@ -35,7 +35,8 @@ HANDOFF_VIEWS = $(HANDOFF_TOP)/tlr_top.gds $(HANDOFF_SLICE)/tlr_slice.gds \
   $(HANDOFF_TOP)/tlr_top.v $(HANDOFF_SLICE)/tlr_slice.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tlr_top_$(corner).spef $(HANDOFF_SLICE)/tlr_slice_$(corner).spef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/tlr_slice_$(corner).lib $(HANDOFF_TOP)/tlr_top_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/tlr_top_$(mode).sdc $(HANDOFF_SLICE)/tlr_slice_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/tlr_top_$(mode).sdc $(HANDOFF_SLICE)/tlr_slice_$(mode).sdc) \
+  $(HANDOFF_TOP)/tlr_top_scan_chains.txt $(HANDOFF_SLICE)/tlr_slice_scan_chains.txt
 
 handoff_copy = mkdir -p $(@D) && cp $< $@
 
@@ -140,6 +141,15 @@ $(HANDOFF_SLICE)/tlr_slice_%.sdc: $(HANDOFF_SLICE_ODB) $(HANDOFF_SLICE)/tlr_slic
   constraints/tlr_slice.sdc flow/handoff/load.tcl flow/handoff/mode_sdc.tcl
 	$(call handoff_run,SIGNOFF_MODE=$* CORNER=SS LIB_DIR=$(HANDOFF_LIB_DIR) MACRO_LIBS='$(HANDOFF_SLICE_MACRO_LIBS)' \
 	  ODB=$< SPEF=$(word 2,$^) SDC=constraints/tlr_slice.sdc OUT=$@,2,flow/handoff/mode_sdc.tcl,tlr_slice_$*_sdc)
+
+# scan chain order: the listings that the flow writes with the stitch (the slice's again after its
+# clock-tree order) and that scan-shift reads against the final netlists: chain, clock, length, then
+# the flops from scan_in to scan_out
+$(HANDOFF_TOP)/tlr_top_scan_chains.txt: $(HANDOFF_TOP_RESULTS)/scan_chains.txt
+	$(handoff_copy)
+
+$(HANDOFF_SLICE)/tlr_slice_scan_chains.txt: $(HANDOFF_SLICE_RESULTS)/scan_chains.txt
+	$(handoff_copy)
 
 # abstract check on a small L: it passes the right abstract and fails one with a pin moved to
 # the outer south edge and one without the notch
