@@ -120,9 +120,17 @@ SLICE_ROUTE_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG),$(SLICE_CTS_KEY) route $
 SLICE_DROUTE_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG),$(SLICE_ROUTE_KEY) droute)
 # Without SLICE_FIX, the nets of any markers left by the detailed route are routed again with every
 # other wire kept (route_eco.tcl), in at most SLICE_ECO_PASSES passes.
+# Before that, the nets that the global route detoured and that drive register clock pins or read
+# over SLICE_ECO_SLEW_LIMIT ps on extracted wires are routed again in the box of their pins
+# (route_eco_select.tcl lists them): detour over SLICE_ECO_DETOUR um and SLICE_ECO_DETOUR_RATIO times
+# the pins' spanning tree, box SLICE_ECO_BOX_MARGIN um larger than the pins' on each side.
 export SLICE_ECO_PASSES ?= 20
-SLICE_FIX_INPUTS = $(if $(filter 1,$(SLICE_FIX)),flow/tlr_slice/route_fix.tcl,flow/tlr_slice/route_eco.tcl)
-SLICE_FIX_SETTINGS = $(if $(filter 1,$(SLICE_FIX)),fix $(SLICE_FIX_SLEW_MARGIN) $(SLICE_FIX_HOLD_MARGIN) $(SLICE_FIX_PASSES),eco $(SLICE_ECO_PASSES))
+export SLICE_ECO_DETOUR ?= 20
+export SLICE_ECO_DETOUR_RATIO ?= 1.5
+export SLICE_ECO_SLEW_LIMIT ?= 288
+export SLICE_ECO_BOX_MARGIN ?= 1.0
+SLICE_FIX_INPUTS = $(if $(filter 1,$(SLICE_FIX)),flow/tlr_slice/route_fix.tcl,flow/tlr_slice/route_eco_select.tcl flow/tlr_slice/route_eco.tcl)
+SLICE_FIX_SETTINGS = $(if $(filter 1,$(SLICE_FIX)),fix $(SLICE_FIX_SLEW_MARGIN) $(SLICE_FIX_HOLD_MARGIN) $(SLICE_FIX_PASSES),eco $(SLICE_ECO_PASSES) $(SLICE_ECO_DETOUR) $(SLICE_ECO_DETOUR_RATIO) $(SLICE_ECO_SLEW_LIMIT) $(SLICE_ECO_BOX_MARGIN))
 SLICE_FINAL_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG) $(SLICE_FIX_INPUTS),$(SLICE_DROUTE_KEY) final $(SLICE_FIX_SETTINGS))
 SLICE_VIEWS_KEY := $(call hash_of,flow/tlr_slice/abstract.tcl,$(SLICE_FINAL_KEY))
 
@@ -155,10 +163,20 @@ $(SLICE_STAMPS)/droute.$(SLICE_DROUTE_KEY): $(SLICE_STAMPS)/route.$(SLICE_ROUTE_
 	touch $@
 
 
+# the routed-database repair, tried up to three times: a try that stops on pins without an access
+# point (DRT-1231) lists them, and the next try routes their nets again too
+slice_route_eco = for try in 1 2 3; do \
+	  if $(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco; then break; fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(SLICE_LOGS)/5_2_route_eco.log); \
+	  if [ -z "$$pins" ] || [ $$try = 3 ]; then exit 1; fi; \
+	  echo "route_eco: try $$try stopped on pins without an access point: $$pins"; \
+	  printf '%s\n' $$pins >> $(SLICE_RESULTS)/5_2_route_eco_access.txt; \
+	done
+
 $(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY): $(SLICE_STAMPS)/droute.$(SLICE_DROUTE_KEY)
 	rm -f $(SLICE_STAMPS)/final.* $(SLICE_STAMPS)/views.*
-	rm -f $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route.* $(SLICE_RESULTS)/6_*
-	$(if $(filter 1,$(SLICE_FIX)),$(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix,$(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco)
+	rm -f $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_eco_nets.txt $(SLICE_RESULTS)/5_2_route_eco_access.txt $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route.* $(SLICE_RESULTS)/6_*
+	$(if $(filter 1,$(SLICE_FIX)),$(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix,$(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/route_eco_select.tcl RUN_LOG_NAME_STEM=5_2_route_eco_select && $(slice_route_eco))
 	$(SLICE_ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(SLICE_ORFS_ROUTE) do-finish
 	$(SLICE_ORFS_ROUTE) do-gds
