@@ -17,10 +17,10 @@ signoff-build:
 	$(MAKE) --no-print-directory top-final
 
 signoff-slice:
-	signoff run signoff/tlr_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tlr_slice
+	signoff run signoff/tlr_slice.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/tlr_slice
 
 signoff-top:
-	signoff run signoff/tlr_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tlr_top
+	signoff run signoff/tlr_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/tlr_top
 
 signoff-scripts:
 	@status=0; \
