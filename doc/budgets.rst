@@ -10,7 +10,7 @@ the budgets divide that cycle between the two levels. Delays are in ps and count
 arrival at the registers of the level concerned, as sign-off counts them. ``constraints/tlr_slice.sdc``
 sets the slice's delays, and ``signoff/tlr_slice.toml`` holds them as limits.
 
-Each table of results gives the figure measured on the current databases (slice-build-7 and top-build-4)
+Each table of results gives the figure measured on the current databases (slice-build-10 and top-build-6)
 and names the run that gave it. A later run replaces the figures in these tables.
 
 
@@ -34,7 +34,7 @@ of the slice has 4,000 ps, 40% of the 10 ns period. The minimum delay is 30 ps o
 every output in both modes, a planned value for the top's clock-to-output at FF. Flat timing across both
 levels checks the hold of every boundary path with the actual top.
 
-.. list-table:: Slice port budgets and worst slack of the port paths in slice-signoff-6 (ps)
+.. list-table:: Slice port budgets and worst slack of the port paths in slice-signoff-9 (ps)
    :header-rows: 1
    :widths: 16 30 6 10 10 14 14
 
@@ -50,102 +50,102 @@ levels checks the hold of every boundary path with the actual top.
      - in
      - 1,000
      - 210
-     - +76.6
-     - +28.9
+     - +77.0
+     - +28.6
    * - assignment
      - ``asg_valid``, ``asg_bin``, ``asg_group``
      - in
      - 1,000
      - 210
-     - +95.9
-     - +16.1
+     - +94.5
+     - +16.3
    * - assignment credit, done
      - ``asg_credit``, ``done``, ``done_group``
      - out
      - 1,000
      - 210
-     - +10.0
-     - +14.0
+     - +13.1
+     - +13.0
    * - mask request
      - ``mreq_valid``, ``mreq_kind``, ``mreq_index``, ``mreq_group``
      - out
      - 1,000
      - 210
-     - +73.8
-     - +11.8
+     - +74.5
+     - +11.7
    * - mask credit
      - ``mreq_credit``
      - in
      - 1,000
      - 210
-     - +95.9
-     - +24.4
+     - +94.4
+     - +25.9
    * - read request
      - ``req_valid``, ``req_kind``, ``req_offset``, ``req_group``, ``req_tag``
      - out
      - 1,000
      - 210
-     - +44.5
-     - +16.0
+     - +46.9
+     - +14.9
    * - read credit
      - ``req_credit``
      - in
      - 1,000
      - 210
-     - +94.9
-     - +21.5
+     - +93.7
+     - +22.2
    * - read response
      - ``rsp_valid``, ``rsp_tag``, ``rsp_error``, ``rsp_data``
      - in
      - 1,000
      - 210
-     - +74.2
-     - +15.4
+     - +73.3
+     - +16.1
    * - mask response
      - ``msk_valid``, ``msk_error``, ``msk_data``
      - in
      - 1,000
      - 210
-     - +84.7
-     - +15.5
+     - +83.9
+     - +16.2
    * - triangle ready
      - ``tri_ready``
      - in
      - 725
      - 485
-     - +100.0
-     - +32.1
+     - +100.1
+     - +31.4
    * - triangle output
      - ``tri_valid``, ``tri_data``
      - out
      - 725
      - 485
      - +242.8
-     - +22.5
+     - +23.3
    * - test inputs
      - ``test_mode``, ``scan_en``, ``scan_in``
      - in
      - 500
      - 710
-     - +526.7
-     - +25.3
+     - +527.4
+     - +26.1
    * - test outputs
      - ``scan_out``
      - out
      - 500
      - 710
-     - +422.0
-     - +28.2
+     - +422.9
+     - +27.5
    * - every port, scan shift
      - all of the above
      - in, out
      - 4,000
      - 5,960
-     - +5,575.0 (``tri_ready``)
+     - +5,575.1 (``tri_ready``)
      - as in functional mode
 
-The slack is taken over the three corners of slice-signoff-6, and the worst setup is always at SS and the
-worst hold at FF. The tightest budget is the output of ``done_group``, which leaves 10.0 ps of the slice's
+The slack is taken over the three corners of slice-signoff-9, and the worst setup is always at SS and the
+worst hold at FF. The tightest budget is the output of ``done_group``, which leaves 13.1 ps of the slice's
 210 ps.
 
 The top's side of each budget is not reported on its own. Flat timing of both levels, with the extracted
@@ -153,7 +153,7 @@ parasitics of each, times every boundary path as a whole. Its groups also hold t
 pass through the top into a slice or out of one (triangle and scan), and these are the worst setup
 endpoints at SS below.
 
-.. list-table:: Paths across the slice boundary in flat timing (flat-timing-3, ps)
+.. list-table:: Paths across the slice boundary in flat timing (flat-timing-5, ps)
    :header-rows: 1
    :widths: 16 12 13 13 46
 
@@ -164,49 +164,49 @@ endpoints at SS below.
      - Worst setup endpoint
    * - top to slices
      - func, SS
-     - +119.9
-     - +43.6
+     - +116.1
+     - +35.8
      - ``u_slice3/clock_gate_clone_685/ENA``, from ``tri3_ready``
    * - top to slices
      - func, FF
-     - +335.7
-     - +9.9
+     - +332.7
+     - +4.1
      - ``u_slice3/clock_gate_clone_685/ENA``
    * - top to slices
      - shift, SS
-     - +5,494.9
-     - +43.6
+     - +5,491.1
+     - +35.8
      - ``u_slice3/clock_gate_clone_685/ENA``
    * - top to slices
      - shift, FF
-     - +5,710.7
-     - +9.9
+     - +5,707.7
+     - +4.1
      - ``u_slice3/clock_gate_clone_685/ENA``
    * - slices to top
      - func, SS
-     - +150.3
-     - +32.7
+     - +163.1
+     - +33.2
      - ``scan_out[14]``, from S3
    * - slices to top
      - func, FF
-     - +309.4
-     - +10.9
+     - +319.5
+     - +14.3
      - ``scan_out[14]``
    * - slices to top
      - shift, SS
-     - +5,400.3
-     - +32.7
+     - +5,413.1
+     - +33.2
      - ``scan_out[14]``
    * - slices to top
      - shift, FF
-     - +5,559.4
-     - +10.9
+     - +5,569.5
+     - +14.3
      - ``scan_out[14]``
    * - inside the top
      - func, SS
-     - +63.3
-     - +9.1
-     - ``u_mask_cache/u_data_low/u_ram/addr_in[7]``
+     - +131.7
+     - +21.2
+     - ``u_mask_cache/u_data_high/u_ram/addr_in[3]``
 
 
 Latency budgets
@@ -341,64 +341,65 @@ four slice trees and the top's register tree.
    * - block clock pin to a slice clock pin, SS
      - at most 150
      -
-     - 125.9, 126.3, 131.4, 113.7 for S0 to S3, after the tree on placement parasitics. Not reported on
+     - 125.9, 126.5, 131.6, 113.9 for S0 to S3, after the tree on placement parasitics. Not reported on
        the routed top.
-     - top-build-4, clock-tree stage
+     - top-build-6, clock-tree stage
    * - slice clock pin to its registers, mean
-     - 241.0 assumed by the top at SS (top-build-4)
+     - 244.0 assumed by the top at SS (top-build-6)
      -
-     - 238.7 at SS, 180.6 at TT, 148.2 at FF
-     - slice-signoff-6
+     - 237.9 at SS, 179.6 at TT, 147.1 at FF
+     - slice-signoff-9
    * - slice clock pin to its registers, min and max at SS
      - at most 250
      -
-     - 238.6 and 334.8, late arrivals with derates
-     - slice-build-7, final clock report
+     - 237.2 and 286.4, late arrivals with derates
+     - slice-build-10, final clock report
    * - skew inside a slice, SS
      -
      -
-     - 91.3
-     - slice-signoff-6
+     - 45.9
+     - slice-signoff-9
    * - skew over the slice's port registers, SS
      -
      - 62.5
-     - 18.5
-     - slice-signoff-6
+     - 18.9
+     - slice-signoff-9
    * - slice SRAM clock pins against the slice's registers, SS
      - about 40 early
      -
-     - mean 256.5 against 257.3, so not early on average
-     - slice-build-7, final clock report
+     - mean 255.5 against 256.4, so less than 1 ps early on average
+     - slice-build-10, final clock report
    * - cache macro clock pins against the top's core registers, SS
      - about 40 early
      -
-     - 46.5 early (data macros) and 69.5 early (tag macro) against the registers' mean
-     - clock-report-3
+     - 20.0 early (data macros) and 45.2 early (tag macro) against the registers' mean
+     - clock-report-5
    * - block clock pin to every flop and SRAM clock pin
      - about 400
      - 600
-     - at most 427.5 at SS, 281.4 at FF
-     - clock-report-3
+     - at most 400.8 at SS, 246.5 at FF
+     - clock-report-5
    * - skew over slice port registers, top registers and macros
      - at most 70
      - 100
-     - 100.6 at SS, 59.9 at FF
-     - clock-report-3
+     - 90.3 at SS, 46.6 at FF
+     - clock-report-5
    * - skew, block-wide
      - at most 70
      - 100
-     - 129.3 at SS, 93.9 at FF
-     - clock-report-3
+     - 92.6 at SS, 49.2 at FF
+     - clock-report-5
 
-In sign-off the slice's mean insertion is within the 250 ps, but its latest registers are not. They sit
-behind gate copies whose clock nets the global route detoured over M2 and M3, and they put the
-block-wide skew over its limit. That skew and the clock-pin slew of these registers are open items of
-sign-off (Mittenwald-TLR Integration Notes, section Open sign-off items).
+In sign-off the slice's mean insertion is within the 250 ps, but its latest registers are not. The leaf
+nets of the gate copies that the global route detoured over M2 and M3 are routed again in the box of
+their pins (slice-build-10), and the block-wide skew and the clock-pin slew of the slice's registers now
+meet their limits. The skew over slice port registers, top registers and macros is within the limit but
+over its 70 ps budget, and the top's core registers alone spread over more than 70 ps.
 
 The clock report gives insertion and skew per slice instance and per macro group, from the block clock
 pin, without OCV derates. It is the hand-over's clock report (``clock_SS.txt`` and ``clock_FF.txt``).
 
-.. list-table:: Clock report per instance and macro group (clock-report-3, ps, min / mean / max, skew)
+.. list-table:: Clock report per instance and macro group (clock-report-5, ps, min / mean / max, skew)
    :header-rows: 1
    :widths: 30 10 30 30
 
@@ -408,44 +409,44 @@ pin, without OCV derates. It is the hand-over's clock report (``clock_SS.txt`` a
      - FF
    * - ``u_slice0``
      - 7,678
-     - 335.6 / 353.4 / 427.2, 91.6
-     - 206.7 / 220.2 / 277.4, 70.7
+     - 340.7 / 359.0 / 387.5, 46.8
+     - 210.4 / 224.6 / 243.6, 33.2
    * - ``u_slice1``
      - 7,678
-     - 335.9 / 353.7 / 427.5, 91.6
-     - 206.9 / 220.4 / 277.6, 70.7
+     - 341.5 / 359.8 / 388.3, 46.8
+     - 211.2 / 225.4 / 244.3, 33.2
    * - ``u_slice2``
      - 7,678
-     - 333.6 / 351.4 / 425.2, 91.6
-     - 210.7 / 224.2 / 281.4, 70.7
+     - 328.7 / 347.0 / 375.7, 47.0
+     - 204.6 / 218.9 / 237.8, 33.2
    * - ``u_slice3``
      - 7,678
-     - 314.1 / 331.9 / 405.7, 91.6
-     - 203.6 / 217.2 / 274.3, 70.7
+     - 308.2 / 326.5 / 355.1, 47.0
+     - 197.2 / 211.5 / 230.5, 33.2
    * - slice SRAMs
      - 20
-     - 316.4 / 348.1 / 366.2, 49.8
-     - 209.2 / 223.5 / 231.4, 22.2
+     - 312.5 / 348.6 / 371.2, 58.7
+     - 204.8 / 223.1 / 232.9, 28.1
    * - slice port registers
      - 2,364
-     - 317.5 / 347.7 / 360.1, 42.6
-     - 206.9 / 221.4 / 232.7, 25.8
+     - 310.5 / 348.0 / 367.3, 56.8
+     - 200.2 / 220.9 / 234.8, 34.6
    * - cache data macros
      - 2
-     - 320.5 / 321.2 / 321.8, 1.3
-     - 207.9 / 208.5 / 209.1, 1.2
+     - 347.5 / 348.2 / 348.9, 1.3
+     - 224.0 / 224.6 / 225.3, 1.2
    * - cache tag macro
      - 1
-     - 298.2
-     - 187.5
+     - 323.0
+     - 201.6
    * - top core registers
      - 3,382
-     - 324.6 / 367.7 / 398.9, 74.3
-     - 197.1 / 225.1 / 247.5, 50.3
+     - 329.8 / 368.2 / 400.8, 71.0
+     - 199.8 / 225.1 / 246.5, 46.6
    * - ``reg_clk`` registers
      - 82
-     - 116.6 / 117.8 / 119.1, 2.5
-     - 72.6 / 74.0 / 75.4, 2.8
+     - 120.4 / 121.4 / 122.0, 1.7
+     - 75.9 / 77.1 / 78.0, 2.0
 
 
 Static IR drop
@@ -467,13 +468,13 @@ powers are the specification's.
      - Run
    * - slice
      - 0.5% (3.15 mV)
-     - 0.255% (1.79 mV)
+     - 0.256% (1.79 mV)
      - 0.338% (2.37 mV)
-     - slice-signoff-6
+     - slice-signoff-9
    * - top
      - 2.0% (12.6 mV)
-     - 1.543% (10.8 mV)
-     - 0.805% (5.64 mV)
-     - top-signoff-4
+     - 1.511% (10.6 mV)
+     - 0.941% (6.59 mV)
+     - top-signoff-7
 
 The bump plan behind the top's figures is given in the Mittenwald-TLR Integration Notes, section Supply.

@@ -7,8 +7,8 @@ dispatcher, the read arbiter, the mask cache and the register port, and four ins
 partition ``tlr_slice``. The block has three interfaces on the core clock (the AXI4 read master to the L2
 crossbar, bin work from the tiling front end and four triangle outputs), a register port on its own
 clock, and the test pins. The views described here were written by ``make handoff`` from the routed
-databases of top-build-4 and slice-build-7, with the netlists and parasitics of their sign-off runs
-top-signoff-4 and slice-signoff-6. The block is not signed off. What is still open is listed under Open
+databases of top-build-6 and slice-build-10, with the netlists and parasitics of their sign-off runs
+top-signoff-7 and slice-signoff-9. The block is not signed off. What is still open is listed under Open
 sign-off items. Ports, formats and registers are specified in the Mittenwald-TLR Interface, and the
 partition budgets and the full clock report are in the Mittenwald-TLR Partition Budgets.
 
@@ -20,7 +20,7 @@ The die is an L, its bounding box without the northeast quarter, which the chip 
 tiling front end and the L2 port. Coordinates are in um from the block's origin, as in its LEF. The die is
 the placement core grown by 0.54 um on every edge, the notch's edges included.
 
-.. list-table:: Outline (LEF of top-build-4)
+.. list-table:: Outline (LEF of top-build-6)
    :header-rows: 1
    :widths: 40 60
 
@@ -43,7 +43,7 @@ The block routes signals on M1 to M7 (each slice on M1 to M6, the top on M2 to M
 M7 over the whole L and M8 under the block's own straps, and carries the supply pins on M9. M8 and M9 over
 the L carry only the supply, so the chip routes no signal over the block.
 
-.. list-table:: Regions of the block (database of top-build-4)
+.. list-table:: Regions of the block (database of top-build-6)
    :header-rows: 1
    :widths: 34 14 52
 
@@ -81,7 +81,7 @@ and the L2 port across the notch. The triangle pins of S0 and S1 face their rast
 west edge, level with the slices' own triangle pins. Those of S2 and S3 stand on the south edge at the
 ends of the channels west of each slice. The register-port and test pins are on the south edge under S1.
 
-.. list-table:: Pins by interface (LEF of top-build-4)
+.. list-table:: Pins by interface (LEF of top-build-6)
    :header-rows: 1
    :widths: 16 30 7 19 16 12
 
@@ -155,7 +155,7 @@ ends of the channels west of each slice. The register-port and test pins are on 
      - M7
    * - supply
      - ``VDD``, ``VSS``
-     - 49 straps each
+     - 48 straps each
      - over the L
      - see Supply
      - M9
@@ -173,7 +173,7 @@ The Liberty model of the block gives the insertion from each clock pin as its mi
 tree path. For a slice these values add the slice view's own clock tree path to the arrival at the slice's
 clock pin, so they cover every register and SRAM of the block.
 
-.. list-table:: Insertion at the clock pins in ps, Liberty views of top-build-4 with slice-build-7
+.. list-table:: Insertion at the clock pins in ps, Liberty views of top-build-6 with slice-build-10
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -185,47 +185,47 @@ clock pin, so they cover every register and SRAM of the block.
      - Max, fall
    * - ``clk``
      - SS
-     - 286.1
-     - 305.5
-     - 416.2
-     - 432.2
+     - 286.6
+     - 298.0
+     - 392.3
+     - 433.8
    * - ``clk``
      - TT
-     - 219.6
-     - 231.2
-     - 327.5
-     - 339.0
+     - 222.5
+     - 234.1
+     - 296.5
+     - 318.0
    * - ``clk``
      - FF
-     - 181.4
-     - 187.3
-     - 277.6
-     - 287.9
+     - 186.3
+     - 196.8
+     - 242.2
+     - 254.4
    * - ``reg_clk``
      - SS
-     - 96.2
-     - 103.5
-     - 103.3
-     - 110.7
+     - 100.5
+     - 108.1
+     - 106.6
+     - 114.1
    * - ``reg_clk``
      - TT
-     - 75.6
-     - 79.9
-     - 81.7
-     - 86.2
+     - 79.5
+     - 84.2
+     - 84.5
+     - 89.4
    * - ``reg_clk``
      - FF
-     - 63.6
-     - 66.5
-     - 69.0
-     - 72.3
+     - 67.1
+     - 70.4
+     - 71.6
+     - 75.2
 
 Every register of the block takes the rising edge. The ``clk`` figures are taken over 3,389 clock pins of
 the top (its registers, the three cache macros and the four slice pins), those of ``reg_clk`` over its 82
-registers. The flat clock report of the same databases (clock-report-3), which is the reference for
+registers. The flat clock report of the same databases (clock-report-5), which is the reference for
 insertion and skew, gives the insertion per slice instance and macro group in the Mittenwald-TLR Partition
-Budgets, section Clock insertion and skew. Its block-wide skew at SS is still over the limit (see Open
-sign-off items).
+Budgets, section Clock insertion and skew. Its block-wide skew is 92.6 ps at SS and 49.2 ps at FF, within
+the 100 ps limit.
 
 
 Port timing
@@ -235,10 +235,12 @@ Each port is constrained by its interface. A budget counts from the mean clock a
 registers. An input is stable at its pin no later than its budget after the edge reaches those registers
 on average, and an output leaves its budget, counted back from the next such edge, to the path outside
 the block. The hand-off SDCs express this with a ``-reference_pin`` on the register whose arrival is
-nearest that mean (``u_read_arbiter/stage1_kind[1]``). The chip therefore clocks its registers at the
-block's ports at the block's mean arrival, which is the following.
+nearest that mean. For ``clk`` this is ``u_read_arbiter/g_queue[1].u_read_queue/entry[1][21]`` in
+functional mode and ``u_read_arbiter/g_queue[3].u_mask_queue/head_data[0]`` in shift, and for ``reg_clk``
+it is ``u_regs/held_wdata[12]``. The chip therefore clocks its registers at the block's ports at the
+block's mean arrival, which is the following.
 
-.. list-table:: Mean clock arrival at the top's registers in ps (top-signoff-4)
+.. list-table:: Mean clock arrival at the top's registers in ps (top-signoff-7)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -247,20 +249,20 @@ block's ports at the block's mean arrival, which is the following.
      - TT
      - FF
    * - ``clk``
-     - 361.7
-     - 272.6
-     - 221.9
+     - 362.2
+     - 272.7
+     - 222.0
    * - ``reg_clk``
-     - 115.4
-     - 88.3
-     - 72.7
+     - 119.0
+     - 91.8
+     - 75.8
 
 Every input is modeled as driven by a BUFx4_ASAP7_75t_L and every output as loaded with 10 fF. The minimum
 input and output delay is 0 on every port. The Liberty views limit the slew at every port to 320 ps, the
 kit's limit at the input buffers behind them. The triangle outputs have the largest functional budget
 because the rasterizer setup units sit across a channel.
 
-.. list-table:: Port budgets in ps, with the worst slack of top-signoff-4 in functional mode
+.. list-table:: Port budgets in ps, with the worst slack of top-signoff-7 in functional mode
    :header-rows: 1
    :widths: 18 20 11 11 11 15 14
 
@@ -276,42 +278,42 @@ because the rasterizer setup units sit across a channel.
      - ``clk``
      - 560
      - 4,000
-     - +433.3, +266.0
-     - +8.7, +61.6
+     - +412.0, +283.7
+     - +13.0, +56.4
    * - bin work
      - ``bin_*``
      - ``clk``
      - 500
      - 4,000
-     - +251.0, +459.6
-     - +15.5, +76.0
+     - +248.9, +469.6
+     - +19.9, +69.3
    * - triangle outputs
      - ``tri<k>_*``
      - ``clk``
      - 625
      - 4,000
-     - +131.5, +192.0
-     - +26.3, +63.5
+     - +128.4, +183.7
+     - +20.9, +61.2
    * - register port
      - ``reg_*``
      - ``reg_clk``
      - 4,000
      - 4,000
-     - +5,442.2, +5,640.5
-     - +28.4, +66.5
+     - +5,495.6, +5,713.3
+     - +26.3, +66.8
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``, ``reg_clk`` for chain 20
      - 500, 4,000 for chain 20
      - 4,000
-     - +350.9, +189.1
-     - +18.7, +130.8
+     - +330.8, +202.4
+     - +19.8, +128.6
 
 In shift, where ``clk`` runs at 10 ns, every port has 40% of its clock's period, and the worst setup slack
-against a port budget in top-signoff-4 is +1,611.5 ps (``reg_ack``). The top's run times the slices
+against a port budget in top-signoff-7 is +1,662.4 ps (``reg_ack``). The top's run times the slices
 through their Liberty views. Paths through the top into a slice (``tri<k>_ready``, ``scan_in``) and out of
 one (``tri<k>_valid``, ``tri<k>_data``, ``scan_out``) are also met in flat timing of both levels
-(flat-timing-3).
+(flat-timing-5).
 
 ``rst_n`` is asserted asynchronously and carries no input delay. Its paths inside the block (the reset
 synchronizer's clear, the test-mode bypass and the reset fan-out registers) are held to one core period,
@@ -388,7 +390,7 @@ first) holds the ``scan_in`` bit inverted n - 1 times, and ``scan_out`` shows it
 the chain. A chain of even length therefore returns the shifted data as it went in, and one of odd length
 returns it inverted.
 
-.. list-table:: Scan chains (scan-shift-4, netlists of slice-signoff-6 and top-signoff-4)
+.. list-table:: Scan chains (scan-shift-6, netlists of slice-signoff-9 and top-signoff-7)
    :header-rows: 1
    :widths: 34 14 16 36
 
@@ -415,14 +417,14 @@ returns it inverted.
 
 The four reset-synchronizer flops in ``u_reset`` have no scan twin and are on no chain. The flow lists each
 chain's flops in order from ``scan_in`` to ``scan_out`` in ``scan_chains.txt`` in the results folder of
-each level. That listing is not among the views that ``make handoff`` writes. Only shift has been
-simulated, and capture and fault coverage have not been checked.
+each level, and ``make handoff`` delivers it with the views. Only shift has been simulated, and capture
+and fault coverage have not been checked.
 
 
 Supply
 ======
 
-The block has one supply, VDD at 0.63 V at SS, and ground VSS. Its supply pins are its M9 straps, 49 per
+The block has one supply, VDD at 0.63 V at SS, and ground VSS. Its supply pins are its M9 straps, 48 per
 rail, 1.6 um wide and upright, 5.6 um apart per rail with the two rails interleaved. M8 carries the
 block's horizontal straps beneath them.
 
@@ -474,16 +476,16 @@ tag macro).
      - Run
    * - slice
      - 0.5%
-     - 0.255% (1.79 mV)
+     - 0.256% (1.79 mV)
      - 0.338% (2.37 mV)
-     - slice-signoff-6
+     - slice-signoff-9
    * - top
      - 2.0%
-     - 1.543% (10.8 mV)
-     - 0.805% (5.64 mV)
-     - top-signoff-4
+     - 1.511% (10.6 mV)
+     - 0.941% (6.59 mV)
+     - top-signoff-7
 
-Added rail by rail, the two levels come to 1.80% on VDD and 1.14% on VSS of the 2.5%.
+Added rail by rail, the two levels come to 1.77% on VDD and 1.28% on VSS of the 2.5%.
 
 
 Power
@@ -502,17 +504,17 @@ specification's SRAM powers and are estimates.
      - Run
      - Note
    * - top, with the three cache macros
-     - 38.6 mW
-     - top-signoff-4
-     - slices counted as 0
+     - 38.7 mW
+     - top-signoff-7
+     - the block's figure less four times the slice
    * - one slice, with its five SRAMs (activity of ``u_slice0``)
      - 41.2 mW
-     - slice-signoff-6
+     - slice-signoff-9
      -
    * - block, top and four times the slice
      - 203.3 mW
-     - sum of the two rows
-     - no run of its own
+     - top-signoff-7
+     - each slice counted with the 41.16 mW of its own run
 
 
 Views delivered
@@ -550,15 +552,20 @@ because their views are typical only, and every figure that depends on them is a
        ``SIGNOFF_MODE`` set to ``func`` or ``shift``
    * - clock report
      - ``clock_SS.txt`` and ``clock_FF.txt``, insertion and skew per slice instance and macro group
+   * - scan chains
+     - ``tlr_top_scan_chains.txt`` and ``tlr_slice_scan_chains.txt``, each chain's clock, length and
+       flops in order from ``scan_in`` to ``scan_out``
 
 
 Open sign-off items
 ===================
 
-Neither level has passed sign-off. slice-signoff-6 and top-signoff-4 both ended SIGNOFF FAIL. The slice's
-run failed because the pending row for its IR drop was no longer needed, and the top's because its routing
-row was no longer needed and on DRC. Those rows have since been removed and the DRC row added, and neither
-level has been run again. The open items follow, one per row of ``signoff/pending``.
+Neither level has passed sign-off. slice-signoff-9 ended SIGNOFF OPEN with 26 checks passed and
+electrical open. top-signoff-7 ended SIGNOFF OPEN with 26 checks passed and drc, electrical and levels
+open. The block skew
+of the project's clock report is within its limit (clock-report-5), and the slice's register clock-pin
+slew passes (at most 55.0 ps at TT in slice-signoff-9), so neither is an open item any more. The open
+items follow, one per row of ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -568,39 +575,31 @@ level has been run again. The open items follow, one per row of ``signoff/pendin
      - Figure
      - Reason
      - Run
-   * - block skew (the project's clock report)
-     - 129.3 ps at SS against 100 ps, 93.9 ps at FF. Over slice port registers, top registers and macros
-       alone, 100.6 ps at SS.
-     - Slice registers behind gate-copy clock nets that the global route detoured over M2 and M3 arrive up
-       to 74 ps after the slice's mean.
-     - clock-report-3
-   * - slice clock-pin slew
-     - 184.7 ps at TT on 5 of 7,673 register clock pins, against 60 ps
-     - The same detoured gate-copy nets. Setting the clock layers again at global route left the route
-       unchanged (slice-build-8), so the cause is not yet known.
-     - slice-signoff-6
    * - slice signal slew
-     - 481 pins over 320 ps at SS, up to 503 ps
-     - A few long nets with small drivers, whose slew carries through the buffers after them. One more
-       repair at global route removed all such pins on the estimates of slice-build-6. That flow
-       (slice-build-9) has not been run to a routed slice.
-     - slice-signoff-6
+     - 349 pins over 320 ps at SS, up to 403.2 ps, on 16 nets (275 pins at TT and 289 at FF, on six
+       of them)
+     - Six nets of fanout 39 to 114, among them the scan enables of two groups of gate copies, whose
+       loads spread further than one driver reaches in 320 ps once extracted, and ten nets of fanout 4
+       to 15 over about 100 um of wire. The global route's estimates read all of them under the limit,
+       so the stock repairs left them. None of them is a detour.
+     - slice-signoff-9
    * - top signal slew
-     - 5 pins over 320 ps at SS, up to 340.2 ps
-     - Input port buffers in the band at the end of about 130 um of M7 over S1 from the register and
-       test pins, driven by the BUFx4 of the constraints
-     - top-signoff-4
+     - 2 pins over 320 ps at SS, up to 341.2 ps (``u_regs/_2713_/A1`` and ``u_regs/_2688_/A1``)
+     - Each pin is the only load of a register-port input whose port buffer, a BUFx12f at the foot of the
+       west margin, drives about 178 um of M2 and M3 up the margin and into the band above S1. The global
+       route's estimates read both under the repair's target.
+     - top-signoff-7
    * - top DRC
-     - 1,696 markers of rule M4.W.3 on the 162 of 810 windows drawn
+     - 1,476 markers of rule M4.W.3 on the 162 of 810 windows drawn
      - A tool limitation. Every marker lies inside the footprint of a kit SRAM nested in a slice, which the
        top's check does not take as a black box. The slice's own check, which does, met none on its 36 of
-       117 windows (slice-signoff-6).
-     - top-signoff-4
+       117 windows (slice-signoff-9).
+     - top-signoff-7
    * - levels
      - the slice's run is not PASS
-     - The slice is open on clock-pin slew and signal slew.
-     - slice-signoff-6
+     - The slice is open on signal slew.
+     - top-signoff-7, slice-signoff-9
 
 Sign-off draws its DRC windows at random, so DRC outside the windows drawn is not checked, and LVS is
-traced to the cells' pins because the kit has no LVS deck. The slice flow in the repository adds one more
-slew repair at global route, so it does not rebuild slice-build-7.
+traced to the cells' pins because the kit has no LVS deck. The flows in the repository are the ones
+that built slice-build-10 and top-build-6.

@@ -880,6 +880,146 @@ estimates, because their views are typical only.
      - n/a
      - PASS: no unknown control output after reset, 1,637 core cycles
      - rebuild-5.rst
+   * - slice-build-10
+     - 0f406d9
+     - GDS and views (flow 7d36ecf, from an empty build folder; detoured nets routed again)
+     - +13.1 (slice-signoff-9)
+     - 0.0
+     - +5.5 (FF)
+     - 0
+     - 0 router markers after 11 passes, and after 17 passes of the repair's route
+     - 27,781 cells, 5,083.9 um2, hold buffers 1.01%
+     - rebuild-6.rst
+   * - slice-signoff-7
+     - 0f406d9
+     - whole signoff run of slice-build-10 (-j 4)
+     - +13.1
+     - 0.0
+     - +5.5 (FF)
+     - 0
+     - clean on 36 windows
+     - SIGNOFF FAIL: 26 passed; failed clocks (pending row no longer needed, now removed); open electrical (349 pins)
+     - rebuild-6.rst
+   * - slice-signoff-8
+     - 0f406d9
+     - the same, with the clocks row removed (-j 4)
+     - +13.1
+     - 0.0
+     - +5.5 (FF)
+     - 0
+     - clean on 36 windows
+     - SIGNOFF OPEN: 27 passed; open electrical (349 pins at SS up to 403.2 ps)
+     - rebuild-6.rst
+   * - slice-signoff-9
+     - 0f406d9
+     - the same, recorded (-j 4)
+     - +13.1
+     - 0.0
+     - +5.5 (FF)
+     - 0
+     - clean on 36 windows
+     - SIGNOFF OPEN: 26 passed (record not compared); open electrical; clock-pin slew 55.0 ps at TT, skew 45.9 ps
+     - rebuild-6.rst
+   * - top-build-6
+     - 0f406d9
+     - GDS (flow 7f0227a, slice-build-10 views, from an empty build folder, 48 min)
+     - +128.4 (top-signoff-7)
+     - 0.0
+     - +8.3 (FF)
+     - 0
+     - 0 router markers after seven passes
+     - 25,532 cells, 3,204.9 um2, hold buffers 8.41%; band 67.4%
+     - rebuild-6.rst
+   * - top-signoff-6
+     - 0f406d9
+     - whole signoff run of top-build-6 (-j 8, recorded, 35 minutes)
+     - +128.4
+     - 0.0
+     - +8.3 (FF)
+     - 0
+     - 1,476 M4.W.3 markers inside the slices' kit macros
+     - SIGNOFF FAIL: 26 passed; failed electrical (2 pins, 341.2 ps at most, no pending row); open drc (tool), levels
+     - rebuild-6.rst
+   * - top-signoff-7
+     - 0f406d9
+     - the same, with a pending row for the 2 pins (-j 8, recorded)
+     - TOP7_SETUP
+     - 0.0
+     - TOP7_HOLD
+     - 0
+     - TOP7_DRC
+     - TOP7_VERDICT
+     - rebuild-6.rst
+   * - flat-timing-5
+     - 0f406d9
+     - flat timing of the sign-off netlists and parasitics of top-build-6 and slice-build-10, func and shift, SS and FF
+     - +116.1 (SS), +319.5 (FF)
+     - 0.0
+     - +21.2 (SS), +4.1 (FF)
+     - n/a
+     - n/a
+     - PASS; 34,179 of 34,179 register clock pins clocked in both modes
+     - rebuild-6.rst
+   * - clock-report-5
+     - 0f406d9
+     - clock report of the same databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: block skew 92.6 ps at SS, 49.2 ps at FF; insertion at most 400.8 ps at SS
+     - rebuild-6.rst
+   * - shares-5
+     - 0f406d9
+     - shares of the databases of top-build-6 and slice-build-10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: hold buffers 1.01% slice, 8.41% top, 2.02% block; SLVT 12.10%, 8.37%, 11.40%; L 56.74%
+     - rebuild-6.rst
+   * - scan-shift-6
+     - 0f406d9
+     - scan shift on the same netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: 4 of 4 slice chains, 21 of 21 block chains
+     - rebuild-6.rst
+   * - four-state-3
+     - 0f406d9
+     - four-state Icarus run of the top RTL, repeated
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: no unknown control output after reset, 1,637 core cycles
+     - rebuild-6.rst
+   * - handoff-1
+     - 0f406d9
+     - make handoff on the databases of top-build-6 and slice-build-10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view built; both abstracts agree with their routed databases
+     - rebuild-6.rst
+   * - top-trial-8
+     - 0f406d9
+     - global route of top-build-6's tree with repeaters half way up the west margin (stopped)
+     - -140.7 (global route, test controls free, before the repair)
+     - n/a
+     - not run
+     - 0
+     - not routed
+     - the repair stopped twice: EST-0104 on odb-made repeaters, a crash in insert_buffer's legalization
+     - rebuild-6.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 
