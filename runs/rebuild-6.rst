@@ -3,7 +3,10 @@ Slice-build-10, top-build-6 and the release run
 
 This record covers one rebuild of both levels from an empty build folder on a new machine, with
 one change to the slice flow (the detoured nets routed again, below), and the sign-off runs and
-checks on its databases. Every build used ``NUM_CORES=8``; the sign-off runs say their ``-j``.
+checks on its databases. Every build used ``NUM_CORES=8``, and the sign-off runs say their ``-j``.
+The targets that ``make signoff`` runs were run one after another (``slice-views``, ``top-final``,
+``signoff-slice``, ``signoff-top``, then the scripts), with the slice's sign-off alongside the
+top's build. ``make signoff`` itself was not run as one command.
 
 Slice-build-10
 --------------

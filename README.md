@@ -105,7 +105,9 @@ The open items are:
 - the top's levels check, which follows the slice.
 
 Release 1.0 is this state: the routed databases of slice-build-10 and top-build-6, with the
-figures above, and the hand-off views of `make handoff` on them (handoff-1). `signoff run
+figures above, and the hand-off views of `make handoff` on them (handoff-1). The git tag v1.0
+marks the commit whose runs this README reports; the stages were run by the targets that
+`make signoff` runs, one after another (runs/rebuild-6.rst). `signoff run
 --release` was not run, since neither level gives SIGNOFF PASS.
 
 ## Building
