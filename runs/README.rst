@@ -1012,13 +1012,23 @@ estimates, because their views are typical only.
      - rebuild-6.rst
    * - top-trial-8
      - 0f406d9
-     - global route of top-build-6's tree with repeaters half way up the west margin (stopped)
-     - -140.7 (global route, test controls free, before the repair)
+     - top-build-6's tree with repeaters half way up the west margin (stopped in the route repair)
+     - -140.7 (global route, test controls free)
      - n/a
-     - not run
+     - +14.8 (FF, global route)
      - 0
-     - not routed
-     - the repair stopped twice: EST-0104 on odb-made repeaters, a crash in insert_buffer's legalization
+     - 5 router markers after seven passes
+     - two ways of adding the repeaters stopped the repair (EST-0104, a crash in legalization); the third ran; slews not measured
+     - rebuild-6.rst
+   * - slice-trial-11
+     - 0f406d9
+     - slice with a fanout limit of 24 and a 20% slew margin (NUM_CORES 4, stopped in the repair's route)
+     - +11.4 (global route)
+     - 0.0
+     - +6.2 (FF, global route)
+     - 0
+     - 25 router markers after 14 passes of the repair's route
+     - 181 pins over 288 ps on 25 nets after the detailed route (717 on 48 in slice-build-10); 28,511 cells
      - rebuild-6.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.

@@ -205,9 +205,41 @@ Top-trial-8 (stopped)
 
 top-trial-8 started from top-build-6's tree with one change to the repair at global route: a
 west-margin port buffer whose farthest load lies more than 120 um of path from the margin's foot
-gets a BUFx12f repeater half way along the path. Ten of the eleven buffers qualified (loads 164.8
-to 181.8 um away). Both ways of adding the repeaters stopped the repair. Made in odb inside the
-incremental route, they left the parasitics inconsistent and the next ``repair_design`` stopped
-with EST-0104. Made with ``insert_buffer``, the resizer's legalization crashed with a floating
-point exception in the detailed placer (``dpl::Opendp::pointOffMacro``). No database came out,
-and the flow at HEAD is top-build-6's.
+gets a BUFx12f repeater half way along the path. All eleven buffers qualified (loads 164.8 to
+181.8 um away). Made in odb inside the incremental route, the repeaters left the parasitics
+inconsistent, and the next ``repair_design`` stopped with EST-0104. Made with ``insert_buffer``,
+the resizer's legalization crashed in the detailed placer (``dpl::Opendp::pointOffMacro``), which
+had not been set up in that session. With a ``detailed_placement`` ahead of ``insert_buffer`` the
+repair ran through: no overflow, the band at 67.4%, hold buffers at 8.40%, no slew violation on
+the estimates. The detailed route went from 7,244 markers to 5 in seven passes, and the run was
+stopped in the route repair when the session's time ran out, so its slews were not measured and
+the flow at HEAD stays top-build-6's. The measurement for the next run is at hand: the flow's own
+extraction of top-build-6 reads the two pins at 341.2 and 333.5 ps, exactly as sign-off does.
+
+Slice-trial-11 (stopped)
+------------------------
+
+slice-trial-11 (``NUM_CORES=4``) built the slice from synthesis with a fanout limit of 24 set at
+the floorplan and a 20% slew margin in the stock repairs, aimed at the six wide nets. The
+placement's repair buffered 441 nets (219 over the fanout limit, 1,835 buffers). The global route
+had no overflow, 376,553 um of wire (slice-build-10's flow: about 362,000), 28,511 cells and
+5,126.9 um2 (27,717 and 5,081.1), setup +11.4 ps at SS and hold +6.2 ps at FF. On the detailed
+route's extraction the repair stage found 181 pins over 288 ps on 25 nets, against 717 pins on
+48 nets in slice-build-10, and 39 detoured nets to route again. Its route was at 25 markers after
+14 passes when it was stopped with the session's time, so its sign-off slews were not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow reports)
+     - slice-build-10
+     - slice-trial-11
+   * - cells, area at global route
+     - 27,717, 5,081.1 um2
+     - 28,511, 5,126.9 um2
+   * - setup at SS, hold at FF, global route (ps)
+     - +39.0, +3.7
+     - +11.4, +6.2
+   * - pins over 288 ps after the detailed route, on nets
+     - 717 on 48
+     - 181 on 25
