@@ -50,6 +50,10 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TLR_FLOW)/tlr_slice/pdn.tcl
+# fanout limit of the repairs (floorplan.tcl), and the repairs' slew target 20% under the kit's limit:
+# the global-route estimate reads the slice's routed slews low (slice-trial-11)
+export SLICE_MAX_FANOUT ?= 24
+export SLEW_MARGIN = 20
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(TLR_FLOW)/tlr_slice/pins.tcl

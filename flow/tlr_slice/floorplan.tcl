@@ -42,3 +42,9 @@ puts [format "slice content: cells %.1f um2, macros %.1f um2" $cell_area $macro_
 puts [format "slice core: %.3f x %.3f um (%d rows) at %.1f%%" $core_width $core_height $rows \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts "slice die: $::env(DIE_AREA)"
+
+# fanout limit for the stock repairs from the floorplan on, written into the flow's SDC: with the
+# kit's limit alone six nets of fanout 39 to 114 kept one driver and read up to 403 ps at SS once
+# routed (slice-signoff-9); slice-trial-11 split them into trees ahead of the global route
+set_max_fanout $::env(SLICE_MAX_FANOUT) [current_design]
+puts "slice max fanout: $::env(SLICE_MAX_FANOUT)"

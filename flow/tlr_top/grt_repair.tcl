@@ -84,6 +84,43 @@ foreach inst $west_buffers {
   $inst setLocation $foot_x $foot_y
 }
 
+# A buffer at the foot whose farthest load lies more than TOP_MARGIN_REPEAT um of path away gets a
+# BUFx12f repeater half way along the path up the margin and across. On top-build-6 two such nets
+# of 180 um read 341 ps at the load once extracted, where the global-route estimate had them under
+# the repair's 240 ps target: the estimate reads the margin's M3 wire low.
+set repeated 0
+detailed_placement
+foreach inst $west_buffers {
+  set net [[$inst findITerm Y] getNet]
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set path [expr {abs($x - $foot_x) + abs($y - $foot_y)}]
+    if {$path > $far} {
+      set far $path
+      set far_x $x
+      set far_y $y
+    }
+  }
+  if {$far <= $::env(TOP_MARGIN_REPEAT) * $dbu} continue
+  set half [expr {$far / 2}]
+  set rise [expr {abs($far_y - $foot_y)}]
+  if {$half <= $rise} {
+    set x $foot_x
+    set y [expr {$foot_y + ($far_y > $foot_y ? $half : -$half)}]
+  } else {
+    set x [expr {$foot_x + ($far_x > $foot_x ? $half - $rise : $rise - $half)}]
+    set y $far_y
+  }
+  set name margin_repeater_$repeated
+  insert_buffer -buffer_cell [$strong getName] -net [$net getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_out
+  puts [format "margin repeater %s for %s: farthest load %.1f um from the foot, placed at (%.1f, %.1f) um" \
+    $name [$inst getName] [expr {double($far) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr repeated
+}
+
 # Slew first, with both test controls free: under case analysis repair_design leaves nets of
 # constant value alone, and the scan enable pins of the top's flops (478 of them) then kept slews
 # up to 625 ps at SS on the routed top.

@@ -127,9 +127,11 @@ export TOP_ECO_HOLD_MARGIN ?= 15
 export TOP_ECO_SCAN_IN_HOLD ?= 45
 # buffers of the hold repair at global route, after which hold_fix.tcl mends what is left
 export TOP_GRT_HOLD_BUFFERS ?= 700
+# a west-margin port buffer whose farthest load is further (um) gets a repeater half way (grt_repair.tcl)
+export TOP_MARGIN_REPEAT ?= 120
 
 $(TOP_STAMPS)/route.key: FORCE $(TOP_STAMPS)/cts.key
-	$(call top_key,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SCAN_IN_HOLD) $(TOP_GRT_HOLD_BUFFERS))
+	$(call top_key,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SCAN_IN_HOLD) $(TOP_GRT_HOLD_BUFFERS) $(TOP_MARGIN_REPEAT))
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key $(TOP_STAMPS)/cts.done
 	$(TOP_ORFS) clean_route
