@@ -196,6 +196,11 @@ $(SLICE_STAMPS)/views.$(SLICE_VIEWS_KEY): $(SLICE_STAMPS)/final.$(SLICE_FINAL_KE
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/tlr_slice.gds
 	touch $@
 
+# mean clock arrival at the routed slice's port registers at SS, the top's TOP_SLICE_INSERTION
+.PHONY: slice-insertion
+slice-insertion: $(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY)
+	$(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/port_insertion.tcl RUN_LOG_NAME_STEM=6_9_port_insertion
+
 # picture of the routed slice for the README (see top-image)
 .PHONY: slice-image
 slice-image: $(SLICE_RESULTS)/6_final.odb
