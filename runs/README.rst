@@ -943,12 +943,12 @@ estimates, because their views are typical only.
    * - top-signoff-7
      - 0f406d9
      - the same, with a pending row for the 2 pins (-j 8, recorded)
-     - TOP7_SETUP
+     - +128.4
      - 0.0
-     - TOP7_HOLD
+     - +21.2 (SS), +8.3 (FF)
      - 0
-     - TOP7_DRC
-     - TOP7_VERDICT
+     - 1,476 M4.W.3 markers inside the slices' kit macros
+     - SIGNOFF OPEN: 26 passed; open electrical (2 pins, 341.2 ps at most), drc (tool), levels
      - rebuild-6.rst
    * - flat-timing-5
      - 0f406d9
