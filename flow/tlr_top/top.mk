@@ -106,9 +106,10 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.key $(TOP_STAMPS)/floorplan.done
 	$(TOP_ORFS) place
 	touch $@
 
-# mean arrival at the routed slice's port registers at SS, without derates: 244.1 ps over the 591
-# port registers of slice-build-10 on its extracted wires (238.7 ps in slice-signoff-6, slice-build-7)
-export TOP_SLICE_INSERTION ?= 244
+# mean arrival at the routed slice's port registers at SS, without derates (make slice-insertion):
+# 248.4 ps over the 591 port registers of slice-build-11 on its extracted wires (244.1 ps for
+# slice-build-10, 238.7 ps in slice-signoff-6 for slice-build-7)
+export TOP_SLICE_INSERTION ?= 248
 
 $(TOP_STAMPS)/cts.key: FORCE $(TOP_STAMPS)/place.key
 	$(call top_key,$@,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.key,$(TOP_SLICE_INSERTION))
