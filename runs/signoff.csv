@@ -3,32 +3,32 @@ tlr_slice,bench_cycles,36057
 tlr_slice,bench_read_beats_per_kcycle,969
 tlr_slice,bench_window_end_ns,42619
 tlr_slice,bench_window_start_ns,8262
-tlr_slice,cell_area_um2,5083.94
+tlr_slice,cell_area_um2,5129.7
 tlr_slice,core_area_um2,9890.61
 tlr_slice,die_area_um2,10112.3
 tlr_slice,excepted_endpoints,0
 tlr_slice,exceptions,4
-tlr_slice,hold_slack_ns,0.005463
+tlr_slice,hold_slack_ns,0.003709
 tlr_slice,period_ns,1.25
-tlr_slice,power_mw,41.1566
-tlr_slice,setup_slack_ns,0.01312
+tlr_slice,power_mw,41.2573
+tlr_slice,setup_slack_ns,0.006414
 tlr_slice,synth_cells,24848
-tlr_slice,timed_endpoints,34124
-tlr_slice,wire_length_um,297037
+tlr_slice,timed_endpoints,34168
+tlr_slice,wire_length_um,309042
 tlr_top,bench_cycles,36057
 tlr_top,bench_read_beats_per_kcycle,969
 tlr_top,bench_window_end_ns,42619
 tlr_top,bench_window_start_ns,8262
-tlr_top,cell_area_um2,3204.87
+tlr_top,cell_area_um2,3207.76
 tlr_top,core_area_um2,78522
 tlr_top,die_area_um2,79129.2
 tlr_top,excepted_endpoints,2238
 tlr_top,exceptions,10
-tlr_top,hold_slack_ns,0.008264
+tlr_top,hold_slack_ns,0.009247
 tlr_top,max_delays_ns,1.25
 tlr_top,period_ns,1.25
-tlr_top,power_mw,203.348
-tlr_top,setup_slack_ns,0.128413
+tlr_top,power_mw,203.352
+tlr_top,setup_slack_ns,0.128101
 tlr_top,synth_cells,18403
 tlr_top,timed_endpoints,19211
-tlr_top,wire_length_um,282322
+tlr_top,wire_length_um,282368
