@@ -10,8 +10,10 @@ the budgets divide that cycle between the two levels. Delays are in ps and count
 arrival at the registers of the level concerned, as sign-off counts them. ``constraints/tlr_slice.sdc``
 sets the slice's delays, and ``signoff/tlr_slice.toml`` holds them as limits.
 
-Each table of results gives the figure measured on the current databases (slice-build-10 and top-build-6)
-and names the run that gave it. A later run replaces the figures in these tables.
+Each table of results gives the figure measured on the current databases and names the run that gave
+it. The slice's own figures come from slice-build-11 and its sign-off run slice-signoff-11. Those of the
+top and of both levels together come from top-build-6 and the runs on it, which took the views of
+slice-build-10. A later run replaces the figures in these tables.
 
 
 Port budgets
@@ -34,7 +36,7 @@ of the slice has 4,000 ps, 40% of the 10 ns period. The minimum delay is 30 ps o
 every output in both modes, a planned value for the top's clock-to-output at FF. Flat timing across both
 levels checks the hold of every boundary path with the actual top.
 
-.. list-table:: Slice port budgets and worst slack of the port paths in slice-signoff-9 (ps)
+.. list-table:: Slice port budgets and worst slack of the port paths in slice-signoff-11 (ps)
    :header-rows: 1
    :widths: 16 30 6 10 10 14 14
 
@@ -50,103 +52,103 @@ levels checks the hold of every boundary path with the actual top.
      - in
      - 1,000
      - 210
-     - +77.0
-     - +28.6
+     - +71.4
+     - +33.3
    * - assignment
      - ``asg_valid``, ``asg_bin``, ``asg_group``
      - in
      - 1,000
      - 210
-     - +94.5
-     - +16.3
+     - +97.1
+     - +18.7
    * - assignment credit, done
      - ``asg_credit``, ``done``, ``done_group``
      - out
      - 1,000
      - 210
-     - +13.1
-     - +13.0
+     - +6.4
+     - +11.8
    * - mask request
      - ``mreq_valid``, ``mreq_kind``, ``mreq_index``, ``mreq_group``
      - out
      - 1,000
      - 210
-     - +74.5
-     - +11.7
+     - +71.0
+     - +12.9
    * - mask credit
      - ``mreq_credit``
      - in
      - 1,000
      - 210
-     - +94.4
-     - +25.9
+     - +96.2
+     - +23.9
    * - read request
      - ``req_valid``, ``req_kind``, ``req_offset``, ``req_group``, ``req_tag``
      - out
      - 1,000
      - 210
-     - +46.9
-     - +14.9
+     - +11.0
+     - +23.3
    * - read credit
      - ``req_credit``
      - in
      - 1,000
      - 210
-     - +93.7
-     - +22.2
+     - +85.8
+     - +24.9
    * - read response
      - ``rsp_valid``, ``rsp_tag``, ``rsp_error``, ``rsp_data``
      - in
      - 1,000
      - 210
-     - +73.3
-     - +16.1
+     - +83.1
+     - +13.4
    * - mask response
      - ``msk_valid``, ``msk_error``, ``msk_data``
      - in
      - 1,000
      - 210
-     - +83.9
-     - +16.2
+     - +90.8
+     - +13.4
    * - triangle ready
      - ``tri_ready``
      - in
      - 725
      - 485
-     - +100.1
-     - +31.4
+     - +88.9
+     - +36.4
    * - triangle output
      - ``tri_valid``, ``tri_data``
      - out
      - 725
      - 485
-     - +242.8
-     - +23.3
+     - +226.9
+     - +18.0
    * - test inputs
      - ``test_mode``, ``scan_en``, ``scan_in``
      - in
      - 500
      - 710
-     - +527.4
-     - +26.1
+     - +509.8
+     - +21.4
    * - test outputs
      - ``scan_out``
      - out
      - 500
      - 710
-     - +422.9
-     - +27.5
+     - +433.9
+     - +31.1
    * - every port, scan shift
      - all of the above
      - in, out
      - 4,000
      - 5,960
-     - +5,575.1 (``tri_ready``)
+     - +5,563.9 (``tri_ready``)
      - as in functional mode
 
-The slack is taken over the three corners of slice-signoff-9, and the worst setup is always at SS and the
-worst hold at FF. The tightest budget is the output of ``done_group``, which leaves 13.1 ps of the slice's
-210 ps.
+The slack is taken over the three corners of slice-signoff-11, and the worst setup is always at SS and
+the worst hold at FF. The tightest budget is the output of ``done_group``, which leaves 6.4 ps of the
+slice's 210 ps, followed by the read request (``req_offset``) with 11.0 ps.
 
 The top's side of each budget is not reported on its own. Flat timing of both levels, with the extracted
 parasitics of each, times every boundary path as a whole. Its groups also hold the block-port paths that
@@ -347,28 +349,28 @@ four slice trees and the top's register tree.
    * - slice clock pin to its registers, mean
      - 244.0 assumed by the top at SS (top-build-6)
      -
-     - 237.9 at SS, 179.6 at TT, 147.1 at FF
-     - slice-signoff-9
+     - 242.2 at SS, 181.8 at TT, 148.3 at FF
+     - slice-signoff-11
    * - slice clock pin to its registers, min and max at SS
      - at most 250
      -
-     - 237.2 and 286.4, late arrivals with derates
-     - slice-build-10, final clock report
+     - 241.4 and 289.4, late arrivals with derates
+     - slice-build-11, final clock report
    * - skew inside a slice, SS
      -
      -
-     - 45.9
-     - slice-signoff-9
+     - 45.5
+     - slice-signoff-11
    * - skew over the slice's port registers, SS
      -
      - 62.5
-     - 18.9
-     - slice-signoff-9
+     - 19.6
+     - slice-signoff-11
    * - slice SRAM clock pins against the slice's registers, SS
      - about 40 early
      -
-     - mean 255.5 against 256.4, so less than 1 ps early on average
-     - slice-build-10, final clock report
+     - mean 258.0 against 260.7, so 2.7 ps early on average
+     - slice-build-11, final clock report
    * - cache macro clock pins against the top's core registers, SS
      - about 40 early
      -
@@ -392,9 +394,10 @@ four slice trees and the top's register tree.
 
 In sign-off the slice's mean insertion is within the 250 ps, but its latest registers are not. The leaf
 nets of the gate copies that the global route detoured over M2 and M3 are routed again in the box of
-their pins (slice-build-10), and the block-wide skew and the clock-pin slew of the slice's registers now
-meet their limits. The skew over slice port registers, top registers and macros is within the limit but
-over its 70 ps budget, and the top's core registers alone spread over more than 70 ps.
+their pins (from slice-build-10 on), and the block-wide skew (clock-report-5) and the clock-pin slew of
+the slice's registers (at most 47.1 ps at TT in slice-signoff-11) now meet their limits. The skew over
+slice port registers, top registers and macros is within the limit but over its 70 ps budget, and the
+top's core registers alone spread over more than 70 ps.
 
 The clock report gives insertion and skew per slice instance and per macro group, from the block clock
 pin, without OCV derates. It is the hand-over's clock report (``clock_SS.txt`` and ``clock_FF.txt``).
@@ -468,9 +471,9 @@ powers are the specification's.
      - Run
    * - slice
      - 0.5% (3.15 mV)
-     - 0.256% (1.79 mV)
+     - 0.231% (1.62 mV)
      - 0.338% (2.37 mV)
-     - slice-signoff-9
+     - slice-signoff-11
    * - top
      - 2.0% (12.6 mV)
      - 1.511% (10.6 mV)

@@ -8,9 +8,12 @@ partition ``tlr_slice``. The block has three interfaces on the core clock (the A
 crossbar, bin work from the tiling front end and four triangle outputs), a register port on its own
 clock, and the test pins. The views described here were written by ``make handoff`` from the routed
 databases of top-build-6 and slice-build-10, with the netlists and parasitics of their sign-off runs
-top-signoff-7 and slice-signoff-9. The block is not signed off. What is still open is listed under Open
-sign-off items. Ports, formats and registers are specified in the Mittenwald-TLR Interface, and the
-partition budgets and the full clock report are in the Mittenwald-TLR Partition Budgets.
+top-signoff-7 and slice-signoff-9. The slice has since been rebuilt as slice-build-11 and signed off in
+slice-signoff-11, and the slice's own figures below are from those two runs. Every figure of the top is
+still from top-build-6 and the runs on it, which took the views of slice-build-10. The block is not
+signed off. What is still open is listed under Open sign-off items. Ports, formats and registers are
+specified in the Mittenwald-TLR Interface, and the partition budgets and the full clock report are in the
+Mittenwald-TLR Partition Budgets.
 
 
 Outline and layers
@@ -476,16 +479,17 @@ tag macro).
      - Run
    * - slice
      - 0.5%
-     - 0.256% (1.79 mV)
+     - 0.231% (1.62 mV)
      - 0.338% (2.37 mV)
-     - slice-signoff-9
+     - slice-signoff-11
    * - top
      - 2.0%
      - 1.511% (10.6 mV)
      - 0.941% (6.59 mV)
      - top-signoff-7
 
-Added rail by rail, the two levels come to 1.77% on VDD and 1.28% on VSS of the 2.5%.
+Added rail by rail, slice-signoff-11 and top-signoff-7 come to 1.74% on VDD and 1.28% on VSS of the
+2.5%.
 
 
 Power
@@ -508,13 +512,13 @@ specification's SRAM powers and are estimates.
      - top-signoff-7
      - the block's figure less four times the slice
    * - one slice, with its five SRAMs (activity of ``u_slice0``)
-     - 41.2 mW
-     - slice-signoff-9
+     - 41.3 mW
+     - slice-signoff-11
      -
    * - block, top and four times the slice
      - 203.3 mW
      - top-signoff-7
-     - each slice counted with the 41.16 mW of its own run
+     - each slice counted with the 41.16 mW of slice-signoff-9
 
 
 Views delivered
@@ -560,12 +564,13 @@ because their views are typical only, and every figure that depends on them is a
 Open sign-off items
 ===================
 
-Neither level has passed sign-off. slice-signoff-9 ended SIGNOFF OPEN with 26 checks passed and
-electrical open. top-signoff-7 ended SIGNOFF OPEN with 26 checks passed and drc, electrical and levels
-open. The block skew
-of the project's clock report is within its limit (clock-report-5), and the slice's register clock-pin
-slew passes (at most 55.0 ps at TT in slice-signoff-9), so neither is an open item any more. The open
-items follow, one per row of ``signoff/pending``.
+The slice has passed sign-off. slice-signoff-11 (slice-build-11) ended SIGNOFF PASS with 27 checks
+passed, and the slice's electrical item is closed. With a fanout limit of 24 from the floorplan and a 20%
+slew margin in the stock repairs, no pin of the slice is over 320 ps at any corner, and the worst is
+313.5 ps at SS (``u_output/g_meta[39].u_gate/u_icg/SE``). top-signoff-7 ended SIGNOFF OPEN with 26 checks
+passed and drc, electrical and levels open. The block skew of the project's clock report is within its
+limit (clock-report-5), and the slice's register clock-pin slew passes (at most 47.1 ps at TT in
+slice-signoff-11), so neither is an open item any more. The open items of top-signoff-7 follow.
 
 .. list-table::
    :header-rows: 1
@@ -575,14 +580,6 @@ items follow, one per row of ``signoff/pending``.
      - Figure
      - Reason
      - Run
-   * - slice signal slew
-     - 349 pins over 320 ps at SS, up to 403.2 ps, on 16 nets (275 pins at TT and 289 at FF, on six
-       of them)
-     - Six nets of fanout 39 to 114, among them the scan enables of two groups of gate copies, whose
-       loads spread further than one driver reaches in 320 ps once extracted, and ten nets of fanout 4
-       to 15 over about 100 um of wire. The global route's estimates read all of them under the limit,
-       so the stock repairs left them. None of them is a detour.
-     - slice-signoff-9
    * - top signal slew
      - 2 pins over 320 ps at SS, up to 341.2 ps (``u_regs/_2713_/A1`` and ``u_regs/_2688_/A1``)
      - Each pin is the only load of a register-port input whose port buffer, a BUFx12f at the foot of the
@@ -593,13 +590,16 @@ items follow, one per row of ``signoff/pending``.
      - 1,476 markers of rule M4.W.3 on the 162 of 810 windows drawn
      - A tool limitation. Every marker lies inside the footprint of a kit SRAM nested in a slice, which the
        top's check does not take as a black box. The slice's own check, which does, met none on its 36 of
-       117 windows (slice-signoff-9).
+       117 windows (slice-signoff-9, and again in slice-signoff-11).
      - top-signoff-7
    * - levels
-     - the slice's run is not PASS
-     - The slice is open on signal slew.
+     - the slice's run was not PASS
+     - top-signoff-7 took the views of slice-build-10, whose sign-off (slice-signoff-9) was open on
+       signal slew. slice-signoff-11 passes, and a top on the views of slice-build-11 is the next run.
      - top-signoff-7, slice-signoff-9
 
 Sign-off draws its DRC windows at random, so DRC outside the windows drawn is not checked, and LVS is
-traced to the cells' pins because the kit has no LVS deck. The flows in the repository are the ones
-that built slice-build-10 and top-build-6.
+traced to the cells' pins because the kit has no LVS deck. The slice's flow in the repository is the
+one that built slice-build-11. The top's flow has changed since top-build-6 (a repeater half way along
+each west-margin port net over 120 um, and the slice insertion of 248 ps taken from slice-build-11). A top
+on the views of slice-build-11 is the next run.
