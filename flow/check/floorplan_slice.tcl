@@ -1,6 +1,7 @@
 # CHECK_ODB names the placed database; the flow's settings come from the environment.
-# the plan's slices run up to about 62% at floorplan; the port buffers of global placement add a few tenths
-set utilization_max 0.63
+# the plan's slices run up to about 62% at floorplan; the repair buffers of global placement add a few
+# tenths, and the fanout limit of 24 another 0.3 (62.9% before it, 63.2% with it)
+set utilization_max 0.64
 set utilization_min 0.55
 set halo_um 2.0
 set pin_face_um 4.0
