@@ -12,8 +12,8 @@ sets the slice's delays, and ``signoff/tlr_slice.toml`` holds them as limits.
 
 Each table of results gives the figure measured on the current databases and names the run that gave
 it. The slice's own figures come from slice-build-11 and its sign-off run slice-signoff-11. Those of the
-top and of both levels together come from top-build-6 and the runs on it, which took the views of
-slice-build-10. A later run replaces the figures in these tables.
+top and of both levels together come from top-build-8, which was built on the views of slice-build-11,
+and from the runs on it.
 
 
 Port budgets
@@ -155,7 +155,7 @@ parasitics of each, times every boundary path as a whole. Its groups also hold t
 pass through the top into a slice or out of one (triangle and scan), and these are the worst setup
 endpoints at SS below.
 
-.. list-table:: Paths across the slice boundary in flat timing (flat-timing-5, ps)
+.. list-table:: Paths across the slice boundary in flat timing (flat-timing-6, ps)
    :header-rows: 1
    :widths: 16 12 13 13 46
 
@@ -166,49 +166,49 @@ endpoints at SS below.
      - Worst setup endpoint
    * - top to slices
      - func, SS
-     - +116.1
-     - +35.8
-     - ``u_slice3/clock_gate_clone_685/ENA``, from ``tri3_ready``
+     - +114.5
+     - +55.7
+     - ``u_slice3/u_output/u_skid_gate/u_icg/ENA``, from ``tri3_ready``
    * - top to slices
      - func, FF
-     - +332.7
-     - +4.1
-     - ``u_slice3/clock_gate_clone_685/ENA``
+     - +331.3
+     - +8.8
+     - ``u_slice1/u_output/u_skid_gate/u_icg/ENA``, from ``tri1_ready``
    * - top to slices
      - shift, SS
-     - +5,491.1
-     - +35.8
-     - ``u_slice3/clock_gate_clone_685/ENA``
+     - +5,489.5
+     - +55.7
+     - ``u_slice3/u_output/u_skid_gate/u_icg/ENA``
    * - top to slices
      - shift, FF
-     - +5,707.7
-     - +4.1
-     - ``u_slice3/clock_gate_clone_685/ENA``
+     - +5,706.3
+     - +8.8
+     - ``u_slice1/u_output/u_skid_gate/u_icg/ENA``
    * - slices to top
      - func, SS
-     - +163.1
-     - +33.2
+     - +190.7
+     - +39.1
      - ``scan_out[14]``, from S3
    * - slices to top
      - func, FF
-     - +319.5
-     - +14.3
+     - +332.5
+     - +17.3
      - ``scan_out[14]``
    * - slices to top
      - shift, SS
-     - +5,413.1
-     - +33.2
+     - +5,440.7
+     - +39.1
      - ``scan_out[14]``
    * - slices to top
      - shift, FF
-     - +5,569.5
-     - +14.3
+     - +5,582.5
+     - +17.3
      - ``scan_out[14]``
    * - inside the top
      - func, SS
-     - +131.7
-     - +21.2
-     - ``u_mask_cache/u_data_high/u_ram/addr_in[3]``
+     - +127.3
+     - +10.8
+     - ``u_mask_cache/u_data_high/u_ram/addr_in[7]``
 
 
 Latency budgets
@@ -343,11 +343,12 @@ four slice trees and the top's register tree.
    * - block clock pin to a slice clock pin, SS
      - at most 150
      -
-     - 125.9, 126.5, 131.6, 113.9 for S0 to S3, after the tree on placement parasitics. Not reported on
+     - 129.6, 129.8, 133.4, 115.8 for S0 to S3, after the tree on placement parasitics. Not reported on
        the routed top.
-     - top-build-6, clock-tree stage
+     - top-build-8, clock-tree stage
    * - slice clock pin to its registers, mean
-     - 244.0 assumed by the top at SS (top-build-6)
+     - 248.0 assumed by the top at SS (top-build-8), from 248.4 at the slice's port registers
+       (slice-build-11)
      -
      - 242.2 at SS, 181.8 at TT, 148.3 at FF
      - slice-signoff-11
@@ -374,35 +375,35 @@ four slice trees and the top's register tree.
    * - cache macro clock pins against the top's core registers, SS
      - about 40 early
      -
-     - 20.0 early (data macros) and 45.2 early (tag macro) against the registers' mean
-     - clock-report-5
+     - 26.2 early (data macros) and 52.8 early (tag macro) against the registers' mean
+     - clock-report-6
    * - block clock pin to every flop and SRAM clock pin
      - about 400
      - 600
-     - at most 400.8 at SS, 246.5 at FF
-     - clock-report-5
+     - at most 394.6 at SS, 255.0 at FF
+     - clock-report-6
    * - skew over slice port registers, top registers and macros
      - at most 70
      - 100
-     - 90.3 at SS, 46.6 at FF
-     - clock-report-5
+     - 85.7 at SS, 62.5 at FF
+     - clock-report-6
    * - skew, block-wide
      - at most 70
      - 100
-     - 92.6 at SS, 49.2 at FF
-     - clock-report-5
+     - 85.7 at SS, 64.2 at FF
+     - clock-report-6
 
 In sign-off the slice's mean insertion is within the 250 ps, but its latest registers are not. The leaf
 nets of the gate copies that the global route detoured over M2 and M3 are routed again in the box of
-their pins (from slice-build-10 on), and the block-wide skew (clock-report-5) and the clock-pin slew of
-the slice's registers (at most 47.1 ps at TT in slice-signoff-11) now meet their limits. The skew over
-slice port registers, top registers and macros is within the limit but over its 70 ps budget, and the
-top's core registers alone spread over more than 70 ps.
+their pins (from slice-build-10 on), and the block-wide skew (clock-report-6) and the clock-pin slew of
+the slice's registers (at most 47.1 ps at TT in slice-signoff-11) meet their limits. The skew over slice
+port registers, top registers and macros is within the limit but over its 70 ps budget at SS. Its
+earliest pin is the cache tag macro, and the top's core registers alone spread over 58.8 ps.
 
 The clock report gives insertion and skew per slice instance and per macro group, from the block clock
 pin, without OCV derates. It is the hand-over's clock report (``clock_SS.txt`` and ``clock_FF.txt``).
 
-.. list-table:: Clock report per instance and macro group (clock-report-5, ps, min / mean / max, skew)
+.. list-table:: Clock report per instance and macro group (clock-report-6, ps, min / mean / max, skew)
    :header-rows: 1
    :widths: 30 10 30 30
 
@@ -412,44 +413,44 @@ pin, without OCV derates. It is the hand-over's clock report (``clock_SS.txt`` a
      - FF
    * - ``u_slice0``
      - 7,678
-     - 340.7 / 359.0 / 387.5, 46.8
-     - 210.4 / 224.6 / 243.6, 33.2
+     - 330.6 / 349.0 / 376.2, 45.6
+     - 204.4 / 217.0 / 234.4, 29.9
    * - ``u_slice1``
      - 7,678
-     - 341.5 / 359.8 / 388.3, 46.8
-     - 211.2 / 225.4 / 244.3, 33.2
+     - 330.6 / 349.0 / 376.2, 45.6
+     - 204.4 / 217.0 / 234.4, 29.9
    * - ``u_slice2``
      - 7,678
-     - 328.7 / 347.0 / 375.7, 47.0
-     - 204.6 / 218.9 / 237.8, 33.2
+     - 348.0 / 366.3 / 393.7, 45.7
+     - 225.0 / 237.6 / 255.0, 30.0
    * - ``u_slice3``
      - 7,678
-     - 308.2 / 326.5 / 355.1, 47.0
-     - 197.2 / 211.5 / 230.5, 33.2
+     - 326.8 / 345.2 / 372.5, 45.7
+     - 216.2 / 228.8 / 246.2, 30.0
    * - slice SRAMs
      - 20
-     - 312.5 / 348.6 / 371.2, 58.7
-     - 204.8 / 223.1 / 232.9, 28.1
+     - 329.9 / 351.0 / 376.3, 46.4
+     - 209.2 / 226.8 / 242.3, 33.1
    * - slice port registers
      - 2,364
-     - 310.5 / 348.0 / 367.3, 56.8
-     - 200.2 / 220.9 / 234.8, 34.6
+     - 328.7 / 352.5 / 387.3, 58.6
+     - 206.8 / 225.6 / 253.3, 46.5
    * - cache data macros
      - 2
-     - 347.5 / 348.2 / 348.9, 1.3
-     - 224.0 / 224.6 / 225.3, 1.2
+     - 334.9 / 335.5 / 336.2, 1.3
+     - 214.6 / 215.2 / 215.8, 1.2
    * - cache tag macro
      - 1
-     - 323.0
-     - 201.6
+     - 308.9
+     - 190.8
    * - top core registers
      - 3,382
-     - 329.8 / 368.2 / 400.8, 71.0
-     - 199.8 / 225.1 / 246.5, 46.6
+     - 335.8 / 361.7 / 394.6, 58.8
+     - 202.1 / 221.2 / 244.4, 42.3
    * - ``reg_clk`` registers
      - 82
-     - 120.4 / 121.4 / 122.0, 1.7
-     - 75.9 / 77.1 / 78.0, 2.0
+     - 114.1 / 115.2 / 116.0, 1.8
+     - 71.1 / 72.1 / 72.8, 1.7
 
 
 Static IR drop
@@ -458,7 +459,8 @@ Static IR drop
 The 2.5% static drop (15.75 mV at 0.63 V) is shared between the levels, because their drops add. A slice has
 0.5% and the top 2.0%. The slice's analysis takes its supply as ideal at its M6 supply pins.
 The top's takes it at the bump points and takes each slice's current at the slice's supply pins. Macro
-powers are the specification's.
+powers are the specification's. Sign-off runs the analysis at TT and gives each drop as a share of
+0.70 V, so its millivolt figures below are larger for a share than the 0.63 V figures above.
 
 .. list-table:: IR drop share and measured drop
    :header-rows: 1
@@ -476,8 +478,8 @@ powers are the specification's.
      - slice-signoff-11
    * - top
      - 2.0% (12.6 mV)
-     - 1.511% (10.6 mV)
-     - 0.941% (6.59 mV)
-     - top-signoff-7
+     - 1.464% (10.2 mV)
+     - 0.944% (6.6 mV)
+     - top-signoff-9
 
 The bump plan behind the top's figures is given in the Mittenwald-TLR Integration Notes, section Supply.

@@ -7,11 +7,11 @@ dispatcher, the read arbiter, the mask cache and the register port, and four ins
 partition ``tlr_slice``. The block has three interfaces on the core clock (the AXI4 read master to the L2
 crossbar, bin work from the tiling front end and four triangle outputs), a register port on its own
 clock, and the test pins. The views described here were written by ``make handoff`` from the routed
-databases of top-build-6 and slice-build-10, with the netlists and parasitics of their sign-off runs
-top-signoff-7 and slice-signoff-9. The slice has since been rebuilt as slice-build-11 and signed off in
-slice-signoff-11, and the slice's own figures below are from those two runs. Every figure of the top is
-still from top-build-6 and the runs on it, which took the views of slice-build-10. The block is not
-signed off. What is still open is listed under Open sign-off items. Ports, formats and registers are
+databases of top-build-8 and slice-build-11, with the netlists and parasitics of their sign-off runs
+top-signoff-9 and slice-signoff-11. The slice's own figures below are from slice-build-11 and
+slice-signoff-11, and those of the top from top-build-8 and the runs on it. The slice has passed
+sign-off. The block has not, because the top's DRC is open on a tool limitation, which is described under
+Open sign-off items. Ports, formats and registers are
 specified in the Mittenwald-TLR Interface, and the partition budgets and the full clock report are in the
 Mittenwald-TLR Partition Budgets.
 
@@ -23,7 +23,7 @@ The die is an L, its bounding box without the northeast quarter, which the chip 
 tiling front end and the L2 port. Coordinates are in um from the block's origin, as in its LEF. The die is
 the placement core grown by 0.54 um on every edge, the notch's edges included.
 
-.. list-table:: Outline (LEF of top-build-6)
+.. list-table:: Outline (LEF of top-build-8)
    :header-rows: 1
    :widths: 40 60
 
@@ -46,7 +46,7 @@ The block routes signals on M1 to M7 (each slice on M1 to M6, the top on M2 to M
 M7 over the whole L and M8 under the block's own straps, and carries the supply pins on M9. M8 and M9 over
 the L carry only the supply, so the chip routes no signal over the block.
 
-.. list-table:: Regions of the block (database of top-build-6)
+.. list-table:: Regions of the block (database of top-build-8)
    :header-rows: 1
    :widths: 34 14 52
 
@@ -84,7 +84,7 @@ and the L2 port across the notch. The triangle pins of S0 and S1 face their rast
 west edge, level with the slices' own triangle pins. Those of S2 and S3 stand on the south edge at the
 ends of the channels west of each slice. The register-port and test pins are on the south edge under S1.
 
-.. list-table:: Pins by interface (LEF of top-build-6)
+.. list-table:: Pins by interface (LEF of top-build-8)
    :header-rows: 1
    :widths: 16 30 7 19 16 12
 
@@ -176,7 +176,7 @@ The Liberty model of the block gives the insertion from each clock pin as its mi
 tree path. For a slice these values add the slice view's own clock tree path to the arrival at the slice's
 clock pin, so they cover every register and SRAM of the block.
 
-.. list-table:: Insertion at the clock pins in ps, Liberty views of top-build-6 with slice-build-10
+.. list-table:: Insertion at the clock pins in ps, Liberty views of top-build-8 with slice-build-11
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -188,46 +188,46 @@ clock pin, so they cover every register and SRAM of the block.
      - Max, fall
    * - ``clk``
      - SS
-     - 286.6
-     - 298.0
-     - 392.3
-     - 433.8
+     - 296.4
+     - 316.0
+     - 386.2
+     - 424.0
    * - ``clk``
      - TT
-     - 222.5
-     - 234.1
-     - 296.5
-     - 318.0
+     - 225.4
+     - 237.8
+     - 299.9
+     - 315.7
    * - ``clk``
      - FF
-     - 186.3
-     - 196.8
-     - 242.2
-     - 254.4
+     - 184.6
+     - 189.6
+     - 251.3
+     - 265.5
    * - ``reg_clk``
      - SS
-     - 100.5
-     - 108.1
-     - 106.6
-     - 114.1
+     - 93.7
+     - 101.1
+     - 100.1
+     - 107.5
    * - ``reg_clk``
      - TT
-     - 79.5
-     - 84.2
-     - 84.5
-     - 89.4
+     - 73.7
+     - 77.9
+     - 78.8
+     - 83.2
    * - ``reg_clk``
      - FF
-     - 67.1
-     - 70.4
-     - 71.6
-     - 75.2
+     - 62.1
+     - 64.8
+     - 66.4
+     - 69.4
 
 Every register of the block takes the rising edge. The ``clk`` figures are taken over 3,389 clock pins of
 the top (its registers, the three cache macros and the four slice pins), those of ``reg_clk`` over its 82
-registers. The flat clock report of the same databases (clock-report-5), which is the reference for
+registers. The flat clock report of the same databases (clock-report-6), which is the reference for
 insertion and skew, gives the insertion per slice instance and macro group in the Mittenwald-TLR Partition
-Budgets, section Clock insertion and skew. Its block-wide skew is 92.6 ps at SS and 49.2 ps at FF, within
+Budgets, section Clock insertion and skew. Its block-wide skew is 85.7 ps at SS and 64.2 ps at FF, within
 the 100 ps limit.
 
 
@@ -238,12 +238,11 @@ Each port is constrained by its interface. A budget counts from the mean clock a
 registers. An input is stable at its pin no later than its budget after the edge reaches those registers
 on average, and an output leaves its budget, counted back from the next such edge, to the path outside
 the block. The hand-off SDCs express this with a ``-reference_pin`` on the register whose arrival is
-nearest that mean. For ``clk`` this is ``u_read_arbiter/g_queue[1].u_read_queue/entry[1][21]`` in
-functional mode and ``u_read_arbiter/g_queue[3].u_mask_queue/head_data[0]`` in shift, and for ``reg_clk``
-it is ``u_regs/held_wdata[12]``. The chip therefore clocks its registers at the block's ports at the
+nearest that mean. For ``clk`` this is ``u_mask_cache/g_entry[1].address[24]`` in functional mode and
+``u_regs/first_error_line[12]`` in shift, and for ``reg_clk`` it is ``u_regs/reg_ack``. The chip therefore clocks its registers at the block's ports at the
 block's mean arrival, which is the following.
 
-.. list-table:: Mean clock arrival at the top's registers in ps (top-signoff-7)
+.. list-table:: Mean clock arrival at the top's registers in ps (top-signoff-9)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -252,20 +251,25 @@ block's mean arrival, which is the following.
      - TT
      - FF
    * - ``clk``
-     - 362.2
-     - 272.7
-     - 222.0
+     - 355.7
+     - 267.9
+     - 218.1
    * - ``reg_clk``
-     - 119.0
-     - 91.8
-     - 75.8
+     - 112.8
+     - 86.2
+     - 70.8
 
 Every input is modeled as driven by a BUFx4_ASAP7_75t_L and every output as loaded with 10 fF. The minimum
 input and output delay is 0 on every port. The Liberty views limit the slew at every port to 320 ps, the
 kit's limit at the input buffers behind them. The triangle outputs have the largest functional budget
 because the rasterizer setup units sit across a channel.
 
-.. list-table:: Port budgets in ps, with the worst slack of top-signoff-7 in functional mode
+Eight ``scan_out`` ports do not meet that limit. On the flow's own extraction of top-build-8 they carry
+more than 320 ps into the 10 fF load, up to 419.3 ps at ``scan_out[3]``. Sign-off does not catch this,
+because its electrical check judges cell pins and not ports. The chip must allow for this slew at its
+scan-out receivers.
+
+.. list-table:: Port budgets in ps, with the worst slack of top-signoff-9 in functional mode
    :header-rows: 1
    :widths: 18 20 11 11 11 15 14
 
@@ -281,42 +285,42 @@ because the rasterizer setup units sit across a channel.
      - ``clk``
      - 560
      - 4,000
-     - +412.0, +283.7
-     - +13.0, +56.4
+     - +432.4, +296.7
+     - +7.0, +54.7
    * - bin work
      - ``bin_*``
      - ``clk``
      - 500
      - 4,000
-     - +248.9, +469.6
-     - +19.9, +69.3
+     - +186.5, +464.8
+     - +11.8, +72.2
    * - triangle outputs
      - ``tri<k>_*``
      - ``clk``
      - 625
      - 4,000
-     - +128.4, +183.7
-     - +20.9, +61.2
+     - +140.3, +182.1
+     - +12.7, +59.9
    * - register port
      - ``reg_*``
      - ``reg_clk``
      - 4,000
      - 4,000
-     - +5,495.6, +5,713.3
-     - +26.3, +66.8
+     - +5,505.9, +5,711.1
+     - +26.5, +67.1
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``, ``reg_clk`` for chain 20
      - 500, 4,000 for chain 20
      - 4,000
-     - +330.8, +202.4
-     - +19.8, +128.6
+     - +342.5, +218.4
+     - +21.0, +141.8
 
 In shift, where ``clk`` runs at 10 ns, every port has 40% of its clock's period, and the worst setup slack
-against a port budget in top-signoff-7 is +1,662.4 ps (``reg_ack``). The top's run times the slices
+against a port budget in top-signoff-9 is +1,679.9 ps (``reg_ack``). The top's run times the slices
 through their Liberty views. Paths through the top into a slice (``tri<k>_ready``, ``scan_in``) and out of
 one (``tri<k>_valid``, ``tri<k>_data``, ``scan_out``) are also met in flat timing of both levels
-(flat-timing-5).
+(flat-timing-6).
 
 ``rst_n`` is asserted asynchronously and carries no input delay. Its paths inside the block (the reset
 synchronizer's clear, the test-mode bypass and the reset fan-out registers) are held to one core period,
@@ -393,7 +397,7 @@ first) holds the ``scan_in`` bit inverted n - 1 times, and ``scan_out`` shows it
 the chain. A chain of even length therefore returns the shifted data as it went in, and one of odd length
 returns it inverted.
 
-.. list-table:: Scan chains (scan-shift-6, netlists of slice-signoff-9 and top-signoff-7)
+.. list-table:: Scan chains (scan-shift-7, netlists of slice-signoff-11 and top-signoff-9)
    :header-rows: 1
    :widths: 34 14 16 36
 
@@ -466,7 +470,7 @@ The 2.5% static drop (15.75 mV) is shared between the levels, because their drop
 and the top 2.0%. The slice's analysis takes its supply as ideal at its M6 supply pins, and the top's at
 the bump points, with each slice's current entering at the slice's supply pins. SRAM powers are the
 specification's (4 mW per vertex bank or reorder-buffer macro, 9 mW per cache data macro and 5 mW for the
-tag macro).
+tag macro). Sign-off runs the analysis at TT and gives each drop as a share of 0.70 V.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -484,11 +488,11 @@ tag macro).
      - slice-signoff-11
    * - top
      - 2.0%
-     - 1.511% (10.6 mV)
-     - 0.941% (6.59 mV)
-     - top-signoff-7
+     - 1.464% (10.2 mV)
+     - 0.944% (6.6 mV)
+     - top-signoff-9
 
-Added rail by rail, slice-signoff-11 and top-signoff-7 come to 1.74% on VDD and 1.28% on VSS of the
+Added rail by rail, slice-signoff-11 and top-signoff-9 come to 1.69% on VDD and 1.28% on VSS of the
 2.5%.
 
 
@@ -509,16 +513,16 @@ specification's SRAM powers and are estimates.
      - Note
    * - top, with the three cache macros
      - 38.7 mW
-     - top-signoff-7
+     - top-signoff-9
      - the block's figure less four times the slice
    * - one slice, with its five SRAMs (activity of ``u_slice0``)
      - 41.3 mW
      - slice-signoff-11
      -
    * - block, top and four times the slice
-     - 203.3 mW
-     - top-signoff-7
-     - each slice counted with the 41.16 mW of slice-signoff-9
+     - 203.7 mW
+     - top-signoff-9
+     - each slice counted with the 41.26 mW of slice-signoff-11
 
 
 Views delivered
@@ -565,12 +569,17 @@ Open sign-off items
 ===================
 
 The slice has passed sign-off. slice-signoff-11 (slice-build-11) ended SIGNOFF PASS with 27 checks
-passed, and the slice's electrical item is closed. With a fanout limit of 24 from the floorplan and a 20%
-slew margin in the stock repairs, no pin of the slice is over 320 ps at any corner, and the worst is
-313.5 ps at SS (``u_output/g_meta[39].u_gate/u_icg/SE``). top-signoff-7 ended SIGNOFF OPEN with 26 checks
-passed and drc, electrical and levels open. The block skew of the project's clock report is within its
-limit (clock-report-5), and the slice's register clock-pin slew passes (at most 47.1 ps at TT in
-slice-signoff-11), so neither is an open item any more. The open items of top-signoff-7 follow.
+passed. With a fanout limit of 24 from the floorplan and a 20% slew margin in the stock repairs, no pin of
+the slice is over 320 ps at any corner, and the worst is 313.5 ps at SS
+(``u_output/g_meta[39].u_gate/u_icg/SE``).
+
+top-signoff-9 (top-build-8) ended SIGNOFF OPEN with 28 checks passed and only drc open. Its electrical
+and levels items are closed. A BUFx12f repeater half way up the west margin on each of the eleven
+west-margin port nets keeps every pin of the top under 320 ps, the worst being 300.7 ps at SS
+(``place4670/A``), and the levels item passes on slice-signoff-11. Setup slack is +127.3 ps at SS, and
+hold slack is +22.8, +15.4 and +7.0 ps at SS, TT and FF. The clock pins of the top's registers reach at
+most 39.5 ps of slew at TT, and the port registers of ``clk`` spread over 31.4 ps at SS. The one open item
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -580,26 +589,14 @@ slice-signoff-11), so neither is an open item any more. The open items of top-si
      - Figure
      - Reason
      - Run
-   * - top signal slew
-     - 2 pins over 320 ps at SS, up to 341.2 ps (``u_regs/_2713_/A1`` and ``u_regs/_2688_/A1``)
-     - Each pin is the only load of a register-port input whose port buffer, a BUFx12f at the foot of the
-       west margin, drives about 178 um of M2 and M3 up the margin and into the band above S1. The global
-       route's estimates read both under the repair's target.
-     - top-signoff-7
    * - top DRC
-     - 1,476 markers of rule M4.W.3 on the 162 of 810 windows drawn
+     - 1,696 markers of rule M4.W.3 on the 162 of 810 windows drawn
      - A tool limitation. Every marker lies inside the footprint of a kit SRAM nested in a slice, which the
        top's check does not take as a black box. The slice's own check, which does, met none on its 36 of
        117 windows (slice-signoff-9, and again in slice-signoff-11).
-     - top-signoff-7
-   * - levels
-     - the slice's run was not PASS
-     - top-signoff-7 took the views of slice-build-10, whose sign-off (slice-signoff-9) was open on
-       signal slew. slice-signoff-11 passes, and a top on the views of slice-build-11 is the next run.
-     - top-signoff-7, slice-signoff-9
+     - top-signoff-9
 
-Sign-off draws its DRC windows at random, so DRC outside the windows drawn is not checked, and LVS is
-traced to the cells' pins because the kit has no LVS deck. The slice's flow in the repository is the
-one that built slice-build-11. The top's flow has changed since top-build-6 (a repeater half way along
-each west-margin port net over 120 um, and the slice insertion of 248 ps taken from slice-build-11). A top
-on the views of slice-build-11 is the next run.
+The slew at eight scan outputs, which sign-off does not judge, is described under Port timing. Sign-off
+draws its DRC windows at random, so DRC outside the windows drawn is not checked, and LVS is traced to the
+cells' pins because the kit has no LVS deck. slice-build-11 was built by the slice flow of commit e49cae1
+and top-build-8 by the top flow of commit c69f504, and the build steps of neither flow have changed since.
