@@ -3,7 +3,9 @@ Slice-build-11, top-build-7 and top-build-8
 
 This record covers one slice build with a new fanout limit and slew margin, two top builds with
 repeaters on the west margin, and the sign-off runs and checks on their databases. The builds give
-their thread counts; the sign-off runs give their ``-j``.
+their thread counts; the sign-off runs give their ``-j``. Each build ran by the flow's targets in a
+work folder of its own (``SLICE_WORK``, ``TOP_WORK``) and was moved into ``build/`` once chosen.
+The stage keys depend on content only, and make then found every stage of both levels current.
 
 Slice-build-11
 --------------

@@ -110,12 +110,13 @@ pins, not ports. On the flow's own extraction of top-build-8, eight scan outputs
 320 ps into the constraints' 10 fF load, up to 419.3 ps at `scan_out[3]`. On top-build-6 such a
 net ran about 130 um from its buffer in the band down the S1-S2 channel on M3 (runs/rebuild-7.rst).
 
-
 Release 1.1 is this state: the routed databases of slice-build-11 and top-build-8, with the
 figures above, and the hand-off views of `make handoff` on them (handoff-2). The git tag v1.1
-marks the commit whose runs this README reports. The stages were run by the targets that `make
-signoff` runs, one after another (runs/rebuild-7.rst), and `make signoff` itself was not run as
-one command. `signoff run --release` was not run, since the top does not give SIGNOFF PASS.
+marks the commit whose runs this README reports. The builds ran by the flow's targets in work
+folders of their own and were then moved into `build/`, where every stage key is current. Part of
+the slice's final stage was run by hand with its recipe's commands (runs/rebuild-7.rst). `make
+signoff` itself was not run as one command, and `signoff run --release` was not run, since the top
+does not give SIGNOFF PASS.
 
 ## Building
 
