@@ -1228,6 +1228,8 @@ A fourteenth, of commit 79e663c (the slice flow with the fanout limit), failed i
 floorplan check: utilization 63.2% at global placement against the rule's 63% cap. A fifteenth, of
 commit a4b161f (the cap at 64%), passed in 12 min 41 s with an empty environment and HOME, at low
 priority beside the top's build and sign-off run.
+A sixteenth, of commit c05af23 (the records and documents of this release), passed in 8 min 37 s
+with an empty environment and HOME and nothing else running.
 
 Whole signoff run of the slice
 ------------------------------
