@@ -132,16 +132,19 @@ export SLICE_ECO_BOX_MARGIN ?= 1.0
 SLICE_FIX_INPUTS = $(if $(filter 1,$(SLICE_FIX)),flow/tlr_slice/route_fix.tcl,flow/tlr_slice/route_eco_select.tcl flow/tlr_slice/route_eco.tcl)
 SLICE_FIX_SETTINGS = $(if $(filter 1,$(SLICE_FIX)),fix $(SLICE_FIX_SLEW_MARGIN) $(SLICE_FIX_HOLD_MARGIN) $(SLICE_FIX_PASSES),eco $(SLICE_ECO_PASSES) $(SLICE_ECO_DETOUR) $(SLICE_ECO_DETOUR_RATIO) $(SLICE_ECO_SLEW_LIMIT) $(SLICE_ECO_BOX_MARGIN))
 SLICE_FINAL_KEY := $(call hash_of,$(SLICE_ROUTE_CONFIG) $(SLICE_FIX_INPUTS),$(SLICE_DROUTE_KEY) final $(SLICE_FIX_SETTINGS))
-SLICE_VIEWS_KEY := $(call hash_of,flow/tlr_slice/abstract.tcl,$(SLICE_FINAL_KEY))
+# the macro-grid vias on the SRAMs' supply bars redrawn with legal M4 pads (macro_vias.tcl)
+SLICE_VIAS_KEY := $(call hash_of,flow/tlr_slice/macro_vias.tcl,$(SLICE_FINAL_KEY))
+SLICE_VIEWS_KEY := $(call hash_of,flow/tlr_slice/abstract.tcl,$(SLICE_VIAS_KEY))
 
 slice_clock_report = REPORT_ODB=$(SLICE_RESULTS)/$(1).odb REPORT_SDC=$(SLICE_RESULTS)/$(2).sdc \
   REPORT_PARASITICS=$(3) REPORT_FILE=$(SLICE_REPORTS)/$(1)_clock.rpt \
   $(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/report_clock.tcl RUN_LOG_NAME_STEM=$(1)_clock
 
-.PHONY: slice-cts slice-route slice-final slice-views
+.PHONY: slice-cts slice-route slice-final slice-vias slice-views
 slice-cts: $(SLICE_STAMPS)/cts.$(SLICE_CTS_KEY)
 slice-route: $(SLICE_STAMPS)/route.$(SLICE_ROUTE_KEY)
 slice-final: $(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY)
+slice-vias: $(SLICE_STAMPS)/vias.$(SLICE_VIAS_KEY)
 slice-views: $(SLICE_STAMPS)/views.$(SLICE_VIEWS_KEY)
 
 $(SLICE_STAMPS)/cts.$(SLICE_CTS_KEY): $(SLICE_STAMPS)/place.$(SLICE_PLACE_KEY)
@@ -183,8 +186,19 @@ $(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY): $(SLICE_STAMPS)/droute.$(SLICE_DROUTE_
 	$(call slice_clock_report,6_final,6_final,$(SLICE_RESULTS)/6_final.spef)
 	touch $@
 
+# The final stage's database is kept as 6_final_routed.odb; macro_vias.tcl writes 6_final.odb and
+# .def from it, and the GDS is streamed again.
+$(SLICE_STAMPS)/vias.$(SLICE_VIAS_KEY): $(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY)
+	rm -f $(SLICE_STAMPS)/vias.* $(SLICE_STAMPS)/views.*
+	test -f $(SLICE_RESULTS)/6_final_routed.odb || cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final_routed.odb
+	IN_ODB=$(SLICE_RESULTS)/6_final_routed.odb OUT_ODB=$(SLICE_RESULTS)/6_final.odb OUT_DEF=$(SLICE_RESULTS)/6_final.def \
+	  REPORT=$(SLICE_REPORTS)/6_macro_vias.rpt \
+	  $(SLICE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tlr_slice/macro_vias.tcl RUN_LOG_NAME_STEM=6_8_macro_vias
+	$(SLICE_ORFS_ROUTE) do-gds
+	touch $@
+
 # Each Liberty view is written in a session of its own with only its corner loaded.
-$(SLICE_STAMPS)/views.$(SLICE_VIEWS_KEY): $(SLICE_STAMPS)/final.$(SLICE_FINAL_KEY)
+$(SLICE_STAMPS)/views.$(SLICE_VIEWS_KEY): $(SLICE_STAMPS)/vias.$(SLICE_VIAS_KEY)
 	rm -f $(SLICE_STAMPS)/views.*
 	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner ABSTRACT_SOURCE=6_final \
