@@ -7,11 +7,11 @@ dispatcher, the read arbiter, the mask cache and the register port, and four ins
 partition ``tlr_slice``. The block has three interfaces on the core clock (the AXI4 read master to the L2
 crossbar, bin work from the tiling front end and four triangle outputs), a register port on its own
 clock, and the test pins. The views described here were written by ``make handoff`` from the routed
-databases of top-build-8 and slice-build-11, with the netlists and parasitics of their sign-off runs
-top-signoff-9 and slice-signoff-11. The slice's own figures below are from slice-build-11 and
-slice-signoff-11, and those of the top from top-build-8 and the runs on it. The slice has passed
-sign-off. The block has not, because the top's DRC is open on a tool limitation, which is described under
-Open sign-off items. Ports, formats and registers are
+databases of top-build-8 and slice-build-11 (after its macro-grid vias were redrawn), which one ``make
+signoff`` from a clean checkout rebuilt byte for byte (make-signoff-1). Detailed figures name the runs
+that made them: slice-signoff-11 and top-signoff-9 gave the same figures as the later runs on these
+databases, except the top's DRC. Both levels have passed sign-off, slice-signoff-13 and top-signoff-11
+in make-signoff-1. Ports, formats and registers are
 specified in the Mittenwald-TLR Interface, and the partition budgets and the full clock report are in the
 Mittenwald-TLR Partition Budgets.
 
@@ -565,38 +565,29 @@ because their views are typical only, and every figure that depends on them is a
        flops in order from ``scan_in`` to ``scan_out``
 
 
-Open sign-off items
-===================
+Sign-off status
+===============
 
-The slice has passed sign-off. slice-signoff-11 (slice-build-11) ended SIGNOFF PASS with 27 checks
-passed. With a fanout limit of 24 from the floorplan and a 20% slew margin in the stock repairs, no pin of
-the slice is over 320 ps at any corner, and the worst is 313.5 ps at SS
-(``u_output/g_meta[39].u_gate/u_icg/SE``).
+Both levels have passed sign-off. In make-signoff-1, one ``make signoff`` from a clean checkout of
+commit b26b95e, slice-signoff-13 ended SIGNOFF PASS with 26 checks passed and top-signoff-11 with 28.
+The lock check was not applicable in that clone. In the project's own folder, on byte-identical
+databases, slice-signoff-12 and top-signoff-10 passed it too, with 27 and 29 checks passed. No item is
+open.
 
-top-signoff-9 (top-build-8) ended SIGNOFF OPEN with 28 checks passed and only drc open. Its electrical
-and levels items are closed. A BUFx12f repeater half way up the west margin on each of the eleven
-west-margin port nets keeps every pin of the top under 320 ps, the worst being 300.7 ps at SS
-(``place4670/A``), and the levels item passes on slice-signoff-11. Setup slack is +127.3 ps at SS, and
-hold slack is +22.8, +15.4 and +7.0 ps at SS, TT and FF. The clock pins of the top's registers reach at
-most 39.5 ps of slew at TT, and the port registers of ``clk`` spread over 31.4 ps at SS. The one open item
-follows.
+With a fanout limit of 24 from the floorplan and a 20% slew margin in the stock repairs, no pin of the
+slice is over 320 ps at any corner, and the worst is 313.5 ps at SS
+(``u_output/g_meta[39].u_gate/u_icg/SE``). A BUFx12f repeater half way up the west margin on each of
+the eleven west-margin port nets keeps every pin of the top under 320 ps, the worst being 300.7 ps at
+SS (``place4670/A``). Setup slack is +127.3 ps at SS, and hold slack is +22.8, +15.4 and +7.0 ps at SS,
+TT and FF. The clock pins of the top's registers reach at most 39.5 ps of slew at TT, and the port
+registers of ``clk`` spread over 31.4 ps at SS.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 30 42 12
-
-   * - Item
-     - Figure
-     - Reason
-     - Run
-   * - top DRC
-     - 1,696 markers of rule M4.W.3 on the 162 of 810 windows drawn
-     - A tool limitation. Every marker lies inside the footprint of a kit SRAM nested in a slice, which the
-       top's check does not take as a black box. The slice's own check, which does, met none on its 36 of
-       117 windows (slice-signoff-9, and again in slice-signoff-11).
-     - top-signoff-9
+The top's DRC found 1,696 markers of rule M4.W.3 in top-signoff-9. They were the 96 nm tall M4 pads of
+the slice's macro-grid vias on the SRAMs' supply bars, which the slice's own DRC never judged because
+it takes the SRAMs as black boxes. Each via now has two pads 24 nm tall, one for each cut row, inside
+the bar. An integrator who places real SRAM layouts in the slice should note that the kit's bars
+themselves are 96 nm tall.
 
 The slew at eight scan outputs, which sign-off does not judge, is described under Port timing. Sign-off
 draws its DRC windows at random, so DRC outside the windows drawn is not checked, and LVS is traced to the
-cells' pins because the kit has no LVS deck. slice-build-11 was built by the slice flow of commit e49cae1
-and top-build-8 by the top flow of commit c69f504, and the build steps of neither flow have changed since.
+cells' pins because the kit has no LVS deck. The databases are those of the flow at commit b26b95e.

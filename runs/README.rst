@@ -1170,6 +1170,76 @@ estimates, because their views are typical only.
      - n/a
      - every view built (rc 0); both abstracts agree with their routed databases
      - rebuild-7.rst
+   * - slice-vias
+     - 0f406d9
+     - the macro-grid vias of slice-build-11 redrawn (make slice-vias, flow b26b95e)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,201 vias redrawn; none left with a 96 nm M4 pad
+     - LEF and Liberty views unchanged, GDS new
+     - rebuild-8.rst
+   * - slice-signoff-12
+     - 0f406d9
+     - whole signoff run of slice-build-11 with its vias redrawn (-j 6, recorded)
+     - +6.4
+     - 0.0
+     - +15.3 (SS), +3.7 (FF)
+     - 0
+     - none judged on 36 of 117 windows
+     - SIGNOFF PASS: 27 passed; figures as slice-signoff-11
+     - rebuild-8.rst
+   * - top-signoff-10
+     - 0f406d9
+     - whole signoff run of top-build-8 with the new slice GDS merged (-j 6, recorded, 30 minutes)
+     - +127.3
+     - 0.0
+     - +22.8 (SS), +7.0 (FF)
+     - 0
+     - none judged on 162 of 810 windows
+     - SIGNOFF PASS: 29 passed; pending row tlr_top:drc removed
+     - rebuild-8.rst
+   * - flat-timing-7, clock-report-7, shares-7, scan-shift-8, four-state-5
+     - 0f406d9
+     - make signoff-scripts on the databases of slice-signoff-12 and top-signoff-10
+     - +114.5 (SS)
+     - 0.0
+     - +10.8 (SS), +3.7 (FF)
+     - n/a
+     - n/a
+     - PASS, every figure as in the runs of rebuild-7.rst
+     - rebuild-8.rst
+   * - handoff-3
+     - 0f406d9
+     - make handoff on the same databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view built (rc 0); both abstract checks pass
+     - rebuild-8.rst
+   * - make-signoff-1
+     - 0f406d9
+     - one make signoff from a clean checkout of b26b95e, empty build folder, NUM_CORES 8, sign-off -j 4 (5 h 13 min, rc 0): slice-build-12, top-build-9, slice-signoff-13, top-signoff-11, four-state-6, scan-shift-9, flat-timing-8, clock-report-8, shares-8
+     - +6.4 slice, +127.3 top
+     - 0.0
+     - +3.7 (FF) slice, +7.0 (FF) top; flat +3.7 (FF)
+     - 0
+     - no router marker; DRC none judged
+     - SIGNOFF PASS at both levels (26 and 28 passed, lock not applicable in the clone); databases byte-identical to slice-signoff-12 and top-signoff-10; every script passed
+     - rebuild-8.rst
+   * - release-1
+     - 0f406d9
+     - signoff run --release at both levels on the databases of slice-signoff-12 and top-signoff-10 (-j 4)
+     - +6.4 slice, +127.3 top
+     - 0.0
+     - +3.7 (FF) slice, +7.0 (FF) top
+     - 0
+     - none judged
+     - SIGNOFF PASS at both levels (28 and 30 passed, record compared)
+     - rebuild-8.rst
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 
 Trial synthesis

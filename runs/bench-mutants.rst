@@ -143,3 +143,50 @@ bench time (10 runs)         40 s    26.3 s            31.8 s and 33.8 s
 The bench times were taken on a loaded machine, where the eight runs that did not change took 15 to
 17% longer than before (25.3 s and 25.9 s against 22.1 s). The case adds about 6,700 cycles to each
 random run.
+
+Slice survivors
+---------------
+
+The slice's mutants check draws its mutants in the slice's RTL and judges them with the same bench
+on the whole block. In slice-signoff-13 (make-signoff-1) it passed with 26 of 30 caught (1 other
+proved equivalent) and 18 of 20 in control, against 85% and 70%. Six mutants survived, the same
+six as in slice-signoff-11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - Reading
+   * - 0 (all)
+     - ``tlr_walker.v:61``, the leaf queue's reset stuck at 0, in the logic of ``asg_valid_q``
+     - Not detectable. During the slice's reset the flop still loads ``asg_valid``, which is 0,
+       because the dispatcher is in reset a cycle earlier and assigns no bin until two cycles after
+       its release. Every reset lasts at least 8 cycles.
+   * - 2 (all)
+     - ``tlr_clock_gate.v:8``, the clock inverted at the gate of metadata entry 93
+     - Not detectable in a zero-delay bench. The entry loads the same registered data half a cycle
+       early, and it is never read on the edge at which it is written.
+   * - 10 (all)
+     - ``tlr_slice.v:48``, a clock gate's test enable stuck at 0
+     - Seen only with ``scan_en`` or ``test_mode`` at 1, which the functional bench never drives.
+       The scan-shift run on the netlist is where a dead test enable shows.
+   * - 27 (all)
+     - ``tlr_output.v:114``, bit 13 of the running OR of ``head_meta`` stuck at 0
+     - Reads as equivalent. The input is the OR of the triangles ahead, which the one-hot head
+       select holds at 0 whenever the result is used.
+   * - 95 (control)
+     - ``tlr_find_first.v:32``, the "several free" term of the tag finder stuck at 0
+     - A bench gap. With only tags 24 to 27 free, the slice loses a cycle after each grant, so the
+       three vertex reads of a triangle no longer leave back to back. A directed case needs the
+       AXI responder to hold returns by ID.
+   * - 107 (control)
+     - ``tlr_find_first.v:32``, ``any`` inverted at the span-2 node over bits 36 to 39 of the root
+     - A bench gap. A root whose highest set bit is 38 or 39 gives an extra middle-mask request,
+       and one with its two top bits in 36 to 37 and 38 to 39 skips a middle mask. The bench's roots
+       are dense, so their highest bit is rarely there. Sparse two-bit roots over every sibling
+       pair would catch it.
+
+The readings above come from the mutants' files of the slice's run, the RTL and the specification.
+None of them has been proved, and no hand-applied mutant was run against a new test. The two
+bench gaps have no new test yet, so all six survivors stand.

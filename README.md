@@ -17,20 +17,22 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 
 ## Status
 
-The slice is **signed off** and the top is **not**. The slice's own run ends SIGNOFF PASS. The
-top's run ends SIGNOFF OPEN on one item only, its DRC. That item is a tool limitation (see below),
-so the block is not signed off.
+Both levels are **signed off**. One `make signoff` from a clean checkout of commit b26b95e, with
+an empty build folder (make-signoff-1, 5 h 13 min on 8 threads), built both levels to GDS
+and ended **SIGNOFF PASS** for `tlr_slice` (slice-signoff-13, 26 checks passed) and `tlr_top`
+(top-signoff-11, 28 checks passed). The lock check was not applicable in that clone, which lies
+outside the project's own folder. In the project's folder, slice-signoff-12 and top-signoff-10 ran
+on byte-identical databases, passed the lock check as well, and ended SIGNOFF PASS with 27 and 29
+checks passed. signoff/pending is empty.
 
-**Slice.** The slice is slice-build-11 (flow of commit e49cae1). It adds a fanout limit of 24 from
-the floorplan on and a 20% slew margin in the stock repairs. Six nets of fanout 39 to 114 had
-carried every slew over 320 ps (slice-signoff-9), and they are now split into trees before the
-global route. After the detailed route, the nets that the global route had detoured are routed
-again in the box of their pins, and every other net along its guides. There were 39 such nets, 19
-of them leaf clock nets of gate copies. The slice's sign-off run slice-signoff-11 ends **SIGNOFF
-PASS** with 27 checks passed:
+**Slice.** The slice adds a fanout limit of 24 from the floorplan on and a 20% slew margin in the
+stock repairs. Six nets of fanout 39 to 114 had carried every slew over 320 ps (slice-signoff-9),
+and they are now split into trees before the global route. After the detailed route, the nets
+that the global route had detoured are routed again in the box of their pins, and every other net
+along its guides. There were 39 such nets, 19 of them leaf clock nets of gate copies. The last
+stage redraws the macro grid's vias on the SRAMs' supply bars (below). In slice-signoff-13:
 
-- no pin over 320 ps at any corner (worst 313.5 ps at SS; 349 pins up to 403.2 ps in
-  slice-signoff-9);
+- no pin over 320 ps at any corner (worst 313.5 ps at SS);
 - setup +6.4 ps at SS and hold +3.7 ps at FF;
 - register clock-pin slew at most 47.1 ps at TT;
 - a static drop of 0.338%;
@@ -38,32 +40,37 @@ PASS** with 27 checks passed:
 
 ![routed slice of slice-build-11: the 2 x 2 vertex banks with their gap, the reorder buffer, the clock trunk and the gate copies](runs/img/tlr_slice_routed.png)
 
-**Top.** The top is top-build-8 (flow of commit c69f504), built from synthesis on slice-build-11's
-views. The slices' clock pins are set 248 ps ahead of the top's registers, which is the mean
-arrival at the slice's port registers (`make slice-insertion`). A west-margin port buffer whose
-farthest load lies more than 120 um away gets a repeater half way along the net. Its detailed
-route reached no marker in seven passes. Its sign-off run top-signoff-9 passes 28 checks:
+**Top.** The top is built from synthesis on the routed slice's views. The slices' clock pins are
+set 248 ps ahead of the top's registers, which is the mean arrival at the slice's port registers
+(`make slice-insertion`). A west-margin port buffer whose farthest load lies more than 120 um away
+gets a repeater half way along the net. Its detailed route reached no marker in seven passes.
+top-signoff-11 passes every check:
 
-- electrical (worst slew 300.7 ps at SS; two pins at 341.2 and 333.5 ps in top-signoff-7);
-- levels, now that the slice passes;
+- electrical (worst slew 300.7 ps at SS);
+- levels, on slice-signoff-13;
 - slack (setup +127.3 ps at SS, hold +7.0 ps at FF);
-- clocks, IR (1.46%), LVS and routing;
+- clocks, IR (1.46%), LVS, routing and DRC;
 - the die-area goal (79,129 um2).
 
-It is open on drc only. The check finds 1,696 markers of rule M4.W.3, all inside the kit SRAMs
-nested in the slices, which the top's drc does not take as black boxes. This is a tool limitation,
-and the slice's own drc met none.
+The top's DRC had been open on 1,696 markers of rule M4.W.3 (top-signoff-9). They were the M4 pads
+of the slice's macro-grid vias, 96 nm tall where the 0.216 um M5 straps cross the SRAMs' 0.096 um
+M4 supply bars. That height is an even multiple of M4's 24 nm minimum, which the rule forbids. The
+slice's own DRC takes the SRAMs as black boxes and never judged those pads, but the top's DRC reads
+the slice's GDS as layout. The stage `make slice-vias` now redraws each of the 2,201 vias with its
+two cut rows in two pads 24 nm tall, with the same cuts, and the top's DRC judges no marker
+(runs/rebuild-8.rst).
 
-Flat timing over both levels (flat-timing-6, on the netlists and parasitics of the two sign-off
+Flat timing over both levels (flat-timing-8, on the netlists and parasitics of the two sign-off
 runs) meets setup and hold at SS and FF in func and shift, with every register clock pin clocked
-in both modes. Block skew (clock-report-6) is 85.7 ps at SS and 64.2 ps at FF, within the 100 ps
+in both modes. Block skew (clock-report-8) is 85.7 ps at SS and 64.2 ps at FF, within the 100 ps
 limit.
 
-The figures below come from the runs named in the table. Slice figures come from slice-signoff-11
-(flow of commit e49cae1), top and block figures from top-signoff-9 (flow of commit c69f504) and
-the check runs on those databases, unless the row names an earlier run.
-[runs/README.rst](runs/README.rst) gives each run's RTL commit, and runs/rebuild-7.rst records
-these builds.
+The figures below come from the runs named in the table. Slice, top and block figures come from
+make-signoff-1 (commit b26b95e): slice-signoff-13, top-signoff-11 and the check runs on the same
+databases, unless the row names an earlier run. Its builds, slice-build-12 and top-build-9, gave
+databases byte-identical to those of slice-build-11 (after the via stage) and top-build-8, from
+which the pictures were drawn. [runs/README.rst](runs/README.rst) gives each run's RTL commit, and
+runs/rebuild-8.rst records these runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,51 +79,57 @@ these builds.
 | cells, block (synthesis) | about 113,000 | 117,795 (4% over) | slice-synth-8, rtl-regs |
 | PRIMS_PER_CYCLE | 8 to 16, nearest the estimate | 8 | slice-synth-8 |
 | placed setup at SS, slice | WNS -62 ps or better | +43.9 ps, TNS 0 | slice-place-8 |
-| setup at SS, slice (routed, extracted) | WNS 0 or better | +6.4 ps (output `done_group[1]`), TNS 0, in func and shift | slice-signoff-11 |
-| hold, slice (routed, extracted) | 0 or better at SS and FF | +15.3 ps at SS, +11.9 ps at TT, +3.7 ps at FF | slice-signoff-11 |
+| setup at SS, slice (routed, extracted) | WNS 0 or better | +6.4 ps (output `done_group[1]`), TNS 0, in func and shift | slice-signoff-13 |
+| hold, slice (routed, extracted) | 0 or better at SS and FF | +15.3 ps at SS, +11.9 ps at TT, +3.7 ps at FF | slice-signoff-13 |
 | placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 | top-place-final |
-| setup at SS, top (routed, extracted) | WNS 0 or better | +127.3 ps in func | top-signoff-9 |
-| hold, top (routed, extracted) | 0 or better at SS and FF | +22.8 ps at SS, +7.0 ps at FF | top-signoff-9 |
-| slew, both levels (routed) | at most 320 ps | no pin over at any corner; slice worst 313.5 ps at SS (349 pins up to 403.2 ps in slice-signoff-9); top worst 300.7 ps at SS (2 pins in top-signoff-7) | slice-signoff-11, top-signoff-9 |
-| register clock-pin slew | at most 60 ps at TT | slice 47.1 ps; top 39.5 ps | slice-signoff-11, top-signoff-9 |
-| flat timing, both levels | setup and hold met at SS and FF | met in func and shift: setup +114.5 ps SS, +331.3 ps FF; hold +10.8 ps SS, +3.7 ps FF; 34,179 of 34,179 register clock pins clocked in both modes | flat-timing-6 |
-| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 394.6 ps at SS, 255.0 ps at FF | clock-report-6 |
-| skew, block-wide | at most 100 ps | 85.7 ps at SS, 64.2 ps at FF; 45.6 to 45.7 ps inside each slice, 85.7 ps over slice port registers, top registers and macros | clock-report-6 |
-| insertion inside a slice | at most 250 ps (plan), 200 ps first budget | 242.2 ps at SS, skew 45.5 ps inside the slice | slice-signoff-11 |
-| hold buffers | under 10% of cell area | slice 0.99% (699 buffers); top 8.25% (3,610 buffers); block 1.97% (6,406 buffers) | shares-6 |
-| SLVT share | at most 35% of cells | 11.91% slice, 8.49% top, 11.29% block (139,644 cells) | shares-6 |
-| L utilization | 52% to start | 52.00% at placement, 57.02% routed | top-place-final, shares-6 |
-| band track use (M2, M4, M6) | at most 70% | 67.0% at the worst cut at global route | top-build-8 |
-| global-route overflow | none | 0 at both levels | slice-build-11, top-build-8 |
-| routing violations and DRC, top | none | no router marker; DRC 1,696 markers of M4.W.3, all inside the SRAMs nested in the slices, which the top's drc does not take as black boxes (open, tool limitation) | top-signoff-9 |
-| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-9 |
-| static IR drop | 0.5% in a slice, 2.0% in the top | slice 0.338% VSS, 0.231% VDD; top 1.46% VDD, 0.94% VSS | slice-signoff-11, top-signoff-9 |
-| DRC, routing markers, slice | none | no router marker, DRC clean on the 36 of 117 windows drawn | slice-signoff-11 |
-| sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs, top-signoff-9 |
+| setup at SS, top (routed, extracted) | WNS 0 or better | +127.3 ps in func | top-signoff-11 |
+| hold, top (routed, extracted) | 0 or better at SS and FF | +22.8 ps at SS, +7.0 ps at FF | top-signoff-11 |
+| slew, both levels (routed) | at most 320 ps | no pin over at any corner; slice worst 313.5 ps at SS (349 pins up to 403.2 ps in slice-signoff-9); top worst 300.7 ps at SS (2 pins in top-signoff-7) | slice-signoff-13, top-signoff-11 |
+| register clock-pin slew | at most 60 ps at TT | slice 47.1 ps; top 39.5 ps | slice-signoff-13, top-signoff-11 |
+| flat timing, both levels | setup and hold met at SS and FF | met in func and shift: setup +114.5 ps SS, +331.3 ps FF; hold +10.8 ps SS, +3.7 ps FF; 34,179 of 34,179 register clock pins clocked in both modes | flat-timing-8 |
+| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 394.6 ps at SS, 255.0 ps at FF | clock-report-8 |
+| skew, block-wide | at most 100 ps | 85.7 ps at SS, 64.2 ps at FF; 45.6 to 45.7 ps inside each slice, 85.7 ps over slice port registers, top registers and macros | clock-report-8 |
+| insertion inside a slice | at most 250 ps (plan), 200 ps first budget | 242.2 ps at SS, skew 45.5 ps inside the slice | slice-signoff-13 |
+| hold buffers | under 10% of cell area | slice 0.99% (699 buffers); top 8.25% (3,610 buffers); block 1.97% (6,406 buffers) | shares-8 |
+| SLVT share | at most 35% of cells | 11.91% slice, 8.49% top, 11.29% block (139,644 cells) | shares-8 |
+| L utilization | 52% to start | 52.00% at placement, 57.02% routed | top-place-final, shares-8 |
+| band track use (M2, M4, M6) | at most 70% | 67.0% at the worst cut at global route | top-build-9 (make-signoff-1) |
+| global-route overflow | none | 0 at both levels | slice-build-12, top-build-9 (make-signoff-1) |
+| routing violations and DRC, top | none | no router marker; DRC clean on the 162 of 810 windows drawn (1,696 M4.W.3 markers in top-signoff-9, before the slice's vias were redrawn) | top-signoff-11 |
+| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-11 |
+| static IR drop | 0.5% in a slice, 2.0% in the top | slice 0.338% VSS, 0.231% VDD; top 1.46% VDD, 0.94% VSS | slice-signoff-13, top-signoff-11 |
+| DRC, routing markers, slice | none | no router marker, DRC clean on the 36 of 117 windows drawn | slice-signoff-13 |
+| sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs, top-signoff-11 |
 | bench runs | all pass | 10 of 10 | rtl-regs, top-signoff-1 |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is unreachable, see runs/bench-mutants.rst) | tb-mut-mutants |
-| line and branch coverage | 90% | 99.4% lines, 98.8% branches | rtl-regs, top-signoff-9 |
-| scan shift through every chain | every chain shifts | 4 of 4 slice chains, 21 of 21 block chains, on the netlists of the two sign-off runs | scan-shift-7 |
-| four-state run | no unknown control output after reset | none (1,637 core cycles) | four-state-4 |
+| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30, 20 of 20 (the survivor is unreachable, see runs/bench-mutants.rst); slice 26 of 30, 18 of 20, with six survivors listed below | top-signoff-11, slice-signoff-13 |
+| line and branch coverage | 90% | 99.4% lines, 98.8% branches | rtl-regs, top-signoff-11 |
+| scan shift through every chain | every chain shifts | 4 of 4 slice chains, 21 of 21 block chains, on the netlists of the two sign-off runs | scan-shift-9 |
+| four-state run | no unknown control output after reset | none (1,637 core cycles) | four-state-6 |
 | Murphi models | no error | read protocol 5,634,994 states, mask cache 957,861 states, no error | model |
 
-What is open is listed in [signoff/pending](signoff/pending), one row a check, with its reason.
-One item is open. The top's drc finds 1,696 markers of rule M4.W.3, all inside the footprints of
-the SRAMs nested in the slices, which the top's drc does not take as black boxes. This is a tool
-limitation, and the slice's own drc met none.
+Nothing is open in [signoff/pending](signoff/pending).
 
-A weakness that sign-off does not judge is listed too. Sign-off's electrical check judges cell
-pins, not ports. On the flow's own extraction of top-build-8, eight scan outputs carry more than
-320 ps into the constraints' 10 fF load, up to 419.3 ps at `scan_out[3]`. On top-build-6 such a
-net ran about 130 um from its buffer in the band down the S1-S2 channel on M3 (runs/rebuild-7.rst).
+These weaknesses are not judged by sign-off, or are judged passing, and are listed here:
 
-Release 1.1 is this state: the routed databases of slice-build-11 and top-build-8, with the
-figures above, and the hand-off views of `make handoff` on them (handoff-2). The git tag v1.1
-marks the commit whose runs this README reports. The builds ran by the flow's targets in work
-folders of their own and were then moved into `build/`, where every stage key is current. Part of
-the slice's final stage was run by hand with its recipe's commands (runs/rebuild-7.rst). `make
-signoff` itself was not run as one command, and `signoff run --release` was not run, since the top
-does not give SIGNOFF PASS.
+- Sign-off's electrical check judges cell pins, not ports. On the flow's own extraction of
+  top-build-8, eight scan outputs carry more than 320 ps into the constraints' 10 fF load, up to
+  419.3 ps at `scan_out[3]`. On top-build-6 such a net ran about 130 um from its buffer in the band
+  down the S1-S2 channel on M3 (runs/rebuild-7.rst).
+- The slice's margins are small: setup +6.4 ps at the output `done_group[1]` and hold +3.7 ps at FF.
+- The slice's mutants check passes, 26 of 30 and 18 of 20 in control, but six mutants survive and
+  have no better test yet (runs/bench-mutants.rst). Two of them are bench gaps: survivor 107
+  (the root finder's span-2 node over bits 36 to 39) and survivor 95 (the tag finder's "several
+  free" answer for tags 24 to 27). Survivors 0, 2, 10 and 27 appear undetectable by a functional
+  bench (a reset that loads 0 anyway, a half-cycle-early clock on one metadata gate, a test enable
+  seen only in test mode, and an input that the one-hot head select holds at 0). That reading has
+  not been proved.
+- Sign-off's DRC runs its deck on windows drawn at random (36 of 117 in the slice, 162 of 810 in
+  the top), so DRC outside those windows is not checked.
+
+Release 1.2 is this state: the databases of make-signoff-1 and the hand-off views of `make handoff`
+on the same databases (handoff-3). The git tag v1.2 marks the commit whose runs this README reports.
+`signoff run --release` was run on both levels in the project's folder (release-1, see
+runs/rebuild-8.rst).
 
 ## Building
 
@@ -131,6 +144,7 @@ which `.ci/run` calls after installing what it lacks.
 | `make ci` | the test command: lock, design, bench, mutants and coverage on the top, the four-state run, the slice flow through global placement with its checks, `signoff run --early` on both levels |
 | `make slice-place` | tlr_slice from RTL through detailed placement (`build/flow/tlr_slice`) |
 | `make slice-cts slice-route slice-final` | the slice's clock tree, global route, detailed route, fill and GDS; `SLICE_FIX=1` adds a repair of the routed wires that has not yet given a routed slice (runs/slice-fix.rst) |
+| `make slice-vias` | the routed slice's macro-grid vias on the SRAMs' supply bars redrawn with M4 pads of legal height, and its GDS streamed again |
 | `make slice-views` | the slice's LEF, GDS and one Liberty view per corner, copied to `build/views` |
 | `make slice-insertion` | the mean clock arrival at the routed slice's port registers at SS, from which the top's `TOP_SLICE_INSERTION` is set |
 | `make top-place` | tlr_top with the slice views through detailed placement (`build/flow/tlr_top`) |
