@@ -1299,7 +1299,8 @@ floorplan check: utilization 63.2% at global placement against the rule's 63% ca
 commit a4b161f (the cap at 64%), passed in 12 min 41 s with an empty environment and HOME, at low
 priority beside the top's build and sign-off run.
 A sixteenth, of commit c05af23 (the records and documents of this release), passed in 8 min 37 s
-with an empty environment and HOME and nothing else running.
+with an empty environment and HOME and nothing else running. A seventeenth, of commit 93fa7b5
+(release 1.2), passed in 11 min 5 s with an empty environment and HOME.
 
 Whole signoff run of the slice
 ------------------------------
