@@ -351,11 +351,11 @@ asserted alone, and no port accepts a transfer while the logic behind it is in r
        cache's contents are discarded. Configuration registers, counters and error registers return to
        their reset values, so software writes the base sets again. A register request raised during the
        reset, or raised before it and not yet performed, waits without acknowledge and is performed after
-       the release. The ``reg_clk`` side keeps running. After the release the block is idle and
-       ``bin_ready`` rises.
+       the release. The ``reg_clk`` side keeps running. After the release the block is idle, and
+       ``bin_ready`` and ``m_axi_rready`` rise within five ``clk`` cycles.
    * - ``reg_rst_n``
      - ``reg_ack`` is 0 from the moment ``reg_rst_n`` falls, the handshake returns to idle and
-       ``reg_rdata`` becomes 0. The host holds ``reg_req`` at 0 during the reset. An access that the core
+       ``reg_rdata`` is 0 from the second ``reg_clk`` edge of the reset. The host holds ``reg_req`` at 0 during the reset. An access that the core
        had already taken completes there but is not acknowledged. Traffic, configuration and counters are
        unaffected. The next access may start in the first ``reg_clk`` cycle after the release.
 
@@ -376,7 +376,7 @@ The register port is a four-phase handshake on ``reg_clk``:
 #. The block sets ``reg_ack`` to 0, and the host may then start the next access.
 
 The request and the acknowledge each cross through a two-flop synchronizer, and the number of cycles an
-access takes is not specified. A write has taken effect in the core when ``reg_ack`` rises. ``reg_rdata``
+access takes is not specified. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both 0. A write has taken effect in the core when ``reg_ack`` rises. ``reg_rdata``
 changes only when a read is acknowledged and keeps that word until the next read. Software writes a base
 set completely, and sees ``reg_ack`` of the last write, before it sends a descriptor that selects the set.
 The register map is in the Mittenwald-TLR Interface, section Register port.

@@ -200,6 +200,8 @@ Every read is a single 32-byte beat. Once ``m_axi_arvalid`` is 1, it, ``m_axi_ar
      - {slice, tag 0 to 31}
      - ``vertex_base + 32 x (v >> 2)`` for vertex v
 
+The three VERTEX reads of a triangle are sent in the order vertex0, vertex1, vertex2.
+
 Sources 5 to 7 are never used. A tag is held from its AR until its R beat, so no two outstanding reads
 carry the same ARID. Every R beat must answer an outstanding ARID. A beat whose RID has source 5 to 7
 answers no read and is dropped, although it is counted in READ_BEATS and, if it carries an error, as a
@@ -272,8 +274,9 @@ register before the done flag is set, and the core holds that register until the
 needs no synchronizer. In the ``reg_clk`` cycle in which ``reg_ack`` rises for a read, the word is copied
 into the ``reg_clk`` register that drives ``reg_rdata``. ``reg_rdata`` therefore changes only when a read
 is acknowledged and holds that word, through writes and core resets, until the next read is acknowledged.
-It is 0 after a register-port reset. The number of cycles an access takes is not specified. A write has
-taken effect in the core when ``reg_ack`` rises.
+It is 0 after a register-port reset. The number of cycles an access takes is not specified.
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both 0. A write has taken effect in the core when
+``reg_ack`` rises.
 
 ``reg_rst_n`` is timed with the other register-port inputs. Its fall reaches ``reg_ack`` through the
 reset synchronizer's asynchronous clear, and that path is held to the 2 ns that the 4 ns input and output
@@ -400,7 +403,9 @@ An R beat is an error when ``m_axi_rresp`` bit 1 is set (SLVERR or DECERR). It i
 count and sets ERROR_STATUS bit 0 for a mask fill or bit 1 for a slice read. If bits 1:0 were both 0,
 its RID is recorded in bits 15:8, and for a mask fill with bit 0 at 0 the byte address of its line is
 recorded in ERROR_ADDR. The top keeps no address for slice reads, so ERROR_ADDR covers mask fills only. A
-new error in the cycle of a write that clears its bit leaves the bit set. COUNTER_CLEAR clears the error
+new error in the cycle of a write that clears its bit leaves the bit set. Whether it records its RID and
+address is decided by the bits as they were before that write, so a write that clears both bits keeps the
+earlier RID. COUNTER_CLEAR clears the error
 count but not the flags, the RID or ERROR_ADDR.
 
 An error fill answers every merged requester with ``msk_error`` and leaves the line invalid, so the next
@@ -437,12 +442,13 @@ cycles of its own clock, with that clock running and ``test_mode`` at 0.
        software rewrites the base sets before the next descriptor. The slices register the reset once
        more and leave it one cycle after the dispatcher, which cannot assign a bin earlier than two cycles
        after its own release (descriptor register, then assignment), so no assignment reaches a slice in
-       reset. After the release the block is idle and ``bin_ready`` rises. A register request raised
-       during the reset, or raised before it and not yet performed, waits without acknowledge and is
+       reset. After the release the block is idle, and ``bin_ready`` and ``m_axi_rready`` rise within five
+       ``clk`` cycles. A register request raised during the reset, or raised before it and not yet performed, waits without acknowledge and is
        performed after the release on the reset values. The ``reg_clk`` side keeps running.
    * - ``reg_rst_n``
      - ``reg_ack`` is 0 from the moment ``reg_rst_n`` falls (gated like the core's handshake outputs), the
-       ``reg_clk`` side of the handshake returns to idle, and ``reg_rdata`` becomes 0. The host holds ``reg_req`` at 0 while the
+       ``reg_clk`` side of the handshake returns to idle, and ``reg_rdata`` is 0 from the second ``reg_clk``
+       edge of the reset. The host holds ``reg_req`` at 0 while the
        reset is asserted. An access that the core had already taken completes in the core (a write lands)
        but is not acknowledged. The core domain keeps running, and configuration, counters and traffic are
        unaffected. The next access may start in the first ``reg_clk`` cycle after the release. It is
