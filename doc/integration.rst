@@ -322,8 +322,9 @@ through their Liberty views. Paths through the top into a slice (``tri<k>_ready`
 one (``tri<k>_valid``, ``tri<k>_data``, ``scan_out``) are also met in flat timing of both levels
 (flat-timing-6).
 
-``rst_n`` is asserted asynchronously and carries no input delay. Its paths inside the block (the reset
-synchronizer's clear, the test-mode bypass and the reset fan-out registers) are held to one core period,
+``rst_n`` is asserted asynchronously and carries no input delay. Its paths inside the block (the clears of its
+reset synchronizers on ``clk`` and on ``reg_clk``, the test-mode bypass and the reset fan-out registers)
+are held to one core period,
 and so are its paths to the gated handshake outputs in functional mode. ``reg_rst_n`` is timed as a
 register-port input. The crossings between ``clk`` and ``reg_clk`` are inside the block and bounded there to
 1.25 ns, so the chip treats the two clocks as asynchronous.
@@ -351,8 +352,9 @@ asserted alone, and no port accepts a transfer while the logic behind it is in r
        cache's contents are discarded. Configuration registers, counters and error registers return to
        their reset values, so software writes the base sets again. A register request raised during the
        reset, or raised before it and not yet performed, waits without acknowledge and is performed after
-       the release. The ``reg_clk`` side keeps running. After the release the block is idle, and
-       ``bin_ready`` and ``m_axi_rready`` rise within five ``clk`` cycles.
+       the release. The ``reg_clk`` side keeps running, and ``reg_ack`` does not rise while ``rst_n`` is low.
+       After the release the block is idle, and ``bin_ready`` and ``m_axi_rready`` rise within five ``clk``
+       cycles.
    * - ``reg_rst_n``
      - ``reg_ack`` is 0 from the moment ``reg_rst_n`` falls, the handshake returns to idle and
        ``reg_rdata`` is 0 from the second ``reg_clk`` edge of the reset. The host holds ``reg_req`` at 0 during the reset. An access that the core
@@ -387,7 +389,7 @@ Test and scan
 
 The block has full scan with SDFHx1 flops and clock gating. In functional mode ``test_mode`` and
 ``scan_en`` are held at 0. In scan shift both are 1 and ``clk`` and ``reg_clk`` run at 100 MHz.
-``test_mode`` bypasses both reset synchronizers. ``scan_en`` opens every clock gate, and in a slice
+``test_mode`` bypasses every reset synchronizer. ``scan_en`` opens every clock gate, and in a slice
 ``test_mode`` does as well.
 
 There are 21 chains, each on one clock. Chain 4k + c is chain c of slice k, chains 16 to 19 are the top's

@@ -91,9 +91,9 @@ Units
        base sets, slice enables, error status and counters. The read word is held in the core and copied
        into a ``reg_clk`` register when the read is acknowledged.
    * - resets and test ``tlr_reset``
-     - Reset synchronizers for ``rst_n`` and ``reg_rst_n``, their test-mode bypass, one registered reset
-       copy for each slice and for each top unit, and the asynchronously asserted resets that gate the
-       block's handshake outputs and ``reg_ack``.
+     - Reset synchronizers for ``rst_n`` on ``clk`` and on ``reg_clk`` and for ``reg_rst_n``, their
+       test-mode bypass, one registered reset copy for each slice and for each top unit, and the
+       asynchronously asserted resets that gate the block's handshake outputs and ``reg_ack``.
 
 .. list-table:: Slice units (``tlr_slice``)
    :header-rows: 1
@@ -268,7 +268,8 @@ Clocks, resets and modes
      - 10 ns in both modes
    * - ``rst_n``
      - core reset and AXI ARESETn, active low, asynchronous assertion at the pin
-     - synchronized in the top, sent to each slice as a registered synchronous reset
+     - synchronized in the top, sent to each slice as a registered synchronous reset, and synchronized
+       in the ``reg_clk`` domain for the register-port acknowledge
    * - ``reg_rst_n``
      - register-port reset, active low, timed as a register-port input
      - synchronized in the ``reg_clk`` domain
@@ -279,8 +280,8 @@ Clocks, resets and modes
 Uncertainty is 40 ps for setup and 8 ps for hold in both modes, and hold is also checked at FF. ASAP7's
 scan flops have no asynchronous reset, so every functional register resets synchronously and only the
 reset synchronizers use asynchronous-clear flops. Because a synchronous reset needs a clock edge, every
-``tlr_clock_gate`` opens while its local reset is asserted. ``test_mode`` bypasses both reset
-synchronizers. The behaviour of each reset alone is given in the Mittenwald-TLR Interface, section Resets.
+``tlr_clock_gate`` opens while its local reset is asserted. ``test_mode`` bypasses every reset
+synchronizer. The behaviour of each reset alone is given in the Mittenwald-TLR Interface, section Resets.
 
 
 Floorplan

@@ -2065,6 +2065,100 @@ module tlr_tb;
     check_counters("core reset final traffic");
   endtask
 
+  // register access cut by a core reset
+  bit cut_watch = 1'b0;
+  bit cut_acknowledged = 1'b0;
+  realtime cut_fall_time = 0.0;
+  string cut_what = "";
+
+  always @(posedge reg_ack) begin
+    if (cut_watch && !rst_n) begin
+      if ($realtime > cut_fall_time) begin
+        fail($sformatf("%s: reg_ack rose %0.3f ns after rst_n fell, with rst_n still low",
+                       cut_what, $realtime - cut_fall_time));
+      end else begin
+        // a rise in the time step of the fall counts as an acknowledge before the reset, because the
+        // asynchronous fall cannot be ordered against that reg_clk edge
+        cut_acknowledged = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge reg_ack) begin
+    if (cut_watch && cut_acknowledged && reg_req) begin
+      fail($sformatf("%s: reg_ack of an access acknowledged before the core reset fell while reg_req is 1", cut_what));
+    end
+  end
+
+  task automatic test_reg_core_reset();
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit completed;
+    bit write;
+    logic [11:0] address;
+    string kind;
+    real offset;
+    int cut;
+    cut = 0;
+    cut_watch = 1'b1;
+    for (int point = 0; point <= 32; point++) begin
+      offset = 20.0 + 0.625 * real'(point);
+      write = (point % 2 == 0);
+      address = REG_ID;
+      kind = "read";
+      if (write) begin
+        address = 12'h030;
+        kind = "write";
+      end
+      cut_what = $sformatf("%s of %03h, rst_n fell %0.3f ns after reg_req rose", kind, address, offset);
+      cut_acknowledged = 1'b0;
+      fork
+        reg_access(write, address, 32'h1234_5660, data, completed);
+        begin
+          @(posedge reg_req);
+          #(offset);
+          cut_acknowledged = cut_acknowledged | reg_ack;
+          cut_fall_time = $realtime;
+          rst_n = 1'b0;
+          send_queue.delete();
+          #(8.0 * period_ns);
+          rst_n = 1'b1;
+          core_release_time = $realtime;
+        end
+      join
+      if (!completed) begin
+        fail($sformatf("%s: the handshake did not complete", cut_what));
+      end
+      if (!cut_acknowledged) begin
+        cut++;
+      end
+
+      // the write lands again unless it was acknowledged before the reset
+      if (write) begin
+        expected = cut_acknowledged ? 32'd0 : 32'h1234_5660;
+        reg_get(address, data);
+        if (data !== expected) begin
+          fail($sformatf("%s: INDEX_BASE_LO[1] reads %08h after the release, expected %08h", cut_what, data,
+                         expected));
+        end
+        shadow_write(address, data);
+      end else if (data !== ID_VALUE) begin
+        fail($sformatf("%s: ID reads %08h, expected %08h", cut_what, data, ID_VALUE));
+      end
+      repeat (20) begin
+        @(posedge reg_clk);
+      end
+    end
+    cut_watch = 1'b0;
+    note($sformatf("%0d of 33 accesses cut by the core reset before their acknowledge", cut));
+    if (cut == 0) begin
+      fail("no core reset fell before the acknowledge of its access");
+    end
+    check_config("after register accesses cut by core reset");
+    check_counters("register accesses cut by core reset");
+    check_status_idle();
+  endtask
+
   // register-port reset alone
   task automatic drop_reg_reset(input int hold_cycles);
     #(real'(random_range(0, 9000)) / 1000.0);
@@ -2604,8 +2698,8 @@ module tlr_tb;
     wait_cycles(20);
     note($sformatf("test %s seed %0d, clk %0.3f ns, reg_clk first edge at %0.3f ns",
                    test_name, seed, period_ns, reg_phase_ns));
-    if (!(test_name inside {"workload", "random", "groups", "flush", "errors", "core_reset", "reg_reset", "regs",
-                             "edges"})) begin
+    if (!(test_name inside {"workload", "random", "groups", "flush", "errors", "core_reset", "reg_core_reset",
+                             "reg_reset", "regs", "edges"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       test_done = 1'b1;
     end else begin
@@ -2676,6 +2770,14 @@ module tlr_tb;
     wait (test_start);
     if (test_name == "core_reset") begin
       test_core_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reg_core_reset") begin
+      test_reg_core_reset();
       test_done = 1'b1;
     end
   end

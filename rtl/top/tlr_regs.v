@@ -4,6 +4,7 @@ module tlr_regs (
   input  wire         test_enable,
   input  wire         reg_clk,
   input  wire         reg_rst_n,
+  input  wire         core_active,
   input  wire         reg_req,
   input  wire         reg_write,
   input  wire [11:0]  reg_addr,
@@ -48,9 +49,15 @@ module tlr_regs (
 
   // a new request starts only once the previous done has been seen low, so a
   // done left over from before a port reset is never taken as this one's.
-  assign start       = reg_req & ~request & ~reg_ack & ~done_sync;
-  assign acknowledge = request & done_sync;
+  assign start = reg_req & ~request & ~reg_ack & ~done_sync;
 
+  // core_active clears as rst_n falls and rises two reg_clk edges after the release, by
+  // which time a done flag from before the core reset has left the synchronizer. the
+  // request therefore stays set and the core performs it again after the release.
+  assign acknowledge = request & done_sync & core_active;
+
+  // a core reset that falls at the edge that takes the acknowledge can leave reg_ack set
+  // with the request still set, so the request also ends on the edge after reg_ack rises.
   always @(posedge reg_clk) begin
     if (port_reset) begin
       request <= 1'b0;
@@ -60,8 +67,11 @@ module tlr_regs (
     end else if (acknowledge) begin
       request <= 1'b0;
       reg_ack <= 1'b1;
-    end else if (reg_ack && !reg_req) begin
-      reg_ack <= 1'b0;
+    end else if (reg_ack) begin
+      request <= 1'b0;
+      if (!reg_req) begin
+        reg_ack <= 1'b0;
+      end
     end
   end
 

@@ -6,6 +6,7 @@ module tlr_reset (
   input  wire       test_mode,
   output wire       core_active,
   output wire       port_active,
+  output wire       port_core_active,
   output reg  [3:0] slice_rst_n,
   output reg        dispatch_rst_n,
   output reg        arbiter_rst_n,
@@ -18,6 +19,8 @@ module tlr_reset (
   reg core_sync2;
   reg port_sync1;
   reg port_sync2;
+  reg port_core_sync1;
+  reg port_core_sync2;
   wire core_released;
   wire port_released;
 
@@ -43,9 +46,21 @@ module tlr_reset (
     end
   end
 
+  // core reset synchronizer on reg_clk
+  always @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_core_sync1 <= 1'b0;
+      port_core_sync2 <= 1'b0;
+    end else begin
+      port_core_sync1 <= 1'b1;
+      port_core_sync2 <= port_core_sync1;
+    end
+  end
+
   // test-mode bypass
   assign core_released = test_mode ? rst_n : core_sync2;
   assign port_released = test_mode ? reg_rst_n : port_sync2;
+  assign port_core_active = test_mode ? rst_n : port_core_sync2;
 
   // these fall together with rst_n and reg_rst_n, because the second
   // synchronizer flop clears asynchronously. the handshake outputs are gated

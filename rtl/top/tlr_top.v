@@ -42,6 +42,7 @@ module tlr_top (
   // resets
   wire       core_active;
   wire       port_active;
+  wire       port_core_active;
   wire [3:0] slice_rst_n;
   wire       dispatch_rst_n;
   wire       arbiter_rst_n;
@@ -50,19 +51,20 @@ module tlr_top (
   wire       regs_port_rst_n;
 
   tlr_reset u_reset (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .reg_clk        (reg_clk),
-    .reg_rst_n      (reg_rst_n),
-    .test_mode      (test_mode),
-    .core_active    (core_active),
-    .port_active    (port_active),
-    .slice_rst_n    (slice_rst_n),
-    .dispatch_rst_n (dispatch_rst_n),
-    .arbiter_rst_n  (arbiter_rst_n),
-    .cache_rst_n    (cache_rst_n),
-    .regs_core_rst_n(regs_core_rst_n),
-    .regs_port_rst_n(regs_port_rst_n)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .test_mode        (test_mode),
+    .core_active      (core_active),
+    .port_active      (port_active),
+    .port_core_active (port_core_active),
+    .slice_rst_n      (slice_rst_n),
+    .dispatch_rst_n   (dispatch_rst_n),
+    .arbiter_rst_n    (arbiter_rst_n),
+    .cache_rst_n      (cache_rst_n),
+    .regs_core_rst_n  (regs_core_rst_n),
+    .regs_port_rst_n  (regs_port_rst_n)
   );
 
   // slice interface, per-slice fields packed by slice number
@@ -420,6 +422,7 @@ module tlr_top (
     .test_enable         (scan_en),
     .reg_clk             (reg_clk),
     .reg_rst_n           (regs_port_rst_n),
+    .core_active         (port_core_active),
     .reg_req             (reg_req),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),
