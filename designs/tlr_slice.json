@@ -65,6 +65,7 @@
       "+test=flush",
       "+test=errors",
       "+test=core_reset",
+      "+test=reg_core_reset",
       "+test=reg_reset",
       "+test=regs",
       "+test=edges"

@@ -608,6 +608,10 @@ engineer other than the RTL's author. It has at most 12 runs taking under 40 s t
    * - ``test=core_reset``
      - ``rst_n`` alone, dropped at random points within a cycle in mid-traffic, with a monitor that fails
        any handshake in reset and an access on every port in the first cycle after the reset ends
+   * - ``test=reg_core_reset``
+     - a register write and an ID read in turn, each cut by ``rst_n`` falling 20 to 40 ns after ``reg_req``
+       rises (steps of 0.625 ns) for 8 cycles, with a monitor that fails any rise of ``reg_ack`` while
+       ``rst_n`` is low and checks of the read word and of the written register after the release
    * - ``test=reg_reset``
      - ``reg_rst_n`` alone in mid-access, the same monitor, and an access in the first ``reg_clk`` cycle
        after the reset ends
@@ -615,7 +619,9 @@ engineer other than the RTL's author. It has at most 12 runs taking under 40 s t
      - every register and field (base bits 4:0 read 0), unmapped addresses, and register accesses during a
        core reset
    * - ``test=edges``
-     - full masks, bit 63 alone, empty bins, a zero bin mask, a long back-pressure hold
+     - full masks, bit 63 alone, empty bins, a zero bin mask, a long back-pressure hold, two-bit roots on
+       every sibling pair of the root finder, and the three VERTEX reads of a triangle with only tag 0 and
+       one group of four tags free, which must leave back to back in vertex order
 
 The slices are tested where they stand, inside the top. The project's own scripts cover the rest: a scan
 shift simulation through every chain, a short four-state simulation (Icarus) in which no control output

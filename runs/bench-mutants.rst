@@ -1,7 +1,7 @@
 Bench, coverage and mutants
 ===========================
 
-The top-level bench runs ten cases under Verilator. Its first run under signoff
+The top-level bench runs eleven cases under Verilator. Its first run under signoff
 (``--only lock,design,bench``) passed every run; with coverage and mutants added it gave:
 
 .. code-block:: text
@@ -149,8 +149,41 @@ Slice survivors
 
 The slice's mutants check draws its mutants in the slice's RTL and judges them with the same bench
 on the whole block. In slice-signoff-13 (make-signoff-1) it passed with 26 of 30 caught (1 other
-proved equivalent) and 18 of 20 in control, against 85% and 70%. Six mutants survived, the same
-six as in slice-signoff-11:
+proved equivalent) and 18 of 20 in control, against 85% and 70%. Two of its six survivors were bench
+gaps, and ``test=edges`` now has a directed case for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - New case in ``test=edges``
+     - Failing line with the mutant applied by hand
+   * - 95 (control)
+     - ``tlr_find_first.v:32``, the "several free" term of the tag finder's span-4 node over tags 24
+       to 27 stuck at 0
+     - Slice 0's R beats are held so that 32 leaves take tags 0 to 31. Leaf 0 then returns, its
+       INDEX read takes tag 0, one group of four tags is freed and the INDEX read returns. For each
+       of the eight groups, the three VERTEX reads must carry vertex0, vertex1 and vertex2 in that
+       order on consecutive cycles, as the vertex gatherer row of the specification's unit table
+       has them leave back to back.
+     - ``VERTEX reads with tags 0 and 24 to 27 free: VERTEX reads of primitive 9221 left at cycles
+       37474, 37475 and 37477, expected back to back``
+   * - 107 (control)
+     - ``tlr_find_first.v:32``, ``any`` inverted at the span-2 node over bits 36 to 39 of the root
+     - 192 descriptors whose roots hold two bits {p, p + s}, one for every sibling pair of the
+       find-first tree (s = 1 to 32), each middle mask with one leaf and one primitive that covers
+       the bin. The beats are checked against the reference model, and the counters against the
+       reads expected.
+     - ``output 1: descriptor 62 bin 10 ... got last 1 ... expected last 0`` and ``sibling roots:
+       CACHE_HITS 1860 + CACHE_MISSES 615, expected 2472 mask lookups``
+
+Each mutant was applied by hand to a copy of the RTL and made ``test=edges`` fail, and the bench
+before these cases passed with it. On the unmutated RTL every bench run passes. The run
+mut-slice-1 (``signoff run signoff/tlr_slice.toml --only bench,mutants,coverage -j 4``, at the
+commit that adds the cases) passed with 26 of 30 caught (1 other proved equivalent) and 20 of 20 in
+control, with line and branch coverage at 100%. ``test=edges`` now runs 46,751 cycles, up from
+39,199. Four survivors stand:
 
 .. list-table::
    :header-rows: 1
@@ -175,18 +208,6 @@ six as in slice-signoff-11:
      - ``tlr_output.v:114``, bit 13 of the running OR of ``head_meta`` stuck at 0
      - Reads as equivalent. The input is the OR of the triangles ahead, which the one-hot head
        select holds at 0 whenever the result is used.
-   * - 95 (control)
-     - ``tlr_find_first.v:32``, the "several free" term of the tag finder stuck at 0
-     - A bench gap. With only tags 24 to 27 free, the slice loses a cycle after each grant, so the
-       three vertex reads of a triangle no longer leave back to back. A directed case needs the
-       AXI responder to hold returns by ID.
-   * - 107 (control)
-     - ``tlr_find_first.v:32``, ``any`` inverted at the span-2 node over bits 36 to 39 of the root
-     - A bench gap. A root whose highest set bit is 38 or 39 gives an extra middle-mask request,
-       and one with its two top bits in 36 to 37 and 38 to 39 skips a middle mask. The bench's roots
-       are dense, so their highest bit is rarely there. Sparse two-bit roots over every sibling
-       pair would catch it.
 
-The readings above come from the mutants' files of the slice's run, the RTL and the specification.
-None of them has been proved, and no hand-applied mutant was run against a new test. The two
-bench gaps have no new test yet, so all six survivors stand.
+These readings come from the mutants' files of the slice's run, the RTL and the specification.
+None of them has been proved.

@@ -511,10 +511,12 @@ module tlr_tb;
   int unsigned reordered_returns = 0;
   int unsigned stalled_beats = 0;
   bit hold_fills = 1'b0;
+  logic [3:0] hold_slices = 4'd0;
 
   typedef struct {
     longint at;
     logic [39:0] address;
+    logic [7:0] id;
   } ar_note_t;
 
   ar_note_t ar_notes[$];
@@ -589,8 +591,11 @@ module tlr_tb;
     if (hold_fills && source == 3'd4) begin
       entry.due = cycle + 64'd1000000;
     end
+    if (source < 3'd4 && hold_slices[source[1:0]]) begin
+      entry.due = cycle + 64'd1000000;
+    end
     if (ar_notes_on) begin
-      ar_notes.push_back('{cycle, address});
+      ar_notes.push_back('{cycle, address, id});
     end
     reads_issued++;
     entry.issue = reads_issued;
@@ -614,6 +619,24 @@ module tlr_tb;
       end
     end
     fail($sformatf("no held mask fill of line %010h to release", address));
+  endfunction
+
+  function automatic void release_read(input logic [7:0] id, input longint due);
+    foreach (reads_pending[i]) begin
+      if (reads_pending[i].id == id) begin
+        reads_pending[i].due = due;
+        return;
+      end
+    end
+    fail($sformatf("no held read with ARID %02h to release", id));
+  endfunction
+
+  function automatic void release_slice(input int slice, input longint due);
+    foreach (reads_pending[i]) begin
+      if (reads_pending[i].id[7:5] == 3'(slice) && reads_pending[i].due > due) begin
+        reads_pending[i].due = due;
+      end
+    end
   endfunction
 
   function automatic void finish_read(input read_entry_t entry);
@@ -2575,6 +2598,218 @@ module tlr_tb;
     end
   endtask
 
+  // two-bit roots on every sibling pair of the find-first tree
+  task automatic sibling_roots();
+    tree_shape tree;
+    int slot;
+    int high;
+    int leaf;
+    latency_mode = 1;
+    latency_low = 1;
+    latency_high = 8;
+    pick_random = 1'b1;
+    all_ready(0);
+    slot = 8;
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int low = 0; low < 64; low++) begin
+        if ((low & span) == 0) begin
+          high = low + span;
+          tree = add_tree(tree_slot(slot));
+          tree.root_fixed_on = 1'b1;
+          tree.root_fixed = (64'd1 << low) | (64'd1 << high);
+          for (int m = low; m <= high; m = m + span) begin
+            leaf = (7 * m + span) % 64;
+            tree.mid_fixed_on[m] = 1'b1;
+            tree.mid_fixed[m] = 64'd1 << leaf;
+            tree.leaf_fixed[64 * m + leaf] = 256'(16'hffff) << (16 * (m % 16));
+          end
+          send(descriptor_word(1'b0, 0, slot % 4, 16'(1) << (slot % 16), tree.base));
+          slot++;
+        end
+      end
+    end
+    wait_idle(100000, "sibling roots");
+    check_counters("sibling roots");
+  endtask
+
+  // reads of one slice in AR order
+  function automatic int slice_note_count(input int slice);
+    int count;
+    count = 0;
+    foreach (ar_notes[i]) begin
+      if (ar_notes[i].id[7:5] == 3'(slice)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic ar_note_t slice_note(input int slice, input int rank);
+    int count;
+    count = 0;
+    foreach (ar_notes[i]) begin
+      if (ar_notes[i].id[7:5] == 3'(slice)) begin
+        if (count == rank) begin
+          return ar_notes[i];
+        end
+        count++;
+      end
+    end
+    return '{-1, 40'd0, 8'hff};
+  endfunction
+
+  function automatic bit group_busy(input int group);
+    for (int tag = 4 * group; tag < 4 * group + 4; tag++) begin
+      if (tag != 0 && id_busy[tag]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_slice_notes(input int count, input int limit, input string what, output bit seen);
+    int waited;
+    waited = 0;
+    while (slice_note_count(0) < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    seen = slice_note_count(0) >= count;
+    if (!seen) begin
+      fail($sformatf("%s: %0d reads of slice 0 after %0d cycles, expected %0d", what, slice_note_count(0),
+                     limit, count));
+    end
+  endtask
+
+  // Slice 0 walks 32 leaves, which take tags 0 to 31 and are held. Leaf 0 then returns, and its
+  // first hit takes tag 0 for its INDEX read. The leaves on one group of four tags return while the
+  // slice has nothing to send, so the first VERTEX reads find tag 0 and that group free.
+  task automatic vertex_tag_trial(input tree_shape tree, input int bin, input int group);
+    string what;
+    bit seen;
+    ar_note_t read;
+    ar_note_t vertex_read [3];
+    logic [15:0] primitive_index;
+    logic [39:0] index_address;
+    logic [63:0] triple;
+    logic [15:0] vertex;
+    logic [39:0] vertex_address;
+    int tag;
+    int waited;
+    if (group == 0) begin
+      what = "VERTEX reads with tags 0 to 3 free";
+    end else begin
+      what = $sformatf("VERTEX reads with tags 0 and %0d to %0d free", 4 * group, 4 * group + 3);
+    end
+    primitive_index = first_hit(tree, bin, 0);
+    index_address = index_base_of(0) + {19'd0, primitive_index[15:2], 5'd0};
+    triple = image.data(index_address)[64 * int'(primitive_index[1:0]) +: 64];
+    ar_notes.delete();
+    ar_notes_on = 1'b1;
+    hold_slices = 4'b0001;
+    send(descriptor_word(1'b0, 0, group % 4, 16'(1) << bin, tree.base));
+
+    // every tag on a held leaf
+    wait_slice_notes(32, 3000, what, seen);
+    for (int rank = 0; rank < 32 && seen; rank++) begin
+      read = slice_note(0, rank);
+      if (read.id != 8'(rank) || read.address != leaf_address(tree, rank)) begin
+        fail($sformatf("%s: slice read %0d is %010h with ARID %02h, expected leaf %0d on tag %0d",
+                       what, rank, read.address, read.id, rank, rank));
+        seen = 1'b0;
+      end
+    end
+
+    // INDEX read of the first hit on tag 0
+    if (seen) begin
+      release_read(8'h00, cycle);
+      wait_slice_notes(33, 2000, what, seen);
+    end
+    if (seen) begin
+      read = slice_note(0, 32);
+      if (read.id != 8'h00 || read.address != index_address) begin
+        fail($sformatf("%s: read %010h with ARID %02h after leaf 0, expected the INDEX read %010h on tag 0",
+                       what, read.address, read.id, index_address));
+        seen = 1'b0;
+      end
+    end
+
+    // free one group, then release the INDEX read
+    if (seen) begin
+      for (int k = 0; k < 4; k++) begin
+        tag = 4 * group + k;
+        if (tag != 0) begin
+          release_read(8'(tag), cycle);
+        end
+      end
+      waited = 0;
+      while (waited < 200 && group_busy(group)) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(16);
+      if (slice_note_count(0) != 33) begin
+        fail($sformatf("%s: slice 0 sent %0d reads before the INDEX read returned, expected none",
+                       what, slice_note_count(0) - 33));
+        seen = 1'b0;
+      end
+    end
+    if (seen) begin
+      release_read(8'h00, cycle);
+      wait_slice_notes(36, 2000, what, seen);
+    end
+
+    // three VERTEX reads in vertex order on consecutive cycles
+    if (seen) begin
+      for (int k = 0; k < 3; k++) begin
+        vertex_read[k] = slice_note(0, 33 + k);
+        vertex = triple[16 * k +: 16];
+        vertex_address = vertex_base_of(0) + {19'd0, vertex[15:2], 5'd0};
+        if (vertex_read[k].address != vertex_address) begin
+          fail($sformatf("%s: read %0d of primitive %0d is %010h, expected vertex%0d at %010h",
+                         what, k, primitive_index, vertex_read[k].address, k, vertex_address));
+        end
+      end
+      if (vertex_read[1].at != vertex_read[0].at + 1 || vertex_read[2].at != vertex_read[1].at + 1) begin
+        fail($sformatf("%s: VERTEX reads of primitive %0d left at cycles %0d, %0d and %0d, expected back to back",
+                       what, primitive_index, vertex_read[0].at, vertex_read[1].at, vertex_read[2].at));
+      end
+      note($sformatf("%s: ARIDs %02h %02h %02h at cycles %0d to %0d", what, vertex_read[0].id, vertex_read[1].id,
+                     vertex_read[2].id, vertex_read[0].at, vertex_read[2].at));
+    end
+
+    hold_slices = 4'b0000;
+    release_slice(0, cycle);
+    ar_notes_on = 1'b0;
+    wait_idle(20000, what);
+  endtask
+
+  task automatic vertex_tag_groups();
+    tree_shape tree;
+    int bin;
+    bin = 6;
+    tree = add_tree(tree_slot(7));
+    tree.root_fixed_on = 1'b1;
+    tree.root_fixed = 64'h0000_0000_0000_0200;
+    tree.mid_fixed_on[9] = 1'b1;
+    tree.mid_fixed[9] = 64'h0000_0000_ffff_ffff;
+    tree.hot_bins = ~(16'd1 << bin);
+    tree.cold_density = 0;
+
+    // The decoder holds a bin's newest hit until its end marker, so leaf 0 has a second hit.
+    tree.leaf_fixed[64 * 9] = (256'd1 << (16 * 5 + bin)) | (256'd1 << (16 * 11 + bin)) | (256'd1 << (16 * 11 + 2));
+    latency_mode = 0;
+    latency_fixed = 12;
+    ar_ready_percent = 100;
+    all_ready(0);
+    reg_put(REG_CONTROL, 32'h1);
+    for (int group = 0; group < 8; group++) begin
+      vertex_tag_trial(tree, bin, group);
+    end
+    reg_put(REG_CONTROL, 32'hf);
+    check_counters("VERTEX reads by tag group");
+  endtask
+
   // edge cases
   task automatic test_edges();
     tree_shape full;
@@ -2653,6 +2888,10 @@ module tlr_tb;
     ready_mode[2] = 0;
     wait_idle(200000, "edges back-pressure hold");
     check_counters("edges");
+    check_status_idle();
+
+    sibling_roots();
+    vertex_tag_groups();
     check_status_idle();
 
     run_cases();

@@ -39,6 +39,7 @@ package tlr_tb_pkg;
     int cold_density;
     logic [15:0] hot_bins;
     bit full_leaf [int];
+    logic [255:0] leaf_fixed [int];
 
     function new(input logic [39:0] tree_base, input logic [63:0] tree_seed);
       base = tree_base;
@@ -115,6 +116,9 @@ package tlr_tb_pkg;
       end
       if (full_leaf.exists(64 * m + l)) begin
         return {256{1'b1}};
+      end
+      if (leaf_fixed.exists(64 * m + l)) begin
+        return leaf_fixed[64 * m + l];
       end
       word = 256'd0;
       for (int j = 0; j < 16; j++) begin
