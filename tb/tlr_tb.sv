@@ -36,6 +36,7 @@ module tlr_tb;
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
   logic monitors_on = 1'b0;
+  realtime cut_fall_time = 0.0;
   longint cycle = 0;
   int cycles_in_run = 0;
 
@@ -1975,6 +1976,7 @@ module tlr_tb;
   task automatic drop_core_reset(input int hold_cycles);
     @(posedge clk);
     #(period_ns * (0.05 + 0.9 * real'(random_range(0, 1000)) / 1000.0));
+    cut_fall_time = $realtime;
     rst_n = 1'b0;
     send_queue.delete();
     repeat (hold_cycles) begin
@@ -2091,15 +2093,19 @@ module tlr_tb;
   // register access cut by a core reset
   bit cut_watch = 1'b0;
   bit cut_acknowledged = 1'b0;
-  realtime cut_fall_time = 0.0;
   string cut_what = "";
 
+  always @(negedge rst_n) begin
+    cut_fall_time = $realtime;
+  end
+
+  // every test: no acknowledge while rst_n is low
   always @(posedge reg_ack) begin
-    if (cut_watch && !rst_n) begin
+    if (monitors_on && !rst_n) begin
       if ($realtime > cut_fall_time) begin
         fail($sformatf("%s: reg_ack rose %0.3f ns after rst_n fell, with rst_n still low",
-                       cut_what, $realtime - cut_fall_time));
-      end else begin
+                       cut_watch ? cut_what : "register port", $realtime - cut_fall_time));
+      end else if (cut_watch) begin
         // a rise in the time step of the fall counts as an acknowledge before the reset, because the
         // asynchronous fall cannot be ordered against that reg_clk edge
         cut_acknowledged = 1'b1;
@@ -2440,6 +2446,7 @@ module tlr_tb;
     reg_expect(REG_ID, ID_VALUE, "ID before core reset");
     @(posedge clk);
     #(period_ns * 0.4);
+    cut_fall_time = $realtime;
     rst_n = 1'b0;
     fork
       reg_put(12'h040, 32'h0abc_de40);
@@ -2473,6 +2480,7 @@ module tlr_tb;
   task automatic core_reset_pulse();
     @(posedge clk);
     #(period_ns * 0.3);
+    cut_fall_time = $realtime;
     rst_n = 1'b0;
     wait_cycles(6);
     #(period_ns * 0.6);
