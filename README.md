@@ -17,7 +17,12 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 
 ## Status
 
-Both levels are **signed off**. One `make signoff` from a clean checkout of commit b26b95e, with
+Commit 26b98be changes the top's RTL: the register port no longer acknowledges on a done flag from
+before a core reset (doc/interface.rst, section Resets). The slice is unchanged, and the slice of this
+commit passes sign-off again (slice-signoff-14, SIGNOFF PASS, 27 checks passed). The top of this RTL
+has not yet been built and signed off, so the top's sign-off below applies to the RTL of b26b95e.
+
+Both levels were **signed off** at commit b26b95e. One `make signoff` from a clean checkout of that commit, with
 an empty build folder (make-signoff-1, 5 h 13 min on 8 threads), built both levels to GDS
 and ended **SIGNOFF PASS** for `tlr_slice` (slice-signoff-13, 26 checks passed) and `tlr_top`
 (top-signoff-11, 28 checks passed). The lock check was not applicable in that clone, which lies
