@@ -11,8 +11,8 @@ arrival at the registers of the level concerned, as sign-off counts them. ``cons
 sets the slice's delays, and ``signoff/tlr_slice.toml`` holds them as limits.
 
 Each table of results gives the figure measured on the current databases and names the run that gave
-it. The slice's own figures come from slice-build-11 and its sign-off run slice-signoff-11. Those of the
-top and of both levels together come from top-build-8, which was built on the views of slice-build-11,
+it. The slice's own figures come from slice-build-13 and its sign-off run slice-signoff-14. Those of the
+top and of both levels together come from top-build-10, which was built on the views of slice-build-13,
 and from the runs on it.
 
 
@@ -36,7 +36,7 @@ of the slice has 4,000 ps, 40% of the 10 ns period. The minimum delay is 30 ps o
 every output in both modes, a planned value for the top's clock-to-output at FF. Flat timing across both
 levels checks the hold of every boundary path with the actual top.
 
-.. list-table:: Slice port budgets and worst slack of the port paths in slice-signoff-11 (ps)
+.. list-table:: Slice port budgets and worst slack of the port paths in slice-signoff-14 (ps)
    :header-rows: 1
    :widths: 16 30 6 10 10 14 14
 
@@ -146,7 +146,7 @@ levels checks the hold of every boundary path with the actual top.
      - +5,563.9 (``tri_ready``)
      - as in functional mode
 
-The slack is taken over the three corners of slice-signoff-11, and the worst setup is always at SS and
+The slack is taken over the three corners of slice-signoff-14, and the worst setup is always at SS and
 the worst hold at FF. The tightest budget is the output of ``done_group``, which leaves 6.4 ps of the
 slice's 210 ps, followed by the read request (``req_offset``) with 11.0 ps.
 
@@ -155,7 +155,7 @@ parasitics of each, times every boundary path as a whole. Its groups also hold t
 pass through the top into a slice or out of one (triangle and scan), and these are the worst setup
 endpoints at SS below.
 
-.. list-table:: Paths across the slice boundary in flat timing (flat-timing-6, ps)
+.. list-table:: Paths across the slice boundary in flat timing (flat-timing-9, ps)
    :header-rows: 1
    :widths: 16 12 13 13 46
 
@@ -166,48 +166,48 @@ endpoints at SS below.
      - Worst setup endpoint
    * - top to slices
      - func, SS
-     - +114.5
-     - +55.7
+     - +101.0
+     - +47.0
      - ``u_slice3/u_output/u_skid_gate/u_icg/ENA``, from ``tri3_ready``
    * - top to slices
      - func, FF
-     - +331.3
-     - +8.8
-     - ``u_slice1/u_output/u_skid_gate/u_icg/ENA``, from ``tri1_ready``
+     - +323.6
+     - +11.2
+     - ``u_slice2/u_output/u_skid_gate/u_icg/ENA``, from ``tri2_ready``
    * - top to slices
      - shift, SS
-     - +5,489.5
-     - +55.7
+     - +5,476.0
+     - +47.0
      - ``u_slice3/u_output/u_skid_gate/u_icg/ENA``
    * - top to slices
      - shift, FF
-     - +5,706.3
-     - +8.8
-     - ``u_slice1/u_output/u_skid_gate/u_icg/ENA``
+     - +5,698.6
+     - +11.2
+     - ``u_slice2/u_output/u_skid_gate/u_icg/ENA``
    * - slices to top
      - func, SS
-     - +190.7
-     - +39.1
+     - +200.0
+     - +21.4
      - ``scan_out[14]``, from S3
    * - slices to top
      - func, FF
-     - +332.5
-     - +17.3
+     - +339.1
+     - +5.2
      - ``scan_out[14]``
    * - slices to top
      - shift, SS
-     - +5,440.7
-     - +39.1
+     - +5,450.0
+     - +21.4
      - ``scan_out[14]``
    * - slices to top
      - shift, FF
-     - +5,582.5
-     - +17.3
+     - +5,589.1
+     - +5.2
      - ``scan_out[14]``
    * - inside the top
      - func, SS
-     - +127.3
-     - +10.8
+     - +116.3
+     - +20.1
      - ``u_mask_cache/u_data_high/u_ram/addr_in[7]``
 
 
@@ -343,67 +343,68 @@ four slice trees and the top's register tree.
    * - block clock pin to a slice clock pin, SS
      - at most 150
      -
-     - 129.6, 129.8, 133.4, 115.8 for S0 to S3, after the tree on placement parasitics. Not reported on
+     - 129.3, 129.5, 133.6, 115.9 for S0 to S3, after the tree on placement parasitics. Not reported on
        the routed top.
-     - top-build-8, clock-tree stage
+     - top-build-10, clock-tree stage
    * - slice clock pin to its registers, mean
-     - 248.0 assumed by the top at SS (top-build-8), from 248.4 at the slice's port registers
-       (slice-build-11)
+     - 248.0 assumed by the top at SS (top-build-10), from 248.4 at the slice's port registers
+       (slice-build-13)
      -
      - 242.2 at SS, 181.8 at TT, 148.3 at FF
-     - slice-signoff-11
+     - slice-signoff-14
    * - slice clock pin to its registers, min and max at SS
      - at most 250
      -
      - 241.4 and 289.4, late arrivals with derates
-     - slice-build-11, final clock report
+     - slice-build-13, final clock report
    * - skew inside a slice, SS
      -
      -
      - 45.5
-     - slice-signoff-11
+     - slice-signoff-14
    * - skew over the slice's port registers, SS
      -
      - 62.5
      - 19.6
-     - slice-signoff-11
+     - slice-signoff-14
    * - slice SRAM clock pins against the slice's registers, SS
      - about 40 early
      -
      - mean 258.0 against 260.7, so 2.7 ps early on average
-     - slice-build-11, final clock report
+     - slice-build-13, final clock report
    * - cache macro clock pins against the top's core registers, SS
      - about 40 early
      -
-     - 26.2 early (data macros) and 52.8 early (tag macro) against the registers' mean
-     - clock-report-6
+     - 26.8 early (data macros) and 52.2 early (tag macro) against the registers' mean
+     - clock-report-9
    * - block clock pin to every flop and SRAM clock pin
      - about 400
      - 600
-     - at most 394.6 at SS, 255.0 at FF
-     - clock-report-6
+     - at most 395.7 at SS, 242.2 at FF
+     - clock-report-9
    * - skew over slice port registers, top registers and macros
      - at most 70
      - 100
-     - 85.7 at SS, 62.5 at FF
-     - clock-report-6
+     - 84.3 at SS, 46.9 at FF
+     - clock-report-9
    * - skew, block-wide
      - at most 70
      - 100
-     - 85.7 at SS, 64.2 at FF
-     - clock-report-6
+     - 86.1 at SS, 46.9 at FF
+     - clock-report-9
 
 In sign-off the slice's mean insertion is within the 250 ps, but its latest registers are not. The leaf
 nets of the gate copies that the global route detoured over M2 and M3 are routed again in the box of
-their pins (from slice-build-10 on), and the block-wide skew (clock-report-6) and the clock-pin slew of
-the slice's registers (at most 47.1 ps at TT in slice-signoff-11) meet their limits. The skew over slice
+their pins (from slice-build-10 on), and the block-wide skew (clock-report-9) and the clock-pin slew of
+the slice's registers (at most 47.1 ps at TT in slice-signoff-14) meet their limits. The skew over slice
 port registers, top registers and macros is within the limit but over its 70 ps budget at SS. Its
-earliest pin is the cache tag macro, and the top's core registers alone spread over 58.8 ps.
+earliest pins are the port registers of ``u_slice3``, and the top's core registers alone spread over
+51.2 ps.
 
 The clock report gives insertion and skew per slice instance and per macro group, from the block clock
 pin, without OCV derates. It is the hand-over's clock report (``clock_SS.txt`` and ``clock_FF.txt``).
 
-.. list-table:: Clock report per instance and macro group (clock-report-6, ps, min / mean / max, skew)
+.. list-table:: Clock report per instance and macro group (clock-report-9, ps, min / mean / max, skew)
    :header-rows: 1
    :widths: 30 10 30 30
 
@@ -413,44 +414,44 @@ pin, without OCV derates. It is the hand-over's clock report (``clock_SS.txt`` a
      - FF
    * - ``u_slice0``
      - 7,678
-     - 330.6 / 349.0 / 376.2, 45.6
-     - 204.4 / 217.0 / 234.4, 29.9
+     - 341.1 / 359.4 / 386.7, 45.6
+     - 211.7 / 224.3 / 241.6, 29.9
    * - ``u_slice1``
      - 7,678
-     - 330.6 / 349.0 / 376.2, 45.6
-     - 204.4 / 217.0 / 234.4, 29.9
+     - 341.1 / 359.5 / 386.7, 45.6
+     - 211.7 / 224.3 / 241.7, 29.9
    * - ``u_slice2``
      - 7,678
-     - 348.0 / 366.3 / 393.7, 45.7
-     - 225.0 / 237.6 / 255.0, 30.0
+     - 327.8 / 346.2 / 373.5, 45.7
+     - 205.2 / 217.8 / 235.2, 30.0
    * - ``u_slice3``
      - 7,678
-     - 326.8 / 345.2 / 372.5, 45.7
-     - 216.2 / 228.8 / 246.2, 30.0
+     - 309.5 / 327.9 / 355.2, 45.7
+     - 199.8 / 212.3 / 229.7, 30.0
    * - slice SRAMs
      - 20
-     - 329.9 / 351.0 / 376.3, 46.4
-     - 209.2 / 226.8 / 242.3, 33.1
+     - 312.6 / 346.9 / 369.5, 56.9
+     - 204.6 / 221.4 / 229.0, 24.4
    * - slice port registers
      - 2,364
-     - 328.7 / 352.5 / 387.3, 58.6
-     - 206.8 / 225.6 / 253.3, 46.5
+     - 311.4 / 348.3 / 380.3, 68.9
+     - 202.1 / 220.2 / 240.0, 37.9
    * - cache data macros
      - 2
-     - 334.9 / 335.5 / 336.2, 1.3
-     - 214.6 / 215.2 / 215.8, 1.2
+     - 340.6 / 341.0 / 341.4, 0.9
+     - 218.2 / 218.6 / 219.0, 0.8
    * - cache tag macro
      - 1
-     - 308.9
-     - 190.8
+     - 315.6
+     - 195.3
    * - top core registers
      - 3,382
-     - 335.8 / 361.7 / 394.6, 58.8
-     - 202.1 / 221.2 / 244.4, 42.3
+     - 344.4 / 367.8 / 395.7, 51.2
+     - 206.2 / 223.3 / 242.2, 36.0
    * - ``reg_clk`` registers
-     - 82
-     - 114.1 / 115.2 / 116.0, 1.8
-     - 71.1 / 72.1 / 72.8, 1.7
+     - 84
+     - 120.2 / 122.0 / 123.5, 3.3
+     - 75.6 / 77.5 / 79.0, 3.4
 
 
 Static IR drop
@@ -475,11 +476,11 @@ powers are the specification's. Sign-off runs the analysis at TT and gives each 
      - 0.5% (3.15 mV)
      - 0.231% (1.62 mV)
      - 0.338% (2.37 mV)
-     - slice-signoff-11
+     - slice-signoff-14
    * - top
      - 2.0% (12.6 mV)
-     - 1.464% (10.2 mV)
-     - 0.944% (6.6 mV)
-     - top-signoff-9
+     - 1.476% (10.3 mV)
+     - 0.943% (6.6 mV)
+     - top-signoff-13
 
 The bump plan behind the top's figures is given in the Mittenwald-TLR Integration Notes, section Supply.

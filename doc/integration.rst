@@ -6,12 +6,9 @@ Mittenwald-TLR is delivered as one hard block, ``tlr_top``, with an L-shaped out
 dispatcher, the read arbiter, the mask cache and the register port, and four instances of the hardened
 partition ``tlr_slice``. The block has three interfaces on the core clock (the AXI4 read master to the L2
 crossbar, bin work from the tiling front end and four triangle outputs), a register port on its own
-clock, and the test pins. The views described here were written by ``make handoff`` from the routed
-databases of top-build-8 and slice-build-11 (after its macro-grid vias were redrawn), which one ``make
-signoff`` from a clean checkout rebuilt byte for byte (make-signoff-1). Detailed figures name the runs
-that made them: slice-signoff-11 and top-signoff-9 gave the same figures as the later runs on these
-databases, except the top's DRC. Both levels have passed sign-off, slice-signoff-13 and top-signoff-11
-in make-signoff-1. Ports, formats and registers are
+clock, and the test pins. The views described here were written by ``make handoff`` (handoff-4) from the
+routed databases of top-build-10 and slice-build-13. Detailed figures name the runs that made them. Both
+levels have passed sign-off, slice-signoff-14 and top-signoff-13. Ports, formats and registers are
 specified in the Mittenwald-TLR Interface, and the partition budgets and the full clock report are in the
 Mittenwald-TLR Partition Budgets.
 
@@ -23,30 +20,30 @@ The die is an L, its bounding box without the northeast quarter, which the chip 
 tiling front end and the L2 port. Coordinates are in um from the block's origin, as in its LEF. The die is
 the placement core grown by 0.54 um on every edge, the notch's edges included.
 
-.. list-table:: Outline (LEF of top-build-8)
+.. list-table:: Outline (LEF of top-build-10)
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Value
    * - corners of the L, counterclockwise
-     - (0, 0), (268.38, 0), (268.38, 147.96), (134.73, 147.96), (134.73, 294.84), (0, 294.84)
+     - (0, 0), (268.272, 0), (268.272, 147.96), (134.676, 147.96), (134.676, 294.84), (0, 294.84)
    * - bounding box
-     - 268.38 x 294.84 um, 79,129.2 um2
+     - 268.272 x 294.84 um, 79,097.3 um2
    * - notch left to the tiling front end and L2 port
-     - x from 134.73 to 268.38, y from 147.96 to 294.84 (133.65 x 146.88 um)
+     - x from 134.676 to 268.272, y from 147.96 to 294.84 (133.596 x 146.88 um)
    * - area of the L
-     - 59,498.6 um2
+     - 59,474.7 um2
    * - notch's south edge (bin work, clock, core reset)
-     - y = 147.96, x from 134.73 to 268.38
+     - y = 147.96, x from 134.676 to 268.272
    * - notch's west edge (AXI4)
-     - x = 134.73, y from 147.96 to 294.84
+     - x = 134.676, y from 147.96 to 294.84
 
 The block routes signals on M1 to M7 (each slice on M1 to M6, the top on M2 to M7). Its LEF blocks M1 to
 M7 over the whole L and M8 under the block's own straps, and carries the supply pins on M9. M8 and M9 over
 the L carry only the supply, so the chip routes no signal over the block.
 
-.. list-table:: Regions of the block (database of top-build-8)
+.. list-table:: Regions of the block (database of top-build-10)
    :header-rows: 1
    :widths: 34 14 52
 
@@ -61,13 +58,13 @@ the L carry only the supply, so the chip routes no signal over the block.
      - (5.57, 0.58), (85.60, 126.94)
    * - ``u_slice2`` (S2)
      - R0
-     - (96.62, 0.58), (176.65, 126.94)
+     - (96.58, 0.58), (176.60, 126.94)
    * - ``u_slice3`` (S3)
      - R0
-     - (187.68, 0.58), (267.71, 126.94)
+     - (187.58, 0.58), (267.61, 126.94)
    * - mask-cache data macros
      - MY, R0
-     - (87.60, 210.29), (134.14, 294.29), both macros
+     - (87.60, 210.29), (134.08, 294.29), both macros
    * - mask-cache tag macro
      - MY
      - (106.32, 149.42), (114.68, 191.42)
@@ -84,7 +81,7 @@ and the L2 port across the notch. The triangle pins of S0 and S1 face their rast
 west edge, level with the slices' own triangle pins. Those of S2 and S3 stand on the south edge at the
 ends of the channels west of each slice. The register-port and test pins are on the south edge under S1.
 
-.. list-table:: Pins by interface (LEF of top-build-8)
+.. list-table:: Pins by interface (LEF of top-build-10)
    :header-rows: 1
    :widths: 16 30 7 19 16 12
 
@@ -98,26 +95,26 @@ ends of the channels west of each slice. The register-port and test pins are on 
      - ``clk``, ``rst_n``
      - 2
      - notch's south edge
-     - x 135.32 (``clk``), 135.95 (``rst_n``)
+     - x 135.28 (``clk``), 135.90 (``rst_n``)
      - M5
    * - bin work
      - ``bin_valid``, ``bin_ready``, ``bin_data[63:0]``
      - 66
      - notch's south edge
-     - x 136.70 to 149.73
+     - x 136.66 to 149.66
      - M5 and M7, 33 each
    * - AXI4 read master, control
      - ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_araddr[39:0]``, ``m_axi_arid[7:0]``,
        ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid[7:0]``, ``m_axi_rresp[1:0]``
      - 62
      - notch's west edge
-     - y 148.48 to 172.11
+     - y 148.46 to 172.13
      - M4 and M6, 31 each
    * - AXI4 read data
      - ``m_axi_rdata[255:0]``
      - 256
      - notch's west edge
-     - y 172.57 to 294.35
+     - y 172.56 to 294.37
      - M4 (40) and M6 (216)
    * - triangle 0
      - ``tri0_valid``, ``tri0_ready``, ``tri0_data[215:0]``
@@ -135,13 +132,13 @@ ends of the channels west of each slice. The register-port and test pins are on 
      - ``tri2_*``
      - 218
      - south edge
-     - x 86.04 to 96.12
+     - x 86.04 to 96.07
      - M3 (73), M5 (73), M7 (72)
    * - triangle 3
      - ``tri3_*``
      - 218
      - south edge
-     - x 177.08 to 187.18
+     - x 177.05 to 187.08
      - M3 (73), M5 (73), M7 (72)
    * - register port
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr[11:0]``,
@@ -158,7 +155,7 @@ ends of the channels west of each slice. The register-port and test pins are on 
      - M7
    * - supply
      - ``VDD``, ``VSS``
-     - 48 straps each
+     - 47 straps (VDD), 48 (VSS)
      - over the L
      - see Supply
      - M9
@@ -176,7 +173,7 @@ The Liberty model of the block gives the insertion from each clock pin as its mi
 tree path. For a slice these values add the slice view's own clock tree path to the arrival at the slice's
 clock pin, so they cover every register and SRAM of the block.
 
-.. list-table:: Insertion at the clock pins in ps, Liberty views of top-build-8 with slice-build-11
+.. list-table:: Insertion at the clock pins in ps, Liberty views of top-build-10 with slice-build-13
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -188,46 +185,46 @@ clock pin, so they cover every register and SRAM of the block.
      - Max, fall
    * - ``clk``
      - SS
-     - 296.4
-     - 316.0
-     - 386.2
-     - 424.0
+     - 288.0
+     - 301.8
+     - 387.3
+     - 426.7
    * - ``clk``
      - TT
-     - 225.4
-     - 237.8
-     - 299.9
-     - 315.7
+     - 225.3
+     - 238.4
+     - 291.9
+     - 311.8
    * - ``clk``
      - FF
-     - 184.6
-     - 189.6
-     - 251.3
-     - 265.5
+     - 189.0
+     - 195.2
+     - 237.9
+     - 249.7
    * - ``reg_clk``
      - SS
-     - 93.7
-     - 101.1
-     - 100.1
-     - 107.5
+     - 99.8
+     - 107.4
+     - 107.6
+     - 115.2
    * - ``reg_clk``
      - TT
-     - 73.7
-     - 77.9
-     - 78.8
-     - 83.2
+     - 78.9
+     - 83.6
+     - 85.6
+     - 90.4
    * - ``reg_clk``
      - FF
-     - 62.1
-     - 64.8
-     - 66.4
-     - 69.4
+     - 66.5
+     - 69.7
+     - 72.5
+     - 76.1
 
 Every register of the block takes the rising edge. The ``clk`` figures are taken over 3,389 clock pins of
-the top (its registers, the three cache macros and the four slice pins), those of ``reg_clk`` over its 82
-registers. The flat clock report of the same databases (clock-report-6), which is the reference for
+the top (its registers, the three cache macros and the four slice pins), those of ``reg_clk`` over its 84
+registers. The flat clock report of the same databases (clock-report-9), which is the reference for
 insertion and skew, gives the insertion per slice instance and macro group in the Mittenwald-TLR Partition
-Budgets, section Clock insertion and skew. Its block-wide skew is 85.7 ps at SS and 64.2 ps at FF, within
+Budgets, section Clock insertion and skew. Its block-wide skew is 86.1 ps at SS and 46.9 ps at FF, within
 the 100 ps limit.
 
 
@@ -238,11 +235,12 @@ Each port is constrained by its interface. A budget counts from the mean clock a
 registers. An input is stable at its pin no later than its budget after the edge reaches those registers
 on average, and an output leaves its budget, counted back from the next such edge, to the path outside
 the block. The hand-off SDCs express this with a ``-reference_pin`` on the register whose arrival is
-nearest that mean. For ``clk`` this is ``u_mask_cache/g_entry[1].address[24]`` in functional mode and
-``u_regs/first_error_line[12]`` in shift, and for ``reg_clk`` it is ``u_regs/reg_ack``. The chip therefore clocks its registers at the block's ports at the
+nearest that mean. For ``clk`` this is ``u_mask_cache/g_requester[2].word[4]`` in functional mode and
+``u_read_arbiter/g_queue[1].u_read_queue/entry[3][7]`` in shift, and for ``reg_clk`` it is
+``u_regs/held_word[1]``. The chip therefore clocks its registers at the block's ports at the
 block's mean arrival, which is the following.
 
-.. list-table:: Mean clock arrival at the top's registers in ps (top-signoff-9)
+.. list-table:: Mean clock arrival at the top's registers in ps (top-signoff-13)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -251,25 +249,25 @@ block's mean arrival, which is the following.
      - TT
      - FF
    * - ``clk``
-     - 355.7
-     - 267.9
-     - 218.1
+     - 361.6
+     - 271.4
+     - 220.1
    * - ``reg_clk``
-     - 112.8
-     - 86.2
-     - 70.8
+     - 119.6
+     - 92.2
+     - 76.1
 
 Every input is modeled as driven by a BUFx4_ASAP7_75t_L and every output as loaded with 10 fF. The minimum
 input and output delay is 0 on every port. The Liberty views limit the slew at every port to 320 ps, the
 kit's limit at the input buffers behind them. The triangle outputs have the largest functional budget
 because the rasterizer setup units sit across a channel.
 
-Eight ``scan_out`` ports do not meet that limit. On the flow's own extraction of top-build-8 they carry
-more than 320 ps into the 10 fF load, up to 419.3 ps at ``scan_out[3]``. Sign-off does not catch this,
+Eight ``scan_out`` ports do not meet that limit. On the flow's own extraction of top-build-10 they carry
+more than 320 ps into the 10 fF load, up to 389.5 ps at ``scan_out[14]``. Sign-off does not catch this,
 because its electrical check judges cell pins and not ports. The chip must allow for this slew at its
 scan-out receivers.
 
-.. list-table:: Port budgets in ps, with the worst slack of top-signoff-9 in functional mode
+.. list-table:: Port budgets in ps, with the worst slack of top-signoff-13 in functional mode
    :header-rows: 1
    :widths: 18 20 11 11 11 15 14
 
@@ -285,42 +283,42 @@ scan-out receivers.
      - ``clk``
      - 560
      - 4,000
-     - +432.4, +296.7
-     - +7.0, +54.7
+     - +432.5, +281.2
+     - +12.9, +54.8
    * - bin work
      - ``bin_*``
      - ``clk``
      - 500
      - 4,000
-     - +186.5, +464.8
-     - +11.8, +72.2
+     - +175.8, +342.5
+     - +13.6, +77.8
    * - triangle outputs
      - ``tri<k>_*``
      - ``clk``
      - 625
      - 4,000
-     - +140.3, +182.1
-     - +12.7, +59.9
+     - +117.6, +179.6
+     - +25.0, +63.2
    * - register port
      - ``reg_*``
      - ``reg_clk``
      - 4,000
      - 4,000
-     - +5,505.9, +5,711.1
-     - +26.5, +67.1
+     - +5,614.6, +5,715.8
+     - +23.2, +66.1
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``, ``reg_clk`` for chain 20
      - 500, 4,000 for chain 20
      - 4,000
-     - +342.5, +218.4
-     - +21.0, +141.8
+     - +339.0, +234.2
+     - +17.9, +132.1
 
 In shift, where ``clk`` runs at 10 ns, every port has 40% of its clock's period, and the worst setup slack
-against a port budget in top-signoff-9 is +1,679.9 ps (``reg_ack``). The top's run times the slices
+against a port budget in top-signoff-13 is +1,674.0 ps (``reg_ack``). The top's run times the slices
 through their Liberty views. Paths through the top into a slice (``tri<k>_ready``, ``scan_in``) and out of
 one (``tri<k>_valid``, ``tri<k>_data``, ``scan_out``) are also met in flat timing of both levels
-(flat-timing-6).
+(flat-timing-9).
 
 ``rst_n`` is asserted asynchronously and carries no input delay. Its paths inside the block (the clears of its
 reset synchronizers on ``clk`` and on ``reg_clk``, the test-mode bypass and the reset fan-out registers)
@@ -399,7 +397,7 @@ first) holds the ``scan_in`` bit inverted n - 1 times, and ``scan_out`` shows it
 the chain. A chain of even length therefore returns the shifted data as it went in, and one of odd length
 returns it inverted.
 
-.. list-table:: Scan chains (scan-shift-7, netlists of slice-signoff-11 and top-signoff-9)
+.. list-table:: Scan chains (scan-shift-10, sign-off netlists of slice-build-13 and top-build-10)
    :header-rows: 1
    :widths: 34 14 16 36
 
@@ -424,7 +422,7 @@ returns it inverted.
      - 80
      - as shifted in
 
-The four reset-synchronizer flops in ``u_reset`` have no scan twin and are on no chain. The flow lists each
+The six reset-synchronizer flops in ``u_reset`` have no scan twin and are on no chain. The flow lists each
 chain's flops in order from ``scan_in`` to ``scan_out`` in ``scan_chains.txt`` in the results folder of
 each level, and ``make handoff`` delivers it with the views. Only shift has been simulated, and capture
 and fault coverage have not been checked.
@@ -433,9 +431,9 @@ and fault coverage have not been checked.
 Supply
 ======
 
-The block has one supply, VDD at 0.63 V at SS, and ground VSS. Its supply pins are its M9 straps, 48 per
-rail, 1.6 um wide and upright, 5.6 um apart per rail with the two rails interleaved. M8 carries the
-block's horizontal straps beneath them.
+The block has one supply, VDD at 0.63 V at SS, and ground VSS. Its supply pins are its M9 straps, 47 for
+VDD and 48 for VSS, 1.6 um wide and upright, 5.6 um apart per rail with the two rails interleaved. M8
+carries the block's horizontal straps beneath them.
 
 The IR analysis assumes flip-chip bumps on a 40 um pitch per rail over the L, with the VSS grid offset by
 half a pitch in x and y. The grids are placed so that a VDD and a VSS bump stand over the cache data
@@ -454,18 +452,18 @@ above and below. The points are listed under ``[power]`` in ``signoff/tlr_top.to
      - Bumps
      - Points
    * - VDD
-     - 20.87 + 40i (i = 0 to 6)
+     - 20.84 + 40i (i = 0 to 6)
      - 42.29 + 40j (j = 0 to 6)
      - 33
-     - 288
+     - 279
    * - VSS
-     - 40.87 + 40i (i = 0 to 5)
+     - 40.84 + 40i (i = 0 to 5)
      - 22.29 + 40j (j = 0 to 6)
      - 33
      - 277
 
-Bumps whose centre lies in the notch are left out. The VDD bumps at (100.87, 242.29) and (100.87, 282.29)
-and the VSS bumps at (120.87, 222.29) and (120.87, 262.29) stand over the cache data macros. A chip bump
+Bumps whose centre lies in the notch are left out. The VDD bumps at (100.84, 242.29) and (100.84, 282.29)
+and the VSS bumps at (120.84, 222.29) and (120.84, 262.29) stand over the cache data macros. A chip bump
 plan that is sparser than this, above all over the northwest arm, needs the analysis repeated.
 
 The 2.5% static drop (15.75 mV) is shared between the levels, because their drops add. A slice has 0.5%
@@ -487,14 +485,14 @@ tag macro). Sign-off runs the analysis at TT and gives each drop as a share of 0
      - 0.5%
      - 0.231% (1.62 mV)
      - 0.338% (2.37 mV)
-     - slice-signoff-11
+     - slice-signoff-14
    * - top
      - 2.0%
-     - 1.464% (10.2 mV)
-     - 0.944% (6.6 mV)
-     - top-signoff-9
+     - 1.476% (10.3 mV)
+     - 0.943% (6.6 mV)
+     - top-signoff-13
 
-Added rail by rail, slice-signoff-11 and top-signoff-9 come to 1.69% on VDD and 1.28% on VSS of the
+Added rail by rail, slice-signoff-14 and top-signoff-13 come to 1.71% on VDD and 1.28% on VSS of the
 2.5%.
 
 
@@ -515,16 +513,16 @@ specification's SRAM powers and are estimates.
      - Note
    * - top, with the three cache macros
      - 38.7 mW
-     - top-signoff-9
+     - top-signoff-13
      - the block's figure less four times the slice
    * - one slice, with its five SRAMs (activity of ``u_slice0``)
      - 41.3 mW
-     - slice-signoff-11
+     - slice-signoff-14
      -
    * - block, top and four times the slice
      - 203.7 mW
-     - top-signoff-9
-     - each slice counted with the 41.26 mW of slice-signoff-11
+     - top-signoff-13
+     - each slice counted with the 41.26 mW of slice-signoff-14
 
 
 Views delivered
@@ -570,19 +568,16 @@ because their views are typical only, and every figure that depends on them is a
 Sign-off status
 ===============
 
-Both levels have passed sign-off. In make-signoff-1, one ``make signoff`` from a clean checkout of
-commit b26b95e, slice-signoff-13 ended SIGNOFF PASS with 26 checks passed and top-signoff-11 with 28.
-The lock check was not applicable in that clone. In the project's own folder, on byte-identical
-databases, slice-signoff-12 and top-signoff-10 passed it too, with 27 and 29 checks passed. No item is
-open.
+Both levels have passed sign-off. slice-signoff-14 ended SIGNOFF PASS with 27 checks passed and
+top-signoff-13 with 29. No item is open.
 
 With a fanout limit of 24 from the floorplan and a 20% slew margin in the stock repairs, no pin of the
 slice is over 320 ps at any corner, and the worst is 313.5 ps at SS
 (``u_output/g_meta[39].u_gate/u_icg/SE``). A BUFx12f repeater half way up the west margin on each of
-the eleven west-margin port nets keeps every pin of the top under 320 ps, the worst being 300.7 ps at
-SS (``place4670/A``). Setup slack is +127.3 ps at SS, and hold slack is +22.8, +15.4 and +7.0 ps at SS,
-TT and FF. The clock pins of the top's registers reach at most 39.5 ps of slew at TT, and the port
-registers of ``clk`` spread over 31.4 ps at SS.
+the ten west-margin port nets keeps every pin of the top under 320 ps, the worst being 261.0 ps at
+SS (``u_mask_cache/u_data_low/place5342/A``). Setup slack is +116.3 ps at SS, and hold slack is +26.9,
++13.9 and +5.1 ps at SS, TT and FF. The clock pins of the top's registers reach at most 39.4 ps of slew
+at TT, and the port registers of ``clk`` spread over 22.1 ps at SS.
 
 The top's DRC found 1,696 markers of rule M4.W.3 in top-signoff-9. They were the 96 nm tall M4 pads of
 the slice's macro-grid vias on the SRAMs' supply bars, which the slice's own DRC never judged because
@@ -592,4 +587,4 @@ themselves are 96 nm tall.
 
 The slew at eight scan outputs, which sign-off does not judge, is described under Port timing. Sign-off
 draws its DRC windows at random, so DRC outside the windows drawn is not checked, and LVS is traced to the
-cells' pins because the kit has no LVS deck. The databases are those of the flow at commit b26b95e.
+cells' pins because the kit has no LVS deck.

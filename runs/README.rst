@@ -1240,6 +1240,117 @@ estimates, because their views are typical only.
      - none judged
      - SIGNOFF PASS at both levels (28 and 30 passed, record compared)
      - rebuild-8.rst
+   * - reg-core-reset
+     - 58691dc, 26b98be
+     - bench run test=reg_core_reset on the RTL before and after the acknowledge fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21 of 33 points failed before (reg_ack while rst_n low at 15, ID 0 at 10, write lost at 9); all pass after
+     - rebuild-9.rst
+   * - mut-slice-1
+     - cc7f3f9
+     - signoff --only bench,mutants,coverage on the slice with the two new edges cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26 of 30, 20 of 20 in control (was 18 of 20); coverage 100%
+     - bench-mutants.rst
+   * - mut-top-2
+     - cc7f3f9
+     - signoff --only lock,design,bench,mutants,coverage on the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30, 20 of 20; lines 99.4%, branches 98.6%
+     - bench-mutants.rst
+   * - ci-7
+     - cc7f3f9
+     - .ci/run on a clean clone, empty environment and HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 11 min 49 s
+     - rebuild-9.rst
+   * - slice-build-13
+     - 26b98be
+     - GDS and views from an empty build folder (new machine), NUM_CORES 8
+     - +6.4
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - 0 router markers
+     - same as slice-build-12
+     - rebuild-9.rst
+   * - slice-signoff-14
+     - 26b98be
+     - whole signoff run of slice-build-13 (-j 4, recorded)
+     - +6.4
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - none judged (36 of 117 windows)
+     - SIGNOFF PASS, 27 passed
+     - rebuild-9.rst
+   * - top-build-10
+     - 26b98be
+     - synthesis to GDS on slice-build-13's views; core 267.192 x 293.760 um
+     - +116.3
+     - 0.0
+     - +5.1 (FF)
+     - 0
+     - 0 router markers after seven passes
+     - 25,013 cells, 3,163.2 um2
+     - rebuild-9.rst
+   * - top-signoff-12
+     - 26b98be
+     - whole signoff run of top-build-10 (-j 8, recorded)
+     - +116.3
+     - 0.0
+     - +5.1 (FF)
+     - 0
+     - n/a
+     - SIGNOFF FAIL on ir alone: 9 bump points on an M9 strap that the narrower core no longer has
+     - rebuild-9.rst
+   * - top-signoff-13
+     - 26b98be
+     - whole signoff run of top-build-10 with the bump points printed again (-j 6, recorded)
+     - +116.3
+     - 0.0
+     - +5.1 (FF)
+     - 0
+     - none judged (162 of 810 windows); 0 router markers
+     - **SIGNOFF PASS**, 29 passed
+     - rebuild-9.rst
+   * - scripts-10
+     - 26b98be
+     - four-state-7, scan-shift-10, flat-timing-9, clock-report-9, shares-9 on top-signoff-12 and slice-signoff-14
+     - +101.0 flat (SS)
+     - 0.0
+     - +3.7 (FF) flat
+     - n/a
+     - n/a
+     - all PASS; block skew 86.1 ps SS, 46.9 ps FF; hold buffers 1.89% of the block
+     - rebuild-9.rst
+   * - handoff-4
+     - 26b98be
+     - make handoff on top-build-10 and slice-build-13
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view built; both abstract checks pass
+     - rebuild-9.rst
+
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 
 Trial synthesis

@@ -19,16 +19,16 @@ tlr_top,bench_cycles,36057
 tlr_top,bench_read_beats_per_kcycle,969
 tlr_top,bench_window_end_ns,42619
 tlr_top,bench_window_start_ns,8262
-tlr_top,cell_area_um2,3188.94
-tlr_top,core_area_um2,78522
-tlr_top,die_area_um2,79129.2
-tlr_top,excepted_endpoints,2238
-tlr_top,exceptions,10
-tlr_top,hold_slack_ns,0.007009
+tlr_top,cell_area_um2,3163.17
+tlr_top,core_area_um2,78490.3
+tlr_top,die_area_um2,79097.3
+tlr_top,excepted_endpoints,2352
+tlr_top,exceptions,11
+tlr_top,hold_slack_ns,0.005103
 tlr_top,max_delays_ns,1.25
 tlr_top,period_ns,1.25
-tlr_top,power_mw,203.703
-tlr_top,setup_slack_ns,0.127272
-tlr_top,synth_cells,18403
-tlr_top,timed_endpoints,19211
-tlr_top,wire_length_um,282291
+tlr_top,power_mw,203.688
+tlr_top,setup_slack_ns,0.116289
+tlr_top,synth_cells,18334
+tlr_top,timed_endpoints,19217
+tlr_top,wire_length_um,280353

@@ -49,7 +49,7 @@ reason = "scan chains are stitched by location after global placement"
 # VDD and a VSS bump over the cache data macros. Each bump is given as points on its rail's M9
 # straps under a 16 um pad; flow/tlr_top/bumps.tcl prints them from the final database.
 [power]
-# VDD: 33 bumps, 288 points
+# VDD: 33 bumps, 279 points
 sources.VDD = [
   ["M9", 26.740, 36.288],
   ["M9", 26.740, 42.288],
@@ -312,27 +312,18 @@ sources.VDD = [
   ["M9", 217.140, 116.288],
   ["M9", 217.140, 122.288],
   ["M9", 217.140, 128.288],
-  ["M9", 267.540, 36.288],
-  ["M9", 267.540, 42.288],
-  ["M9", 267.540, 48.288],
   ["M9", 261.940, 36.288],
   ["M9", 261.940, 42.288],
   ["M9", 261.940, 48.288],
   ["M9", 256.340, 36.288],
   ["M9", 256.340, 42.288],
   ["M9", 256.340, 48.288],
-  ["M9", 267.540, 76.288],
-  ["M9", 267.540, 82.288],
-  ["M9", 267.540, 88.288],
   ["M9", 261.940, 76.288],
   ["M9", 261.940, 82.288],
   ["M9", 261.940, 88.288],
   ["M9", 256.340, 76.288],
   ["M9", 256.340, 82.288],
   ["M9", 256.340, 88.288],
-  ["M9", 267.540, 116.288],
-  ["M9", 267.540, 122.288],
-  ["M9", 267.540, 128.288],
   ["M9", 261.940, 116.288],
   ["M9", 261.940, 122.288],
   ["M9", 261.940, 128.288],

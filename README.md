@@ -8,7 +8,7 @@ built in ASAP7 for 800 MHz at SS: a top level `tlr_top` with the dispatcher, the
 mask cache and the register port, around four instances of the hardened partition `tlr_slice`
 (walker, coverage decoder, reorder buffer, vertex gatherer, output stage), in an L-shaped outline.
 
-![routed block of top-build-8: the four slices, the cache macros in the strip, the band of top logic north of S1 to S3 and the clock trunk](runs/img/tlr_top_routed.png)
+![routed block of top-build-10: the four slices, the cache macros in the strip, the band of top logic north of S1 to S3 and the clock trunk](runs/img/tlr_top_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the partition budgets in [doc/budgets.rst](doc/budgets.rst),
@@ -17,25 +17,32 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 
 ## Status
 
-Commit 26b98be changes the top's RTL: the register port no longer acknowledges on a done flag from
-before a core reset (doc/interface.rst, section Resets). The slice is unchanged, and the slice of this
-commit passes sign-off again (slice-signoff-14, SIGNOFF PASS, 27 checks passed). The top of this RTL
-has not yet been built and signed off, so the top's sign-off below applies to the RTL of b26b95e.
+Both levels are **signed off** at commit 26b98be's RTL. The slice passes in slice-signoff-14
+(SIGNOFF PASS, 27 checks passed) and the top in top-signoff-13 (SIGNOFF PASS, 29 checks passed), each
+run in the project's folder with the lock check. signoff/pending is empty. The project's scripts pass
+on the same databases (four-state-7, scan-shift-10, flat-timing-9, clock-report-9, shares-9), and
+`make handoff` wrote every view with both abstract checks passing (handoff-4). Both levels were built
+from RTL on this machine with 8 threads: slice-build-13 (3 h 22 min) and top-build-10 (59 min).
+runs/rebuild-9.rst records these runs.
 
-Both levels were **signed off** at commit b26b95e. One `make signoff` from a clean checkout of that commit, with
-an empty build folder (make-signoff-1, 5 h 13 min on 8 threads), built both levels to GDS
-and ended **SIGNOFF PASS** for `tlr_slice` (slice-signoff-13, 26 checks passed) and `tlr_top`
-(top-signoff-11, 28 checks passed). The lock check was not applicable in that clone, which lies
-outside the project's own folder. In the project's folder, slice-signoff-12 and top-signoff-10 ran
-on byte-identical databases, passed the lock check as well, and ended SIGNOFF PASS with 27 and 29
-checks passed. signoff/pending is empty.
+Commit 26b98be changed the register port of the top. `reg_ack` is no longer raised from a done flag
+that a core reset has made stale: a third reset synchronizer, `rst_n` on `reg_clk`, holds back the
+acknowledge from the fall of `rst_n` until the second `reg_clk` edge after its release, so the core
+performs an interrupted access again after the release (doc/interface.rst, sections Register port
+and Resets). The bench run `test=reg_core_reset` failed at 21 of its 33 points before the change and
+passes after it. The slice's RTL is unchanged, and its rebuild gave the same sign-off figures.
+
+The top's outline is computed from the synthesized content at 52% utilization, and the new synthesis
+gave a core 2 sites narrower than release 1.2's. The die is now 268.272 x 294.84 um (79,097 um2 of
+bounding box, was 268.38 x 294.84 um), and the pins, regions and bump points moved with it
+(doc/integration.rst). A chip floorplan made for release 1.2 must take the new LEF.
 
 **Slice.** The slice adds a fanout limit of 24 from the floorplan on and a 20% slew margin in the
 stock repairs. Six nets of fanout 39 to 114 had carried every slew over 320 ps (slice-signoff-9),
 and they are now split into trees before the global route. After the detailed route, the nets
 that the global route had detoured are routed again in the box of their pins, and every other net
 along its guides. There were 39 such nets, 19 of them leaf clock nets of gate copies. The last
-stage redraws the macro grid's vias on the SRAMs' supply bars (below). In slice-signoff-13:
+stage redraws the macro grid's vias on the SRAMs' supply bars (below). In slice-signoff-14:
 
 - no pin over 320 ps at any corner (worst 313.5 ps at SS);
 - setup +6.4 ps at SS and hold +3.7 ps at FF;
@@ -49,13 +56,14 @@ stage redraws the macro grid's vias on the SRAMs' supply bars (below). In slice-
 set 248 ps ahead of the top's registers, which is the mean arrival at the slice's port registers
 (`make slice-insertion`). A west-margin port buffer whose farthest load lies more than 120 um away
 gets a repeater half way along the net. Its detailed route reached no marker in seven passes.
-top-signoff-11 passes every check:
+top-signoff-13 passes every check:
 
-- electrical (worst slew 300.7 ps at SS);
-- levels, on slice-signoff-13;
-- slack (setup +127.3 ps at SS, hold +7.0 ps at FF);
-- clocks, IR (1.46%), LVS, routing and DRC;
-- the die-area goal (79,129 um2).
+- electrical (worst slew 261.0 ps at SS);
+- levels, on slice-signoff-14;
+- slack (setup +116.3 ps at SS, hold +5.1 ps at FF);
+- crossings, with the new reset synchronizer listed;
+- clocks, IR (1.48%), LVS, routing and DRC;
+- the die-area goal (79,097 um2).
 
 The top's DRC had been open on 1,696 markers of rule M4.W.3 (top-signoff-9). They were the M4 pads
 of the slice's macro-grid vias, 96 nm tall where the 0.216 um M5 straps cross the SRAMs' 0.096 um
@@ -65,51 +73,47 @@ the slice's GDS as layout. The stage `make slice-vias` now redraws each of the 2
 two cut rows in two pads 24 nm tall, with the same cuts, and the top's DRC judges no marker
 (runs/rebuild-8.rst).
 
-Flat timing over both levels (flat-timing-8, on the netlists and parasitics of the two sign-off
-runs) meets setup and hold at SS and FF in func and shift, with every register clock pin clocked
-in both modes. Block skew (clock-report-8) is 85.7 ps at SS and 64.2 ps at FF, within the 100 ps
-limit.
+Flat timing over both levels (flat-timing-9, on the netlists and parasitics of the sign-off runs)
+meets setup and hold at SS and FF in func and shift, with every register clock pin clocked in both
+modes. Block skew (clock-report-9) is 86.1 ps at SS and 46.9 ps at FF, within the 100 ps limit.
 
-The figures below come from the runs named in the table. Slice, top and block figures come from
-make-signoff-1 (commit b26b95e): slice-signoff-13, top-signoff-11 and the check runs on the same
-databases, unless the row names an earlier run. Its builds, slice-build-12 and top-build-9, gave
-databases byte-identical to those of slice-build-11 (after the via stage) and top-build-8, from
-which the pictures were drawn. [runs/README.rst](runs/README.rst) gives each run's RTL commit, and
-runs/rebuild-8.rst records these runs.
+The figures below come from the runs named in the table, on the databases of slice-build-13 and
+top-build-10 (RTL of commit 26b98be), unless the row names an earlier run.
+[runs/README.rst](runs/README.rst) gives each run's RTL commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | cells, slice (synthesis) | about 25,000 | 24,848 at PRIMS_PER_CYCLE 8 (25,748 at 16) | slice-synth-8 |
-| cells, top's own logic (synthesis) | about 13,000 | 18,403 | rtl-regs |
-| cells, block (synthesis) | about 113,000 | 117,795 (4% over) | slice-synth-8, rtl-regs |
+| cells, top's own logic (synthesis) | about 13,000 | 18,334 | top-signoff-13 |
+| cells, block (synthesis) | about 113,000 | 117,726 (4% over) | slice-synth-8, top-signoff-13 |
 | PRIMS_PER_CYCLE | 8 to 16, nearest the estimate | 8 | slice-synth-8 |
 | placed setup at SS, slice | WNS -62 ps or better | +43.9 ps, TNS 0 | slice-place-8 |
-| setup at SS, slice (routed, extracted) | WNS 0 or better | +6.4 ps (output `done_group[1]`), TNS 0, in func and shift | slice-signoff-13 |
-| hold, slice (routed, extracted) | 0 or better at SS and FF | +15.3 ps at SS, +11.9 ps at TT, +3.7 ps at FF | slice-signoff-13 |
-| placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 | top-place-final |
-| setup at SS, top (routed, extracted) | WNS 0 or better | +127.3 ps in func | top-signoff-11 |
-| hold, top (routed, extracted) | 0 or better at SS and FF | +22.8 ps at SS, +7.0 ps at FF | top-signoff-11 |
-| slew, both levels (routed) | at most 320 ps | no pin over at any corner; slice worst 313.5 ps at SS (349 pins up to 403.2 ps in slice-signoff-9); top worst 300.7 ps at SS (2 pins in top-signoff-7) | slice-signoff-13, top-signoff-11 |
-| register clock-pin slew | at most 60 ps at TT | slice 47.1 ps; top 39.5 ps | slice-signoff-13, top-signoff-11 |
-| flat timing, both levels | setup and hold met at SS and FF | met in func and shift: setup +114.5 ps SS, +331.3 ps FF; hold +10.8 ps SS, +3.7 ps FF; 34,179 of 34,179 register clock pins clocked in both modes | flat-timing-8 |
-| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 394.6 ps at SS, 255.0 ps at FF | clock-report-8 |
-| skew, block-wide | at most 100 ps | 85.7 ps at SS, 64.2 ps at FF; 45.6 to 45.7 ps inside each slice, 85.7 ps over slice port registers, top registers and macros | clock-report-8 |
-| insertion inside a slice | at most 250 ps (plan), 200 ps first budget | 242.2 ps at SS, skew 45.5 ps inside the slice | slice-signoff-13 |
-| hold buffers | under 10% of cell area | slice 0.99% (699 buffers); top 8.25% (3,610 buffers); block 1.97% (6,406 buffers) | shares-8 |
-| SLVT share | at most 35% of cells | 11.91% slice, 8.49% top, 11.29% block (139,644 cells) | shares-8 |
-| L utilization | 52% to start | 52.00% at placement, 57.02% routed | top-place-final, shares-8 |
-| band track use (M2, M4, M6) | at most 70% | 67.0% at the worst cut at global route | top-build-9 (make-signoff-1) |
-| global-route overflow | none | 0 at both levels | slice-build-12, top-build-9 (make-signoff-1) |
-| routing violations and DRC, top | none | no router marker; DRC clean on the 162 of 810 windows drawn (1,696 M4.W.3 markers in top-signoff-9, before the slice's vias were redrawn) | top-signoff-11 |
-| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-11 |
-| static IR drop | 0.5% in a slice, 2.0% in the top | slice 0.338% VSS, 0.231% VDD; top 1.46% VDD, 0.94% VSS | slice-signoff-13, top-signoff-11 |
-| DRC, routing markers, slice | none | no router marker, DRC clean on the 36 of 117 windows drawn | slice-signoff-13 |
-| sustained read beats per 1000 cycles | at least 900 | 969 | rtl-regs, top-signoff-11 |
-| bench runs | all pass | 10 of 10 | rtl-regs, top-signoff-1 |
-| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30, 20 of 20 (the survivor is unreachable, see runs/bench-mutants.rst); slice 26 of 30, 18 of 20, with six survivors listed below | top-signoff-11, slice-signoff-13 |
-| line and branch coverage | 90% | 99.4% lines, 98.8% branches | rtl-regs, top-signoff-11 |
-| scan shift through every chain | every chain shifts | 4 of 4 slice chains, 21 of 21 block chains, on the netlists of the two sign-off runs | scan-shift-9 |
-| four-state run | no unknown control output after reset | none (1,637 core cycles) | four-state-6 |
+| setup at SS, slice (routed, extracted) | WNS 0 or better | +6.4 ps (output `done_group[1]`), TNS 0, in func and shift | slice-signoff-14 |
+| hold, slice (routed, extracted) | 0 or better at SS and FF | +15.3 ps at SS, +11.9 ps at TT, +3.7 ps at FF | slice-signoff-14 |
+| placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 (RTL before 26b98be) | top-place-final |
+| setup at SS, top (routed, extracted) | WNS 0 or better | +116.3 ps in func | top-signoff-13 |
+| hold, top (routed, extracted) | 0 or better at SS and FF | +26.9 ps at SS, +13.9 ps at TT, +5.1 ps at FF | top-signoff-13 |
+| slew, both levels (routed) | at most 320 ps | no pin over at any corner; slice worst 313.5 ps at SS (349 pins up to 403.2 ps in slice-signoff-9); top worst 261.0 ps at SS | slice-signoff-14, top-signoff-13 |
+| register clock-pin slew | at most 60 ps at TT | slice 47.1 ps; top 39.4 ps | slice-signoff-14, top-signoff-13 |
+| flat timing, both levels | setup and hold met at SS and FF | met in func and shift: setup +101.0 ps SS, +322.1 ps FF; hold +20.1 ps SS, +3.7 ps FF; 34,181 of 34,181 register clock pins clocked in both modes | flat-timing-9 |
+| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 395.7 ps at SS, 242.2 ps at FF | clock-report-9 |
+| skew, block-wide | at most 100 ps | 86.1 ps at SS, 46.9 ps at FF; 45.6 to 45.7 ps inside each slice, 84.3 ps over slice port registers, top registers and macros | clock-report-9 |
+| insertion inside a slice | at most 250 ps (plan), 200 ps first budget | 242.2 ps at SS, skew 45.5 ps inside the slice | slice-signoff-14 |
+| hold buffers | under 10% of cell area | slice 0.99% (699 buffers); top 7.70% (3,340 buffers); block 1.89% (6,136 buffers) | shares-9 |
+| SLVT share | at most 35% of cells | 11.91% slice, 8.58% top, 11.31% block (139,313 cells) | shares-9 |
+| L utilization | 52% to start | 52.01% at the floorplan, 57.00% routed | top-build-10, shares-9 |
+| band track use (M2, M4, M6) | at most 70% | 65.0% at the worst cut at global route | top-build-10 |
+| global-route overflow | none | 0 at both levels | slice-build-13, top-build-10 |
+| routing violations and DRC, top | none | no router marker; DRC clean on the 162 of 810 windows drawn | top-signoff-13 |
+| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-13 |
+| static IR drop | 0.5% in a slice, 2.0% in the top | slice 0.338% VSS, 0.231% VDD; top 1.48% VDD, 0.94% VSS | slice-signoff-14, top-signoff-13 |
+| DRC, routing markers, slice | none | no router marker, DRC clean on the 36 of 117 windows drawn | slice-signoff-14 |
+| sustained read beats per 1000 cycles | at least 900 | 969 | top-signoff-13 |
+| bench runs | all pass | 11 of 11 | top-signoff-13 |
+| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30, 20 of 20 (the survivor is unreachable, see runs/bench-mutants.rst); slice 26 of 30, 20 of 20, with four survivors listed below | top-signoff-13, slice-signoff-14 |
+| line and branch coverage | 90% | top 99.4% lines, 98.6% branches; slice 100% and 100% | top-signoff-13, slice-signoff-14 |
+| scan shift through every chain | every chain shifts | 4 of 4 slice chains, 21 of 21 block chains, on the netlists of the sign-off runs | scan-shift-10 |
+| four-state run | no unknown control output after reset | none (1,637 core cycles) | four-state-7 |
 | Murphi models | no error | read protocol 5,634,994 states, mask cache 957,861 states, no error | model |
 
 Nothing is open in [signoff/pending](signoff/pending).
@@ -117,24 +121,28 @@ Nothing is open in [signoff/pending](signoff/pending).
 These weaknesses are not judged by sign-off, or are judged passing, and are listed here:
 
 - Sign-off's electrical check judges cell pins, not ports. On the flow's own extraction of
-  top-build-8, eight scan outputs carry more than 320 ps into the constraints' 10 fF load, up to
-  419.3 ps at `scan_out[3]`. On top-build-6 such a net ran about 130 um from its buffer in the band
+  top-build-10, eight scan outputs carry more than 320 ps into the constraints' 10 fF load, up to
+  389.5 ps at `scan_out[14]`. On top-build-6 such a net ran about 130 um from its buffer in the band
   down the S1-S2 channel on M3 (runs/rebuild-7.rst).
-- The slice's margins are small: setup +6.4 ps at the output `done_group[1]` and hold +3.7 ps at FF.
-- The slice's mutants check passes, 26 of 30 and 18 of 20 in control, but six mutants survive and
-  have no better test yet (runs/bench-mutants.rst). Two of them are bench gaps: survivor 107
-  (the root finder's span-2 node over bits 36 to 39) and survivor 95 (the tag finder's "several
-  free" answer for tags 24 to 27). Survivors 0, 2, 10 and 27 appear undetectable by a functional
-  bench (a reset that loads 0 anyway, a half-cycle-early clock on one metadata gate, a test enable
-  seen only in test mode, and an input that the one-hot head select holds at 0). That reading has
-  not been proved.
+- The margins are small: the slice's setup +6.4 ps at the output `done_group[1]` and hold +3.7 ps at
+  FF, and the top's hold +5.1 ps at FF.
+- `rst_n` is asynchronous to `reg_clk`. If it falls within the setup and hold window of the
+  `reg_clk` edge at which `reg_ack` would rise, the flops that take the acknowledge can disagree,
+  and a read acknowledged at that edge can return an undefined word (doc/interface.rst, section
+  Resets). The bench, at zero delay, cannot show this.
+- The top's outline follows its synthesized content, so an RTL change can move it by a few sites,
+  as it did here. It is not frozen in the flow.
+- The slice's mutants check passes, 26 of 30 and 20 of 20 in control. Four survivors (0, 2, 10 and
+  27) appear undetectable by a functional bench (a reset that loads 0 anyway, a half-cycle-early
+  clock on one metadata gate, a test enable seen only in test mode, and an input that the one-hot
+  head select holds at 0). That reading has not been proved (runs/bench-mutants.rst).
 - Sign-off's DRC runs its deck on windows drawn at random (36 of 117 in the slice, 162 of 810 in
   the top), so DRC outside those windows is not checked.
 
-Release 1.2 is this state: the databases of make-signoff-1 and the hand-off views of `make handoff`
-on the same databases (handoff-3). The git tag v1.2 marks the commit whose runs this README reports.
-`signoff run --release` was run on both levels in the project's folder (release-1, see
-runs/rebuild-8.rst).
+Release 1.2 (git tag v1.2, commit 93fa7b5) is the state before the register-port change, signed
+off from the RTL of b26b95e with `signoff run --release` passing at both levels (release-1,
+runs/rebuild-8.rst). `signoff run --release` has not been run on the databases of this README, and
+no tag marks them.
 
 ## Building
 
@@ -148,13 +156,13 @@ which `.ci/run` calls after installing what it lacks.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage on the top, the four-state run, the slice flow through global placement with its checks, `signoff run --early` on both levels |
 | `make slice-place` | tlr_slice from RTL through detailed placement (`build/flow/tlr_slice`) |
-| `make slice-cts slice-route slice-final` | the slice's clock tree, global route, detailed route, fill and GDS; `SLICE_FIX=1` adds a repair of the routed wires that has not yet given a routed slice (runs/slice-fix.rst) |
+| `make slice-cts slice-route slice-final` | the slice's clock tree, global route, detailed route, fill and GDS; `SLICE_FIX=1` adds a repair of the routed wires that has not yet given a routed slice (not part of `make signoff` or CI; last run at commit e5e6e56, runs/slice-fix.rst) |
 | `make slice-vias` | the routed slice's macro-grid vias on the SRAMs' supply bars redrawn with M4 pads of legal height, and its GDS streamed again |
 | `make slice-views` | the slice's LEF, GDS and one Liberty view per corner, copied to `build/views` |
 | `make slice-insertion` | the mean clock arrival at the routed slice's port registers at SS, from which the top's `TOP_SLICE_INSERTION` is set |
 | `make top-place` | tlr_top with the slice views through detailed placement (`build/flow/tlr_top`) |
 | `make top-cts top-route top-final` | the top's clock tree, global route with its slew, setup and hold repair (the hold repair capped at 700 buffers, then one buffer per endpoint left), detailed route (seven passes), a second route of the nets left with markers, and GDS |
-| `make top-eco` | a repair on the routed top: hold, slew and a full reroute (stopped after 20 passes; not part of `make signoff`) |
+| `make top-eco` | a repair on the routed top: hold, slew and a full reroute (stopped after 20 passes; not part of `make signoff` or CI; last run on the top of commit 9afd16a, runs/top-eco.rst) |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the scripts below |
 | `make handoff` | GDS, LEF (the L as an OVERLAP polygon), Liberty at SS, FF and TT, netlist, SPEF, the SDC of each mode and the scan chain order, of both levels in `build/handoff`, with the clock report and a check of each abstract against its routed database |
 | `make handoff-check-test` | the abstract check on the good and the two bad abstracts in tests/cases/handoff (the bad ones must fail) |
