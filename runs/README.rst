@@ -1412,6 +1412,10 @@ priority beside the top's build and sign-off run.
 A sixteenth, of commit c05af23 (the records and documents of this release), passed in 8 min 37 s
 with an empty environment and HOME and nothing else running. A seventeenth, of commit 93fa7b5
 (release 1.2), passed in 11 min 5 s with an empty environment and HOME.
+An eighteenth (ci-7), of commit cc7f3f9 (the register-port fix and the new bench cases), passed in
+11 min 49 s with an empty environment and HOME on a new machine, beside the slice's build. A
+nineteenth, of commit d7c535b (the records of top-signoff-13), passed in 11 min 13 s with an empty
+environment and HOME and nothing else running.
 
 Whole signoff run of the slice
 ------------------------------
