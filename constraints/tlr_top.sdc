@@ -128,9 +128,9 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 # an asynchronous assertion has no hold relation to the clock
 set_false_path -hold -from [get_ports rst_n]
 
-# rst_n also clears the core reset's synchronizer on reg_clk, and that clear stops the
-# register-port acknowledge. It must arrive within one core period, because the core's
-# registered reset can clear the read word from the second clk edge after the fall.
+# rst_n also clears the core reset's synchronizer on reg_clk, and that clear reaches the
+# enable of the register port's clock gate. It must arrive within one core period, because
+# the core's registered reset can clear the read word from the second clk edge after the fall.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk]
 
 # the reset gates on bin_ready, m_axi_arvalid, m_axi_rready and tri*_valid must drop

@@ -268,11 +268,13 @@ The register port is a four-phase handshake on ``reg_clk``:
 #. The block sets ``reg_ack`` to 0, and the host may then start the next access.
 
 ``reg_req`` crosses into ``clk`` through two flops. The core performs the access and holds a done flag,
-which crosses back through two ``reg_clk`` flops to the flop that drives ``reg_ack``. That flop also
-waits for the core reset's own synchronizer on ``reg_clk``, which clears as ``rst_n`` falls and sets on
-the second ``reg_clk`` edge after the release. A done flag from before a core reset has left its
-synchronizer by then, so it never raises ``reg_ack``. A new request is taken only once the done flag of
-the previous one has been seen low. A read loads its word into a core
+which crosses back through two ``reg_clk`` flops. The acknowledge also waits for the core reset's own
+synchronizer on ``reg_clk``, which clears as ``rst_n`` falls and sets on the second ``reg_clk`` edge after
+the release. A done flag from before a core reset has left its synchronizer by then, so it never raises
+``reg_ack``. The request flop, the ``reg_ack`` flop and the register that drives ``reg_rdata`` run on one
+gated ``reg_clk``. Only the enable of that clock gate depends on the core reset, and their next values
+depend on ``reg_clk`` flops alone, so the three take the same decision at every edge. A new request
+is taken only once the done flag of the previous one has been seen low. A read loads its word into a core
 register before the done flag is set, and the core holds that register until the next read, so the word
 needs no synchronizer. In the ``reg_clk`` cycle in which ``reg_ack`` rises for a read, the word is copied
 into the ``reg_clk`` register that drives ``reg_rdata``. ``reg_rdata`` therefore changes only when a read
@@ -461,9 +463,11 @@ An access that has been acknowledged before a core reset is complete and is not 
 ``reg_ack`` that is 1 stays 1 until ``reg_req`` falls. If the core performed an access but its done flag
 had not yet raised ``reg_ack`` when the core was reset, the reset clears the flag and the core performs the
 access again after the release, so a write lands a second time. ``reg_ack`` does not rise while ``rst_n``
-is low. ``rst_n`` is asynchronous to ``reg_clk``, so a fall within the setup and hold window of the
-``reg_clk`` edge at which ``reg_ack`` would rise can give either outcome, and a read acknowledged at that
-edge can return an undefined word.
+is low, except at a ``reg_clk`` edge less than one ``clk`` period after the fall. ``rst_n`` is asynchronous
+to ``reg_clk``, and a fall that close to the edge at which ``reg_ack`` would rise can give either outcome.
+In both, ``reg_rdata`` agrees with ``reg_ack``. It takes the read word at that edge if the read is
+acknowledged there, and otherwise keeps its previous word until the read performed after the release is
+acknowledged.
 
 
 Slice ports

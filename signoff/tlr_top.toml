@@ -649,13 +649,13 @@ reason = "the core reset asserts asynchronously and is released through a two-fl
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset.port_core_sync1", "u_reset.port_core_sync2"]
-reason = "the core reset also asserts asynchronously on the reg_clk side, where it holds back the register-port acknowledge, and is released there through a two-flop reset synchronizer on reg_clk"
+reason = "the core reset also asserts asynchronously on the reg_clk side, where it holds back the register-port acknowledge at the enable of the port clock gate, and is released there through a two-flop reset synchronizer on reg_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_regs.reg_rdata"]
-reason = "the core loads the read word before done and holds it until the next read or a core reset. The port register takes it only in the cycle in which reg_ack rises, which needs the synchronized done and the reg_clk copy of the core reset. rst_n clears that copy within one core period of its fall, a constrained path, before the core's registered reset can clear the word"
+reason = "the core loads the read word before done and holds it until the next read or a core reset. The port register and reg_ack run on one gated reg_clk and take the word and the acknowledge on the same step, after the synchronized done. Only the gate's enable latch sees the reg_clk copy of the core reset, so one decision governs both. rst_n clears that copy within one core period of its fall, a constrained path to the enable, before the core's registered reset can clear the word"
 
 [[crossing]]
 scheme = "qualified"

@@ -46,32 +46,44 @@ module tlr_regs (
   wire        done_sync;
   wire        start;
   wire        acknowledge;
+  wire        answered;
+  wire        ack_clear;
+  wire        port_step;
+  wire        port_clk;
 
   // a new request starts only once the previous done has been seen low, so a
   // done left over from before a port reset is never taken as this one's.
-  assign start = reg_req & ~request & ~reg_ack & ~done_sync;
+  assign start     = reg_req & ~request & ~reg_ack & ~done_sync;
+  assign answered  = request & ~reg_ack & done_sync;
+  assign ack_clear = reg_ack & ~reg_req;
 
   // core_active clears as rst_n falls and rises two reg_clk edges after the release, by
-  // which time a done flag from before the core reset has left the synchronizer. the
-  // request therefore stays set and the core performs it again after the release.
-  assign acknowledge = request & done_sync & core_active;
+  // which time a done flag from before the core reset has left the synchronizer.
+  assign acknowledge = answered & core_active;
 
-  // a core reset that falls at the edge that takes the acknowledge can leave reg_ack set
-  // with the request still set, so the request also ends on the edge after reg_ack rises.
-  always @(posedge reg_clk) begin
+  // rst_n changes core_active at any time, so it reaches one latch only, the enable of the
+  // port gate. request, reg_ack and the port read word step on the gated clock and take
+  // their next values from reg_clk flops alone, so they agree on every acknowledge.
+  assign port_step = port_reset | start | acknowledge | ack_clear;
+
+  tlr_clock_gate u_port_gate (
+    .clk        (reg_clk),
+    .enable     (port_step),
+    .test_enable(test_enable),
+    .gated_clk  (port_clk)
+  );
+
+  always @(posedge port_clk) begin
     if (port_reset) begin
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else if (start) begin
       request <= 1'b1;
-    end else if (acknowledge) begin
+    end else if (answered) begin
       request <= 1'b0;
       reg_ack <= 1'b1;
-    end else if (reg_ack) begin
-      request <= 1'b0;
-      if (!reg_req) begin
-        reg_ack <= 1'b0;
-      end
+    end else if (ack_clear) begin
+      reg_ack <= 1'b0;
     end
   end
 
@@ -373,13 +385,13 @@ module tlr_regs (
     end
   end
 
-  // port read word, taken from the held core word in the cycle that sets reg_ack
+  // port read word, taken from the held core word on the edge that sets reg_ack
   reg  [31:0] port_data;
 
-  always @(posedge reg_clk) begin
+  always @(posedge port_clk) begin
     if (port_reset) begin
       port_data <= 32'd0;
-    end else if (acknowledge && !held_write) begin
+    end else if (answered && !held_write) begin
       port_data <= read_data;
     end
   end

@@ -17,7 +17,7 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 
 ## Status
 
-Both levels are **signed off** at commit 26b98be's RTL. The slice passes in slice-signoff-14
+Both levels are **signed off** at commit 26b98be's RTL. The top's register port changed after it (the request, `reg_ack` and the read word now run on one gated `reg_clk`, doc/interface.rst, section Register port); the figures below are of the RTL of 26b98be until the top's new layout is signed off. The slice passes in slice-signoff-14
 (SIGNOFF PASS, 27 checks passed) and the top in top-signoff-13 (SIGNOFF PASS, 29 checks passed), each
 run in the project's folder with the lock check. signoff/pending is empty. The project's scripts pass
 on the same databases (four-state-7, scan-shift-10, flat-timing-9, clock-report-9, shares-9), and
@@ -126,10 +126,9 @@ These weaknesses are not judged by sign-off, or are judged passing, and are list
   down the S1-S2 channel on M3 (runs/rebuild-7.rst).
 - The margins are small: the slice's setup +6.4 ps at the output `done_group[1]` and hold +3.7 ps at
   FF, and the top's hold +5.1 ps at FF.
-- `rst_n` is asynchronous to `reg_clk`. If it falls within the setup and hold window of the
-  `reg_clk` edge at which `reg_ack` would rise, the flops that take the acknowledge can disagree,
-  and a read acknowledged at that edge can return an undefined word (doc/interface.rst, section
-  Resets). The bench, at zero delay, cannot show this.
+- The register port's acknowledge near a fall of `rst_n` is decided by one latch, the enable of
+  the port clock gate. Like any synchronizer stage it can resolve late when `rst_n` falls inside
+  its own setup and hold window, and no simulation shows metastability.
 - The top's outline follows its synthesized content, so an RTL change can move it by a few sites,
   as it did here. It is not frozen in the flow.
 - The slice's mutants check passes, 26 of 30 and 20 of 20 in control. Four survivors (0, 2, 10 and
