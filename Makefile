@@ -8,6 +8,7 @@ include handoff.mk
 -include tb/sim.mk
 -include tb/scan.mk
 -include flow/check/check.mk
+include tb/regport.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8

@@ -27,4 +27,7 @@ signoff-scripts:
 	for target in four-state scan-shift flat-timing clock-report shares; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	for corner in TT SS FF; do \
+	  $(MAKE) --no-print-directory regport-gls REGPORT_CORNER=$$corner || { echo "signoff: regport-gls $$corner failed"; status=1; }; \
+	done; \
 	exit $$status

@@ -1350,6 +1350,76 @@ estimates, because their views are typical only.
      - n/a
      - every view built; both abstract checks pass
      - rebuild-9.rst
+   * - top-build-11
+     - a83e540
+     - synthesis to GDS on slice-build-13's views; core 267.192 x 293.760 um
+     - +111.9
+     - 0.0
+     - +6.6 (FF)
+     - 0
+     - 0 router markers after seven passes
+     - 25,121 cells, 3,167.6 um2
+     - rebuild-10.rst
+   * - top-signoff-14
+     - a83e540
+     - whole signoff run of top-build-11 (-j 8, recorded)
+     - +111.9
+     - 0.0
+     - +6.6 (FF)
+     - 0
+     - none judged (162 of 810 windows); 0 router markers
+     - SIGNOFF FAIL on levels alone: slice-signoff-14's report predates the change of rtl/top/tlr_regs.v
+     - rebuild-10.rst
+   * - slice-signoff-15
+     - a83e540
+     - whole signoff run of slice-build-13 (-j 8, recorded)
+     - +6.4
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - none judged (36 of 117 windows); 0 router markers
+     - **SIGNOFF PASS**, 27 passed, every figure as in slice-signoff-14
+     - rebuild-10.rst
+   * - top-signoff-15
+     - a83e540
+     - whole signoff run of top-build-11 (-j 8, recorded)
+     - +111.9
+     - 0.0
+     - +6.6 (FF)
+     - 0
+     - none judged (162 of 810 windows); 0 router markers
+     - **SIGNOFF PASS**, 29 passed
+     - rebuild-10.rst
+   * - scripts-11
+     - a83e540
+     - four-state-8, scan-shift-11, flat-timing-10, clock-report-10, shares-10 on top-signoff-14 and slice-signoff-14
+     - +107.7 flat (SS)
+     - 0.0
+     - +3.7 (FF) flat
+     - n/a
+     - n/a
+     - all PASS; block skew 77.5 ps SS, 46.0 ps FF; hold buffers 1.99% of the block
+     - rebuild-10.rst
+   * - regport-gls-1
+     - a83e540
+     - make regport-gls at TT, SS and FF on top-signoff-14's netlist and parasitics
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 601 of 601 points at each corner; top-build-10's netlist failed 89, 108 and 81
+     - rebuild-10.rst
+   * - handoff-5
+     - a83e540
+     - make handoff on top-build-11 and slice-build-13
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view built; both abstract checks pass
+     - rebuild-10.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 

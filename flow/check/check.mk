@@ -29,7 +29,7 @@ CHECK_SPEF = TOP_SPEF=$(if $(filter none,$(CHECK_TOP_PARASITICS)),none,$(CHECK_T
 CHECK_SUMMARY = ^(flat timing|setup WNS|register clock pins|group|inside|top to|slices to|clock insertion|u_slice|slice|cache|top core|clk,|reg_clk|unconstrained|no Liberty|NOTE|FAIL|PASS|Error)
 CHECK_PLACED = $(if $(CHECK_TOP_ODB),$(CHECK_OUT)/views/tlr_top.v) $(if $(CHECK_SLICE_ODB),$(CHECK_OUT)/views/tlr_slice.v)
 
-.PHONY: flat-timing clock-report shares check-tools
+.PHONY: flat-timing clock-report shares port-slew check-tools
 
 check-tools:
 	@for tool in $(STA) $(OPENROAD); do \
@@ -75,3 +75,13 @@ shares: check-tools
 	  $(OPENROAD) -no_init -threads 2 -exit flow/check/shares.tcl > $(CHECK_OUT)/shares.log 2>&1; \
 	status=$$?; awk '/^databases/ { shown = 1 } shown || /^(Error|FAIL)/' $(CHECK_OUT)/shares.log; \
 	exit $$status
+
+# slew at the top's output ports on sign-off's SS extraction; a report, since sign-off judges cell pins only
+PORT_SLEW_SLICE_LIB ?= build/views/tlr_slice_slow.lib
+port-slew: check-tools
+	@mkdir -p $(CHECK_OUT)
+	@ODB=$(SHARES_TOP_ODB) SPEF=build/signoff/tlr_top/parasitics/SS.spef SLICE_LIB=$(PORT_SLEW_SLICE_LIB) \
+	  SDC=$(CHECK_SDC) LIB_DIR=$(CHECK_LIB_DIR) \
+	  $(OPENROAD) -no_init -threads 2 -exit flow/check/port_slew.tcl > $(CHECK_OUT)/port_slew.log 2>&1; \
+	status=$$?; grep -E '^(over|outputs|FAIL|Error)' $(CHECK_OUT)/port_slew.log; \
+	grep -q '^outputs over' $(CHECK_OUT)/port_slew.log && exit $$status || exit 1
