@@ -11,8 +11,8 @@ arrival at the registers of the level concerned, as sign-off counts them. ``cons
 sets the slice's delays, and ``signoff/tlr_slice.toml`` holds them as limits.
 
 Each table of results gives the figure measured on the current databases and names the run that gave
-it. The slice's own figures come from slice-build-13 and its sign-off run slice-signoff-14. Those of the
-top and of both levels together come from top-build-10, which was built on the views of slice-build-13,
+it. The slice's own figures come from slice-build-13 and its sign-off run slice-signoff-15. Those of the
+top and of both levels together come from top-build-11, which was built on the views of slice-build-13,
 and from the runs on it.
 
 
@@ -36,7 +36,7 @@ of the slice has 4,000 ps, 40% of the 10 ns period. The minimum delay is 30 ps o
 every output in both modes, a planned value for the top's clock-to-output at FF. Flat timing across both
 levels checks the hold of every boundary path with the actual top.
 
-.. list-table:: Slice port budgets and worst slack of the port paths in slice-signoff-14 (ps)
+.. list-table:: Slice port budgets and worst slack of the port paths in slice-signoff-15 (ps)
    :header-rows: 1
    :widths: 16 30 6 10 10 14 14
 
@@ -146,7 +146,7 @@ levels checks the hold of every boundary path with the actual top.
      - +5,563.9 (``tri_ready``)
      - as in functional mode
 
-The slack is taken over the three corners of slice-signoff-14, and the worst setup is always at SS and
+The slack is taken over the three corners of slice-signoff-15, and the worst setup is always at SS and
 the worst hold at FF. The tightest budget is the output of ``done_group``, which leaves 6.4 ps of the
 slice's 210 ps, followed by the read request (``req_offset``) with 11.0 ps.
 
@@ -155,7 +155,7 @@ parasitics of each, times every boundary path as a whole. Its groups also hold t
 pass through the top into a slice or out of one (triangle and scan), and these are the worst setup
 endpoints at SS below.
 
-.. list-table:: Paths across the slice boundary in flat timing (flat-timing-9, ps)
+.. list-table:: Paths across the slice boundary in flat timing (flat-timing-10, ps)
    :header-rows: 1
    :widths: 16 12 13 13 46
 
@@ -166,48 +166,48 @@ endpoints at SS below.
      - Worst setup endpoint
    * - top to slices
      - func, SS
-     - +101.0
-     - +47.0
+     - +107.7
+     - +50.9
      - ``u_slice3/u_output/u_skid_gate/u_icg/ENA``, from ``tri3_ready``
    * - top to slices
      - func, FF
-     - +323.6
-     - +11.2
+     - +330.1
+     - +15.6
      - ``u_slice2/u_output/u_skid_gate/u_icg/ENA``, from ``tri2_ready``
    * - top to slices
      - shift, SS
-     - +5,476.0
-     - +47.0
+     - +5,482.7
+     - +50.9
      - ``u_slice3/u_output/u_skid_gate/u_icg/ENA``
    * - top to slices
      - shift, FF
-     - +5,698.6
-     - +11.2
+     - +5,705.1
+     - +15.6
      - ``u_slice2/u_output/u_skid_gate/u_icg/ENA``
    * - slices to top
      - func, SS
-     - +200.0
-     - +21.4
+     - +195.3
+     - +32.2
      - ``scan_out[14]``, from S3
    * - slices to top
      - func, FF
-     - +339.1
-     - +5.2
+     - +333.8
+     - +16.6
      - ``scan_out[14]``
    * - slices to top
      - shift, SS
-     - +5,450.0
-     - +21.4
+     - +5,445.3
+     - +32.2
      - ``scan_out[14]``
    * - slices to top
      - shift, FF
-     - +5,589.1
-     - +5.2
+     - +5,583.8
+     - +16.6
      - ``scan_out[14]``
    * - inside the top
      - func, SS
-     - +116.3
-     - +20.1
+     - +111.9
+     - +21.1
      - ``u_mask_cache/u_data_high/u_ram/addr_in[7]``
 
 
@@ -343,15 +343,15 @@ four slice trees and the top's register tree.
    * - block clock pin to a slice clock pin, SS
      - at most 150
      -
-     - 129.3, 129.5, 133.6, 115.9 for S0 to S3, after the tree on placement parasitics. Not reported on
+     - 130.5, 130.0, 133.3, 115.7 for S0 to S3, after the tree on placement parasitics. Not reported on
        the routed top.
-     - top-build-10, clock-tree stage
+     - top-build-11, clock-tree stage
    * - slice clock pin to its registers, mean
-     - 248.0 assumed by the top at SS (top-build-10), from 248.4 at the slice's port registers
+     - 248.0 assumed by the top at SS (top-build-11), from 248.4 at the slice's port registers
        (slice-build-13)
      -
      - 242.2 at SS, 181.8 at TT, 148.3 at FF
-     - slice-signoff-14
+     - slice-signoff-15
    * - slice clock pin to its registers, min and max at SS
      - at most 250
      -
@@ -361,12 +361,12 @@ four slice trees and the top's register tree.
      -
      -
      - 45.5
-     - slice-signoff-14
+     - slice-signoff-15
    * - skew over the slice's port registers, SS
      -
      - 62.5
      - 19.6
-     - slice-signoff-14
+     - slice-signoff-15
    * - slice SRAM clock pins against the slice's registers, SS
      - about 40 early
      -
@@ -375,36 +375,36 @@ four slice trees and the top's register tree.
    * - cache macro clock pins against the top's core registers, SS
      - about 40 early
      -
-     - 26.8 early (data macros) and 52.2 early (tag macro) against the registers' mean
-     - clock-report-9
+     - 27.7 early (data macros) and 40.7 early (tag macro) against the registers' mean
+     - clock-report-10
    * - block clock pin to every flop and SRAM clock pin
      - about 400
      - 600
-     - at most 395.7 at SS, 242.2 at FF
-     - clock-report-9
+     - at most 395.3 at SS, 249.3 at FF
+     - clock-report-10
    * - skew over slice port registers, top registers and macros
      - at most 70
      - 100
-     - 84.3 at SS, 46.9 at FF
-     - clock-report-9
+     - 75.7 at SS, 46.0 at FF
+     - clock-report-10
    * - skew, block-wide
      - at most 70
      - 100
-     - 86.1 at SS, 46.9 at FF
-     - clock-report-9
+     - 77.5 at SS, 46.0 at FF
+     - clock-report-10
 
 In sign-off the slice's mean insertion is within the 250 ps, but its latest registers are not. The leaf
 nets of the gate copies that the global route detoured over M2 and M3 are routed again in the box of
-their pins (from slice-build-10 on), and the block-wide skew (clock-report-9) and the clock-pin slew of
-the slice's registers (at most 47.1 ps at TT in slice-signoff-14) meet their limits. The skew over slice
+their pins (from slice-build-10 on), and the block-wide skew (clock-report-10) and the clock-pin slew of
+the slice's registers (at most 47.1 ps at TT in slice-signoff-15) meet their limits. The skew over slice
 port registers, top registers and macros is within the limit but over its 70 ps budget at SS. Its
 earliest pins are the port registers of ``u_slice3``, and the top's core registers alone spread over
-51.2 ps.
+57.4 ps.
 
 The clock report gives insertion and skew per slice instance and per macro group, from the block clock
 pin, without OCV derates. It is the hand-over's clock report (``clock_SS.txt`` and ``clock_FF.txt``).
 
-.. list-table:: Clock report per instance and macro group (clock-report-9, ps, min / mean / max, skew)
+.. list-table:: Clock report per instance and macro group (clock-report-10, ps, min / mean / max, skew)
    :header-rows: 1
    :widths: 30 10 30 30
 
@@ -414,44 +414,44 @@ pin, without OCV derates. It is the hand-over's clock report (``clock_SS.txt`` a
      - FF
    * - ``u_slice0``
      - 7,678
-     - 341.1 / 359.4 / 386.7, 45.6
-     - 211.7 / 224.3 / 241.6, 29.9
+     - 337.9 / 356.3 / 383.6, 45.6
+     - 209.1 / 221.7 / 239.1, 29.9
    * - ``u_slice1``
      - 7,678
-     - 341.1 / 359.5 / 386.7, 45.6
-     - 211.7 / 224.3 / 241.7, 29.9
+     - 337.4 / 355.8 / 383.0, 45.6
+     - 208.7 / 221.2 / 238.6, 29.9
    * - ``u_slice2``
      - 7,678
-     - 327.8 / 346.2 / 373.5, 45.7
-     - 205.2 / 217.8 / 235.2, 30.0
+     - 332.4 / 350.7 / 378.1, 45.7
+     - 209.7 / 222.3 / 239.7, 30.0
    * - ``u_slice3``
      - 7,678
-     - 309.5 / 327.9 / 355.2, 45.7
-     - 199.8 / 212.3 / 229.7, 30.0
+     - 317.8 / 336.1 / 363.5, 45.7
+     - 206.9 / 219.4 / 236.8, 30.0
    * - slice SRAMs
      - 20
-     - 312.6 / 346.9 / 369.5, 56.9
-     - 204.6 / 221.4 / 229.0, 24.4
+     - 320.8 / 348.4 / 366.3, 45.5
+     - 211.7 / 222.9 / 227.0, 15.3
    * - slice port registers
      - 2,364
-     - 311.4 / 348.3 / 380.3, 68.9
-     - 202.1 / 220.2 / 240.0, 37.9
+     - 319.6 / 349.8 / 377.1, 57.5
+     - 209.2 / 221.7 / 238.0, 28.8
    * - cache data macros
      - 2
-     - 340.6 / 341.0 / 341.4, 0.9
-     - 218.2 / 218.6 / 219.0, 0.8
+     - 337.0 / 337.4 / 337.9, 0.9
+     - 216.4 / 216.8 / 217.2, 0.8
    * - cache tag macro
      - 1
-     - 315.6
-     - 195.3
+     - 324.4
+     - 204.8
    * - top core registers
      - 3,382
-     - 344.4 / 367.8 / 395.7, 51.2
-     - 206.2 / 223.3 / 242.2, 36.0
+     - 337.8 / 365.1 / 395.3, 57.4
+     - 203.3 / 221.6 / 249.3, 46.0
    * - ``reg_clk`` registers
      - 84
-     - 120.2 / 122.0 / 123.5, 3.3
-     - 75.6 / 77.5 / 79.0, 3.4
+     - 160.5 / 170.1 / 183.5, 23.0
+     - 102.8 / 108.3 / 116.1, 13.3
 
 
 Static IR drop
@@ -476,11 +476,11 @@ powers are the specification's. Sign-off runs the analysis at TT and gives each 
      - 0.5% (3.15 mV)
      - 0.231% (1.62 mV)
      - 0.338% (2.37 mV)
-     - slice-signoff-14
+     - slice-signoff-15
    * - top
      - 2.0% (12.6 mV)
-     - 1.476% (10.3 mV)
+     - 1.430% (10.0 mV)
      - 0.943% (6.6 mV)
-     - top-signoff-13
+     - top-signoff-15
 
 The bump plan behind the top's figures is given in the Mittenwald-TLR Integration Notes, section Supply.

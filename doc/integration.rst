@@ -6,9 +6,9 @@ Mittenwald-TLR is delivered as one hard block, ``tlr_top``, with an L-shaped out
 dispatcher, the read arbiter, the mask cache and the register port, and four instances of the hardened
 partition ``tlr_slice``. The block has three interfaces on the core clock (the AXI4 read master to the L2
 crossbar, bin work from the tiling front end and four triangle outputs), a register port on its own
-clock, and the test pins. The views described here were written by ``make handoff`` (handoff-4) from the
-routed databases of top-build-10 and slice-build-13. Detailed figures name the runs that made them. Both
-levels have passed sign-off, slice-signoff-14 and top-signoff-13. Ports, formats and registers are
+clock, and the test pins. The views described here were written by ``make handoff`` (handoff-5) from the
+routed databases of top-build-11 and slice-build-13. Detailed figures name the runs that made them. Both
+levels have passed sign-off, slice-signoff-15 and top-signoff-15. Ports, formats and registers are
 specified in the Mittenwald-TLR Interface, and the partition budgets and the full clock report are in the
 Mittenwald-TLR Partition Budgets.
 
@@ -20,7 +20,7 @@ The die is an L, its bounding box without the northeast quarter, which the chip 
 tiling front end and the L2 port. Coordinates are in um from the block's origin, as in its LEF. The die is
 the placement core grown by 0.54 um on every edge, the notch's edges included.
 
-.. list-table:: Outline (LEF of top-build-10)
+.. list-table:: Outline (LEF of top-build-11)
    :header-rows: 1
    :widths: 40 60
 
@@ -43,7 +43,7 @@ The block routes signals on M1 to M7 (each slice on M1 to M6, the top on M2 to M
 M7 over the whole L and M8 under the block's own straps, and carries the supply pins on M9. M8 and M9 over
 the L carry only the supply, so the chip routes no signal over the block.
 
-.. list-table:: Regions of the block (database of top-build-10)
+.. list-table:: Regions of the block (database of top-build-11)
    :header-rows: 1
    :widths: 34 14 52
 
@@ -81,7 +81,7 @@ and the L2 port across the notch. The triangle pins of S0 and S1 face their rast
 west edge, level with the slices' own triangle pins. Those of S2 and S3 stand on the south edge at the
 ends of the channels west of each slice. The register-port and test pins are on the south edge under S1.
 
-.. list-table:: Pins by interface (LEF of top-build-10)
+.. list-table:: Pins by interface (LEF of top-build-11)
    :header-rows: 1
    :widths: 16 30 7 19 16 12
 
@@ -173,7 +173,7 @@ The Liberty model of the block gives the insertion from each clock pin as its mi
 tree path. For a slice these values add the slice view's own clock tree path to the arrival at the slice's
 clock pin, so they cover every register and SRAM of the block.
 
-.. list-table:: Insertion at the clock pins in ps, Liberty views of top-build-10 with slice-build-13
+.. list-table:: Insertion at the clock pins in ps, Liberty views of top-build-11 with slice-build-13
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -185,46 +185,46 @@ clock pin, so they cover every register and SRAM of the block.
      - Max, fall
    * - ``clk``
      - SS
-     - 288.0
-     - 301.8
-     - 387.3
-     - 426.7
+     - 296.3
+     - 310.9
+     - 386.9
+     - 418.5
    * - ``clk``
      - TT
-     - 225.3
-     - 238.4
-     - 291.9
-     - 311.8
+     - 233.0
+     - 247.1
+     - 296.3
+     - 315.6
    * - ``clk``
      - FF
-     - 189.0
-     - 195.2
-     - 237.9
-     - 249.7
+     - 194.3
+     - 201.9
+     - 245.1
+     - 258.3
    * - ``reg_clk``
      - SS
-     - 99.8
-     - 107.4
-     - 107.6
-     - 115.2
+     - 138.5
+     - 155.8
+     - 166.7
+     - 182.2
    * - ``reg_clk``
      - TT
-     - 78.9
-     - 83.6
-     - 85.6
-     - 90.4
+     - 109.3
+     - 118.0
+     - 130.2
+     - 138.5
    * - ``reg_clk``
      - FF
-     - 66.5
-     - 69.7
-     - 72.5
-     - 76.1
+     - 92.7
+     - 97.2
+     - 109.3
+     - 114.0
 
 Every register of the block takes the rising edge. The ``clk`` figures are taken over 3,389 clock pins of
 the top (its registers, the three cache macros and the four slice pins), those of ``reg_clk`` over its 84
-registers. The flat clock report of the same databases (clock-report-9), which is the reference for
+registers. The flat clock report of the same databases (clock-report-10), which is the reference for
 insertion and skew, gives the insertion per slice instance and macro group in the Mittenwald-TLR Partition
-Budgets, section Clock insertion and skew. Its block-wide skew is 86.1 ps at SS and 46.9 ps at FF, within
+Budgets, section Clock insertion and skew. Its block-wide skew is 77.5 ps at SS and 46.0 ps at FF, within
 the 100 ps limit.
 
 
@@ -235,12 +235,12 @@ Each port is constrained by its interface. A budget counts from the mean clock a
 registers. An input is stable at its pin no later than its budget after the edge reaches those registers
 on average, and an output leaves its budget, counted back from the next such edge, to the path outside
 the block. The hand-off SDCs express this with a ``-reference_pin`` on the register whose arrival is
-nearest that mean. For ``clk`` this is ``u_mask_cache/g_requester[2].word[4]`` in functional mode and
-``u_read_arbiter/g_queue[1].u_read_queue/entry[3][7]`` in shift, and for ``reg_clk`` it is
-``u_regs/held_word[1]``. The chip therefore clocks its registers at the block's ports at the
-block's mean arrival, which is the following.
+nearest that mean. For ``clk`` this is ``u_dispatch/g_context[0].vertex_base[23]`` in functional mode
+and ``u_mask_cache/g_requester[2].word[16]`` in shift, and for ``reg_clk`` it is
+``u_regs/held_wdata[28]`` in functional mode and ``u_regs/held_wdata[16]`` in shift. The chip therefore
+clocks its registers at the block's ports at the block's mean arrival, which is the following.
 
-.. list-table:: Mean clock arrival at the top's registers in ps (top-signoff-13)
+.. list-table:: Mean clock arrival at the top's registers in ps (top-signoff-15)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -249,25 +249,25 @@ block's mean arrival, which is the following.
      - TT
      - FF
    * - ``clk``
-     - 361.6
-     - 271.4
-     - 220.1
+     - 359.1
+     - 269.4
+     - 218.5
    * - ``reg_clk``
-     - 119.6
-     - 92.2
-     - 76.1
+     - 166.9
+     - 128.3
+     - 106.5
 
 Every input is modeled as driven by a BUFx4_ASAP7_75t_L and every output as loaded with 10 fF. The minimum
 input and output delay is 0 on every port. The Liberty views limit the slew at every port to 320 ps, the
 kit's limit at the input buffers behind them. The triangle outputs have the largest functional budget
 because the rasterizer setup units sit across a channel.
 
-Eight ``scan_out`` ports do not meet that limit. On the flow's own extraction of top-build-10 they carry
-more than 320 ps into the 10 fF load, up to 389.5 ps at ``scan_out[14]``. Sign-off does not catch this,
-because its electrical check judges cell pins and not ports. The chip must allow for this slew at its
+Eleven ``scan_out`` ports do not meet that limit. On the sign-off extraction of top-build-11 at SS they
+carry more than 320 ps into the 10 fF load, up to 413.7 ps at ``scan_out[8]``. Sign-off does not catch
+this, because its electrical check judges cell pins and not ports. The chip must allow for this slew at its
 scan-out receivers.
 
-.. list-table:: Port budgets in ps, with the worst slack of top-signoff-13 in functional mode
+.. list-table:: Port budgets in ps, with the worst slack of top-signoff-15 in functional mode
    :header-rows: 1
    :widths: 18 20 11 11 11 15 14
 
@@ -283,42 +283,42 @@ scan-out receivers.
      - ``clk``
      - 560
      - 4,000
-     - +432.5, +281.2
-     - +12.9, +54.8
+     - +415.0, +273.3
+     - +7.6, +60.8
    * - bin work
      - ``bin_*``
      - ``clk``
      - 500
      - 4,000
-     - +175.8, +342.5
-     - +13.6, +77.8
+     - +242.1, +256.7
+     - +13.6, +72.3
    * - triangle outputs
      - ``tri<k>_*``
      - ``clk``
      - 625
      - 4,000
-     - +117.6, +179.6
-     - +25.0, +63.2
+     - +126.8, +127.3
+     - +26.3, +63.4
    * - register port
      - ``reg_*``
      - ``reg_clk``
      - 4,000
      - 4,000
-     - +5,614.6, +5,715.8
-     - +23.2, +66.1
+     - +5,512.9, +5,692.2
+     - +21.9, +76.5
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``, ``reg_clk`` for chain 20
      - 500, 4,000 for chain 20
      - 4,000
-     - +339.0, +234.2
-     - +17.9, +132.1
+     - +327.2, +227.2
+     - +42.4, +131.3
 
 In shift, where ``clk`` runs at 10 ns, every port has 40% of its clock's period, and the worst setup slack
-against a port budget in top-signoff-13 is +1,674.0 ps (``reg_ack``). The top's run times the slices
+against a port budget in top-signoff-15 is +1,671.1 ps (``reg_ack``). The top's run times the slices
 through their Liberty views. Paths through the top into a slice (``tri<k>_ready``, ``scan_in``) and out of
 one (``tri<k>_valid``, ``tri<k>_data``, ``scan_out``) are also met in flat timing of both levels
-(flat-timing-9).
+(flat-timing-10).
 
 ``rst_n`` is asserted asynchronously and carries no input delay. Its paths inside the block (the clears of its
 reset synchronizers on ``clk`` and on ``reg_clk``, the test-mode bypass and the reset fan-out registers)
@@ -350,7 +350,8 @@ asserted alone, and no port accepts a transfer while the logic behind it is in r
        cache's contents are discarded. Configuration registers, counters and error registers return to
        their reset values, so software writes the base sets again. A register request raised during the
        reset, or raised before it and not yet performed, waits without acknowledge and is performed after
-       the release. The ``reg_clk`` side keeps running, and ``reg_ack`` does not rise while ``rst_n`` is low.
+       the release. The ``reg_clk`` side keeps running, and ``reg_ack`` does not rise while ``rst_n`` is low,
+       except at a ``reg_clk`` edge less than one ``clk`` period after the fall.
        After the release the block is idle, and ``bin_ready`` and ``m_axi_rready`` rise within five ``clk``
        cycles.
    * - ``reg_rst_n``
@@ -397,7 +398,7 @@ first) holds the ``scan_in`` bit inverted n - 1 times, and ``scan_out`` shows it
 the chain. A chain of even length therefore returns the shifted data as it went in, and one of odd length
 returns it inverted.
 
-.. list-table:: Scan chains (scan-shift-10, sign-off netlists of slice-build-13 and top-build-10)
+.. list-table:: Scan chains (scan-shift-11, sign-off netlists of slice-build-13 and top-build-11)
    :header-rows: 1
    :widths: 34 14 16 36
 
@@ -485,14 +486,14 @@ tag macro). Sign-off runs the analysis at TT and gives each drop as a share of 0
      - 0.5%
      - 0.231% (1.62 mV)
      - 0.338% (2.37 mV)
-     - slice-signoff-14
+     - slice-signoff-15
    * - top
      - 2.0%
-     - 1.476% (10.3 mV)
+     - 1.430% (10.0 mV)
      - 0.943% (6.6 mV)
-     - top-signoff-13
+     - top-signoff-15
 
-Added rail by rail, slice-signoff-14 and top-signoff-13 come to 1.71% on VDD and 1.28% on VSS of the
+Added rail by rail, slice-signoff-15 and top-signoff-15 come to 1.66% on VDD and 1.28% on VSS of the
 2.5%.
 
 
@@ -513,16 +514,16 @@ specification's SRAM powers and are estimates.
      - Note
    * - top, with the three cache macros
      - 38.7 mW
-     - top-signoff-13
+     - top-signoff-15
      - the block's figure less four times the slice
    * - one slice, with its five SRAMs (activity of ``u_slice0``)
      - 41.3 mW
-     - slice-signoff-14
+     - slice-signoff-15
      -
    * - block, top and four times the slice
      - 203.7 mW
-     - top-signoff-13
-     - each slice counted with the 41.26 mW of slice-signoff-14
+     - top-signoff-15
+     - each slice counted with the 41.25 mW of slice-signoff-15
 
 
 Views delivered
@@ -568,16 +569,16 @@ because their views are typical only, and every figure that depends on them is a
 Sign-off status
 ===============
 
-Both levels have passed sign-off. slice-signoff-14 ended SIGNOFF PASS with 27 checks passed and
-top-signoff-13 with 29. No item is open.
+Both levels have passed sign-off. slice-signoff-15 ended SIGNOFF PASS with 27 checks passed and
+top-signoff-15 with 29. No item is open.
 
 With a fanout limit of 24 from the floorplan and a 20% slew margin in the stock repairs, no pin of the
 slice is over 320 ps at any corner, and the worst is 313.5 ps at SS
 (``u_output/g_meta[39].u_gate/u_icg/SE``). A BUFx12f repeater half way up the west margin on each of
-the ten west-margin port nets keeps every pin of the top under 320 ps, the worst being 261.0 ps at
-SS (``u_mask_cache/u_data_low/place5342/A``). Setup slack is +116.3 ps at SS, and hold slack is +26.9,
-+13.9 and +5.1 ps at SS, TT and FF. The clock pins of the top's registers reach at most 39.4 ps of slew
-at TT, and the port registers of ``clk`` spread over 22.1 ps at SS.
+the eleven west-margin port nets keeps every pin of the top under 320 ps, the worst being 275.7 ps at
+SS (``u_read_arbiter/_3394_/A``). Setup slack is +111.9 ps at SS, and hold slack is +29.3,
++16.4 and +6.6 ps at SS, TT and FF. The clock pins of the top's registers reach at most 36.7 ps of slew
+at TT, and the port registers of ``clk`` spread over 28.5 ps at SS.
 
 The top's DRC found 1,696 markers of rule M4.W.3 in top-signoff-9. They were the 96 nm tall M4 pads of
 the slice's macro-grid vias on the SRAMs' supply bars, which the slice's own DRC never judged because
@@ -585,6 +586,6 @@ it takes the SRAMs as black boxes. Each via now has two pads 24 nm tall, one for
 the bar. An integrator who places real SRAM layouts in the slice should note that the kit's bars
 themselves are 96 nm tall.
 
-The slew at eight scan outputs, which sign-off does not judge, is described under Port timing. Sign-off
+The slew at eleven scan outputs, which sign-off does not judge, is described under Port timing. Sign-off
 draws its DRC windows at random, so DRC outside the windows drawn is not checked, and LVS is traced to the
 cells' pins because the kit has no LVS deck.

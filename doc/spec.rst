@@ -625,7 +625,9 @@ engineer other than the RTL's author. It has at most 12 runs taking under 40 s t
 
 The slices are tested where they stand, inside the top. The project's own scripts cover the rest: a scan
 shift simulation through every chain, a short four-state simulation (Icarus) in which no control output
-is unknown after reset, flat timing across both levels, skew and insertion per instance and macro group,
+is unknown after reset, a timed gate-level simulation (Icarus, SDF of each corner) of the register port
+on the routed top's netlist, with ``rst_n`` falling at every picosecond from 100 ps after to 500 ps before
+the edge that acknowledges a read, flat timing across both levels, skew and insertion per instance and macro group,
 the hold-buffer area (under 10% of cell area), the SLVT share, and the floorplan rules in CI
 (``flow/check/floorplan_top`` and ``flow/check/floorplan_slice``: outline, L utilization, channels, pin
 sides and density, macro orientation and halos, band track use, chains and routing layers). Sign-off
