@@ -71,6 +71,7 @@
       "+test=groups",
       "+test=flush",
       "+test=errors",
+      "+test=error_count",
       "+test=core_reset",
       "+test=reg_core_reset",
       "+test=reg_reset",

@@ -605,6 +605,10 @@ engineer other than the RTL's author. It has at most 12 runs taking under 40 s t
    * - ``test=errors``
      - read errors on ROOT and MID fills and on LEAF, INDEX and VERTEX reads, two slices on one group, a
        later lookup of an error line
+   * - ``test=error_count``
+     - the error count driven into saturation by INDEX reads that fail on every line (66,047 error beats),
+       with ERROR_STATUS compared after each descriptor, at 0xFF00 and 0xFFF0, on the step into 0xFFFF,
+       after 256 more errors, and again from 0 after COUNTER_CLEAR
    * - ``test=core_reset``
      - ``rst_n`` alone, dropped at random points within a cycle in mid-traffic, with a monitor that fails
        any handshake in reset and an access on every port in the first cycle after the reset ends

@@ -1,7 +1,7 @@
 Bench, coverage and mutants
 ===========================
 
-The top-level bench runs eleven cases under Verilator. Its first run under signoff
+The top-level bench runs twelve cases under Verilator. Its first run under signoff
 (``--only lock,design,bench``) passed every run; with coverage and mutants added it gave:
 
 .. code-block:: text
@@ -143,6 +143,69 @@ bench time (10 runs)         40 s    26.3 s            31.8 s and 33.8 s
 The bench times were taken on a loaded machine, where the eight runs that did not change took 15 to
 17% longer than before (25.3 s and 25.9 s against 22.1 s). The case adds about 6,700 cycles to each
 random run.
+
+Error count saturation
+----------------------
+
+A count that stops at 0xFFFE (``error_count != 16'hFFFE`` in the increment condition of
+``tlr_regs``) passed every run, because no run reached more than a few thousand error beats. The
+run ``test=error_count`` now drives the count into saturation. Every INDEX table is set to fail on
+every line, so each hit gives one error beat and no VERTEX read, and trees with full leaves give 16
+hits per leaf in each bin. ERROR_STATUS is compared with the bench's model after each descriptor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor
+     - Error beats
+     - Count read
+   * - three trees of 64 full leaves, 16 bins
+     - 16,384 each
+     - 0x4000, 0x8000, 0xC000
+   * - 63 full leaves, 16 bins
+     - 16,128
+     - 0xFF00
+   * - one full leaf, 15 bins
+     - 240
+     - 0xFFF0
+   * - one leaf with 15 hits in bin 9
+     - 15
+     - 0xFFFF
+   * - one full leaf, 16 bins
+     - 256
+     - 0xFFFF
+   * - COUNTER_CLEAR, then one full leaf, 16 bins
+     - 256
+     - 0x0000, then 0x0100
+
+The run fails if no read saw a count from 0xFF00 to 0xFFFE, then exactly 0xFFFF, then 0xFFFF again
+after more error beats. It takes 75,272 cycles and 66,047 error beats (2.4 to 3.1 s). With the
+fault applied by hand to a copy of the RTL, the run failed:
+
+.. code-block:: text
+
+   BENCH FAIL 91355.121 ns cycle 73084: register 00c (count reaches 0xFFFF: ERROR_STATUS) reads fffe0102, expected ffff0102
+   BENCH FAIL 92105.121 ns cycle 73684: register 00c (count held at 0xFFFF: ERROR_STATUS) reads fffe0102, expected ffff0102
+
+The count is read only while the block is idle, so 0xFFFE itself is never read. Saturation is
+reached by slice-read errors alone, because the count of mask-fill errors depends on the number of
+fills once a fill has failed. This run does not put a COUNTER_CLEAR in the cycle of an error. The
+fault is not among the 30 mutants that sign-off draws, so its mutant figures do not change with
+this run.
+
+The run bench-errcount-1 (``signoff run signoff/tlr_top.toml --only
+lock,design,bench,mutants,coverage -j 4``, on the commit that adds the run) gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 97 s
+   PASS  coverage     3 of 3 items passed, 106 s
+   PASS  mutants      2 of 2 items passed, 640 s
+     all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+     control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+     note: survivor 13 (all): rtl/top/tlr_mask_queue.v:24 ... kept[2] stuck at 1
+
+The twelve runs took 15.7 s of simulation together, against 12.4 s for the eleven before.
 
 Slice survivors
 ---------------

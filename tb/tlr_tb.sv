@@ -1970,6 +1970,118 @@ module tlr_tb;
     note($sformatf("%0d error beats in all", error_beats_total));
   endtask
 
+  // error count saturation
+  bit count_seen_high = 1'b0;
+  bit count_seen_full = 1'b0;
+  bit count_held = 1'b0;
+  int unsigned error_beats_at_full = 0;
+
+  task automatic error_count_step(input int set, input int tag, input logic [15:0] mask, input tree_shape tree,
+                                  input string what);
+    errors_descriptor(set, tag, mask, tree, what);
+    check_error_status(what);
+    note($sformatf("%s: error count %04h, %0d error beats in the run", what, error_count, error_beats_total));
+    if (error_count >= 32'hff00 && error_count < 32'hffff) begin
+      count_seen_high = 1'b1;
+    end else if (error_count == 32'hffff && count_seen_high) begin
+      if (!count_seen_full) begin
+        count_seen_full = 1'b1;
+        error_beats_at_full = error_beats_total;
+      end else if (error_beats_total > error_beats_at_full) begin
+        count_held = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic test_error_count();
+    tree_shape wide;
+    tree_shape narrow;
+    tree_shape single;
+    tree_shape short_leaf;
+    logic [255:0] word;
+    program_default_sets();
+
+    // full leaves, so every bin has 16 hits a leaf
+    wide = add_tree(tree_slot(0));
+    wide.root_fixed_on = 1'b1;
+    wide.root_fixed = 64'h0000_0000_0000_0200;
+    wide.mid_fixed_on[9] = 1'b1;
+    wide.mid_fixed[9] = 64'hffff_ffff_ffff_ffff;
+    for (int l = 0; l < 64; l++) begin
+      wide.full_leaf[64 * 9 + l] = 1'b1;
+    end
+    narrow = add_tree(tree_slot(1));
+    narrow.root_fixed_on = 1'b1;
+    narrow.root_fixed = 64'h0000_0100_0000_0004;
+    narrow.mid_fixed_on[2] = 1'b1;
+    narrow.mid_fixed[2] = 64'h0000_0000_ffff_ffff;
+    narrow.mid_fixed_on[40] = 1'b1;
+    narrow.mid_fixed[40] = 64'hffff_fffe_0000_0000;
+    for (int l = 0; l < 64; l++) begin
+      narrow.full_leaf[64 * 2 + l] = 1'b1;
+      narrow.full_leaf[64 * 40 + l] = 1'b1;
+    end
+    single = add_tree(tree_slot(2));
+    single.root_fixed_on = 1'b1;
+    single.root_fixed = 64'h8000_0000_0000_0000;
+    single.mid_fixed_on[63] = 1'b1;
+    single.mid_fixed[63] = 64'h8000_0000_0000_0000;
+    single.full_leaf[64 * 63 + 63] = 1'b1;
+    short_leaf = add_tree(tree_slot(3));
+    short_leaf.root_fixed_on = 1'b1;
+    short_leaf.root_fixed = 64'h0000_0000_0000_0020;
+    short_leaf.mid_fixed_on[5] = 1'b1;
+    short_leaf.mid_fixed[5] = 64'h0000_0000_0000_0080;
+    word = 256'd0;
+    for (int j = 0; j < 15; j++) begin
+      word[16 * j + 9] = 1'b1;
+    end
+    short_leaf.leaf_fixed[64 * 5 + 7] = word;
+
+    // every INDEX read fails, so each hit is one error beat and no VERTEX read follows
+    for (int s = 0; s < 4; s++) begin
+      image.error_range_base.push_back(index_base_of(s));
+      image.error_range_bytes.push_back(TABLE_BYTES);
+      image.error_range_percent.push_back(100);
+    end
+    latency_mode = 1;
+    latency_low = 1;
+    latency_high = 12;
+    pick_random = 1'b1;
+    ar_ready_percent = 100;
+    all_ready(0);
+    check_error_status("after reset");
+
+    // 3 x 16384 + 16128 errors give 0xFF00, then 240 give 0xFFF0 and 15 give 0xFFFF
+    for (int k = 0; k < 3; k++) begin
+      error_count_step(k, k, 16'hffff, wide, $sformatf("wide tree %0d", k));
+    end
+    error_count_step(3, 3, 16'hffff, narrow, "narrow tree");
+    error_count_step(0, 0, 16'h7fff, single, "one leaf in 15 bins");
+    error_count_step(1, 1, 16'h0200, short_leaf, "count reaches 0xFFFF");
+    error_count_step(2, 2, 16'hffff, single, "count held at 0xFFFF");
+    if (!count_held) begin
+      fail($sformatf("error count not seen in 0xFF00 to 0xFFFE, at 0xFFFF and held (%0d error beats), so the case did not happen",
+                     error_beats_total));
+    end
+
+    // restart from 0
+    counter_clear();
+    check_error_status("after COUNTER_CLEAR");
+    error_count_step(3, 3, 16'hffff, single, "count after COUNTER_CLEAR");
+    if (error_count == 0 || error_count >= 32'hff00) begin
+      fail($sformatf("error count %0d after COUNTER_CLEAR and one leaf in 16 bins, so the case did not happen",
+                     error_count));
+    end
+
+    image.error_range_base.delete();
+    image.error_range_bytes.delete();
+    image.error_range_percent.delete();
+    check_counters("error count");
+    check_status_idle();
+    note($sformatf("%0d error beats in all", error_beats_total));
+  endtask
+
   // core reset in mid-traffic
   realtime core_release_time = 0.0;
 
@@ -2945,8 +3057,8 @@ module tlr_tb;
     wait_cycles(20);
     note($sformatf("test %s seed %0d, clk %0.3f ns, reg_clk first edge at %0.3f ns",
                    test_name, seed, period_ns, reg_phase_ns));
-    if (!(test_name inside {"workload", "random", "groups", "flush", "errors", "core_reset", "reg_core_reset",
-                             "reg_reset", "regs", "edges"})) begin
+    if (!(test_name inside {"workload", "random", "groups", "flush", "errors", "error_count", "core_reset",
+                             "reg_core_reset", "reg_reset", "regs", "edges"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       test_done = 1'b1;
     end else begin
@@ -3009,6 +3121,14 @@ module tlr_tb;
     wait (test_start);
     if (test_name == "errors") begin
       test_errors();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "error_count") begin
+      test_error_count();
       test_done = 1'b1;
     end
   end
