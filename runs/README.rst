@@ -1487,7 +1487,8 @@ An eighteenth (ci-7), of commit cc7f3f9 (the register-port fix and the new bench
 nineteenth, of commit d7c535b (the records of top-signoff-13), passed in 11 min 13 s with an empty
 environment and HOME and nothing else running. A twentieth, of commit 2251ab5 (the register port on one gated
 ``reg_clk``, top-build-11 and its records, ``make regport-gls``), passed in 9 min 28 s with an empty
-environment and HOME and nothing else running.
+environment and HOME and nothing else running. A twenty-first, of commit 01022a0 (the bench run ``test=error_count``),
+passed in 11 min 14 s with an empty environment and HOME on a new machine, beside the slice's build.
 
 Whole signoff run of the slice
 ------------------------------
