@@ -1420,6 +1420,86 @@ estimates, because their views are typical only.
      - n/a
      - every view built; both abstract checks pass
      - rebuild-10.rst
+   * - bench-errcount-1
+     - a83e540
+     - lock, design, bench, mutants and coverage of the top with the run test=error_count (bench of 01022a0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS; bench 16 of 16, mutants 29/30 and 20/20, coverage 99.4% and 98.3%
+     - rebuild-11.rst
+   * - slice-build-14
+     - a83e540
+     - synthesis to views on a new machine (NUM_CORES 8), as slice-build-13
+     - +6.4
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - 0 router markers after the repair route
+     - 28,575 cells, 5,129.7 um2
+     - rebuild-11.rst
+   * - slice-signoff-16
+     - a83e540
+     - whole signoff run of slice-build-14 (-j 4, recorded)
+     - +6.4
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - none judged (36 of 117 windows); 0 router markers
+     - **SIGNOFF PASS**, 27 passed, every figure as in slice-signoff-15
+     - rebuild-11.rst
+   * - top-build-12
+     - a83e540
+     - synthesis to GDS on slice-build-14's views (NUM_CORES 8), as top-build-11
+     - +111.9
+     - 0.0
+     - +6.6 (FF)
+     - 0
+     - 0 router markers after seven passes
+     - 25,121 cells, 3,167.6 um2
+     - rebuild-11.rst
+   * - top-signoff-16
+     - a83e540
+     - whole signoff run of top-build-12 with the bench of 01022a0 (-j 8, recorded)
+     - +111.9
+     - 0.0
+     - +6.6 (FF)
+     - 0
+     - none judged (162 of 810 windows); 0 router markers
+     - **SIGNOFF PASS**, 29 passed; bench 12 of 12 runs, gate-level 24 of 24
+     - rebuild-11.rst
+   * - scripts-12
+     - a83e540
+     - four-state-9, scan-shift-12, flat-timing-11, clock-report-11, shares-11 on top-signoff-16 and slice-signoff-16
+     - +107.7 flat (SS)
+     - 0.0
+     - +3.7 (FF) flat
+     - n/a
+     - n/a
+     - all PASS, every figure as in scripts-11
+     - rebuild-11.rst
+   * - regport-gls-2
+     - a83e540
+     - make regport-gls at TT, SS and FF on top-signoff-16's netlist and parasitics
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 601 of 601 points at each corner
+     - rebuild-11.rst
+   * - handoff-6
+     - a83e540
+     - make handoff on top-build-12 and slice-build-14
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view built; both abstract checks pass
+     - rebuild-11.rst
 
 Hold, global-route overflow and DRC are "not run" for the runs before the clock trees.
 

@@ -17,13 +17,16 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 
 ## Status
 
-Both levels are **signed off**. The slice passes in slice-signoff-15 (SIGNOFF PASS, 27 checks
-passed) and the top in top-signoff-15 (SIGNOFF PASS, 29 checks passed), each run in the project's
+Both levels are **signed off**. The slice passes in slice-signoff-16 (SIGNOFF PASS, 27 checks
+passed) and the top in top-signoff-16 (SIGNOFF PASS, 29 checks passed), each run in the project's
 folder with the lock check. signoff/pending is empty. The project's scripts pass on the same
-databases (four-state-8, scan-shift-11, flat-timing-10, clock-report-10, shares-10 and the register
-port's timed gate-level run regport-gls-1), and `make handoff` wrote every view with both abstract
-checks passing (handoff-5). The slice is slice-build-13, and the top was built from RTL as
-top-build-11 (50 min on 8 threads). runs/rebuild-10.rst records these runs.
+databases (four-state-9, scan-shift-12, flat-timing-11, clock-report-11, shares-11 and the register
+port's timed gate-level run regport-gls-2), and `make handoff` wrote every view with both abstract
+checks passing (handoff-6). The slice is slice-build-14 and the top top-build-12, built again
+from the committed files on a new machine (49 min for the top on 8 threads). Both came out as the
+slice-build-13 and top-build-11 of runs/rebuild-10.rst, with every sign-off figure unchanged.
+runs/rebuild-11.rst records these runs. The top's sign-off ran the bench of commit 01022a0, whose
+twelfth run, `test=error_count`, drives the error count into saturation (runs/bench-mutants.rst).
 
 The register port's request, `reg_ack` and read-word registers run on one gated `reg_clk`, and only
 the enable of that clock gate sees the core reset (doc/interface.rst, sections Register port and
@@ -44,7 +47,7 @@ stock repairs. Six nets of fanout 39 to 114 had carried every slew over 320 ps (
 and they are now split into trees before the global route. After the detailed route, the nets
 that the global route had detoured are routed again in the box of their pins, and every other net
 along its guides. There were 39 such nets, 19 of them leaf clock nets of gate copies. The last
-stage redraws the macro grid's vias on the SRAMs' supply bars (below). In slice-signoff-15:
+stage redraws the macro grid's vias on the SRAMs' supply bars (below). In slice-signoff-16:
 
 - no pin over 320 ps at any corner (worst 313.5 ps at SS);
 - setup +6.4 ps at SS and hold +3.7 ps at FF;
@@ -58,10 +61,10 @@ stage redraws the macro grid's vias on the SRAMs' supply bars (below). In slice-
 set 248 ps ahead of the top's registers, which is the mean arrival at the slice's port registers
 (`make slice-insertion`). A west-margin port buffer whose farthest load lies more than 120 um away
 gets a repeater half way along the net. Its detailed route reached no marker in seven passes.
-top-signoff-15 passes every check:
+top-signoff-16 passes every check:
 
 - electrical (worst slew 275.7 ps at SS);
-- levels, on slice-signoff-15;
+- levels, on slice-signoff-16;
 - slack (setup +111.9 ps at SS, hold +6.6 ps at FF);
 - crossings, with the reset synchronizer on `reg_clk` listed;
 - clocks, IR (1.43%), LVS, routing and DRC;
@@ -75,48 +78,48 @@ the slice's GDS as layout. The stage `make slice-vias` now redraws each of the 2
 two cut rows in two pads 24 nm tall, with the same cuts, and the top's DRC judges no marker
 (runs/rebuild-8.rst).
 
-Flat timing over both levels (flat-timing-10, on the netlists and parasitics of the sign-off runs)
+Flat timing over both levels (flat-timing-11, on the netlists and parasitics of the sign-off runs)
 meets setup and hold at SS and FF in func and shift, with every register clock pin clocked in both
-modes. Block skew (clock-report-10) is 77.5 ps at SS and 46.0 ps at FF, within the 100 ps limit.
+modes. Block skew (clock-report-11) is 77.5 ps at SS and 46.0 ps at FF, within the 100 ps limit.
 
-The figures below come from the runs named in the table, on the databases of slice-build-13 and
-top-build-11 (RTL of commit a83e540), unless the row names an earlier run.
+The figures below come from the runs named in the table, on the databases of slice-build-14 and
+top-build-12 (RTL of commit a83e540), unless the row names an earlier run.
 [runs/README.rst](runs/README.rst) gives each run's RTL commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | cells, slice (synthesis) | about 25,000 | 24,848 at PRIMS_PER_CYCLE 8 (25,748 at 16) | slice-synth-8 |
-| cells, top's own logic (synthesis) | about 13,000 | 18,328 | top-signoff-15 |
-| cells, block (synthesis) | about 113,000 | 117,720 (4% over) | slice-synth-8, top-signoff-15 |
+| cells, top's own logic (synthesis) | about 13,000 | 18,328 | top-signoff-16 |
+| cells, block (synthesis) | about 113,000 | 117,720 (4% over) | slice-synth-8, top-signoff-16 |
 | PRIMS_PER_CYCLE | 8 to 16, nearest the estimate | 8 | slice-synth-8 |
 | placed setup at SS, slice | WNS -62 ps or better | +43.9 ps, TNS 0 | slice-place-8 |
-| setup at SS, slice (routed, extracted) | WNS 0 or better | +6.4 ps (output `done_group[1]`), TNS 0, in func and shift | slice-signoff-15 |
-| hold, slice (routed, extracted) | 0 or better at SS and FF | +15.3 ps at SS, +11.9 ps at TT, +3.7 ps at FF | slice-signoff-15 |
+| setup at SS, slice (routed, extracted) | WNS 0 or better | +6.4 ps (output `done_group[1]`), TNS 0, in func and shift | slice-signoff-16 |
+| hold, slice (routed, extracted) | 0 or better at SS and FF | +15.3 ps at SS, +11.9 ps at TT, +3.7 ps at FF | slice-signoff-16 |
 | placed setup at SS, top (func mode) | WNS -62 ps or better | +170.0 ps, TNS 0 (RTL before 26b98be) | top-place-final |
-| setup at SS, top (routed, extracted) | WNS 0 or better | +111.9 ps in func | top-signoff-15 |
-| hold, top (routed, extracted) | 0 or better at SS and FF | +29.3 ps at SS, +16.4 ps at TT, +6.6 ps at FF | top-signoff-15 |
-| slew, both levels (routed) | at most 320 ps | no pin over at any corner; slice worst 313.5 ps at SS (349 pins up to 403.2 ps in slice-signoff-9); top worst 275.7 ps at SS | slice-signoff-15, top-signoff-15 |
-| register clock-pin slew | at most 60 ps at TT | slice 47.1 ps; top 36.7 ps | slice-signoff-15, top-signoff-15 |
-| flat timing, both levels | setup and hold met at SS and FF | met in func and shift: setup +107.7 ps SS, +299.4 ps FF; hold +21.0 ps SS, +3.7 ps FF; 34,181 of 34,181 register clock pins clocked in both modes | flat-timing-10 |
-| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 395.3 ps at SS, 249.3 ps at FF | clock-report-10 |
-| skew, block-wide | at most 100 ps | 77.5 ps at SS, 46.0 ps at FF; 45.6 to 45.7 ps inside each slice, 75.7 ps over slice port registers, top registers and macros | clock-report-10 |
-| insertion inside a slice | at most 250 ps (plan), 200 ps first budget | 242.2 ps at SS, skew 45.5 ps inside the slice | slice-signoff-15 |
-| hold buffers | under 10% of cell area | slice 0.99% (699 buffers); top 8.43% (3,662 buffers); block 1.99% (6,458 buffers) | shares-10 |
-| SLVT share | at most 35% of cells | 11.91% slice, 8.68% top, 11.33% block (139,421 cells) | shares-10 |
-| L utilization | 52% to start | 52.00% at the floorplan, 57.01% routed | top-build-11, shares-10 |
-| band track use (M2, M4, M6) | at most 70% | 65.8% at the worst cut at global route | top-build-11 |
-| global-route overflow | none | 0 at both levels | slice-build-13, top-build-11 |
-| routing violations and DRC, top | none | no router marker; DRC clean on the 162 of 810 windows drawn | top-signoff-15 |
-| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-15 |
-| static IR drop | 0.5% in a slice, 2.0% in the top | slice 0.338% VSS, 0.231% VDD; top 1.43% VDD, 0.94% VSS | slice-signoff-15, top-signoff-15 |
-| DRC, routing markers, slice | none | no router marker, DRC clean on the 36 of 117 windows drawn | slice-signoff-15 |
-| sustained read beats per 1000 cycles | at least 900 | 969 | top-signoff-15 |
-| bench runs | all pass | 11 of 11 | top-signoff-15 |
-| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30, 20 of 20 (the survivor is unreachable, see runs/bench-mutants.rst); slice 26 of 30, 20 of 20, with four survivors listed below | top-signoff-15, slice-signoff-15 |
-| line and branch coverage | 90% | top 99.4% lines, 98.3% branches; slice 100% and 100% | top-signoff-15, slice-signoff-15 |
-| scan shift through every chain | every chain shifts | 4 of 4 slice chains, 21 of 21 block chains, on the netlists of the sign-off runs | scan-shift-11 |
-| four-state run | no unknown control output after reset | none (1,637 core cycles) | four-state-8 |
-| register port across a core reset, timed gate-level run of the routed top | one of the two outcomes of doc/interface.rst, section Resets, for every phase of the fall | 601 of 601 points pass at TT, SS and FF (fall of `rst_n` swept from 100 ps after to 500 ps before the acknowledging edge in 1 ps steps) | regport-gls-1 |
+| setup at SS, top (routed, extracted) | WNS 0 or better | +111.9 ps in func | top-signoff-16 |
+| hold, top (routed, extracted) | 0 or better at SS and FF | +29.3 ps at SS, +16.4 ps at TT, +6.6 ps at FF | top-signoff-16 |
+| slew, both levels (routed) | at most 320 ps | no pin over at any corner; slice worst 313.5 ps at SS (349 pins up to 403.2 ps in slice-signoff-9); top worst 275.7 ps at SS | slice-signoff-16, top-signoff-16 |
+| register clock-pin slew | at most 60 ps at TT | slice 47.1 ps; top 36.7 ps | slice-signoff-16, top-signoff-16 |
+| flat timing, both levels | setup and hold met at SS and FF | met in func and shift: setup +107.7 ps SS, +299.4 ps FF; hold +21.0 ps SS, +3.7 ps FF; 34,181 of 34,181 register clock pins clocked in both modes | flat-timing-11 |
+| clock insertion, block pin to every flop and SRAM pin | at most 600 ps | at most 395.3 ps at SS, 249.3 ps at FF | clock-report-11 |
+| skew, block-wide | at most 100 ps | 77.5 ps at SS, 46.0 ps at FF; 45.6 to 45.7 ps inside each slice, 75.7 ps over slice port registers, top registers and macros | clock-report-11 |
+| insertion inside a slice | at most 250 ps (plan), 200 ps first budget | 242.2 ps at SS, skew 45.5 ps inside the slice | slice-signoff-16 |
+| hold buffers | under 10% of cell area | slice 0.99% (699 buffers); top 8.43% (3,662 buffers); block 1.99% (6,458 buffers) | shares-11 |
+| SLVT share | at most 35% of cells | 11.91% slice, 8.68% top, 11.33% block (139,421 cells) | shares-11 |
+| L utilization | 52% to start | 52.00% at the floorplan, 57.01% routed | top-build-12, shares-11 |
+| band track use (M2, M4, M6) | at most 70% | 65.8% at the worst cut at global route | top-build-12 |
+| global-route overflow | none | 0 at both levels | slice-build-14, top-build-12 |
+| routing violations and DRC, top | none | no router marker; DRC clean on the 162 of 810 windows drawn | top-signoff-16 |
+| LVS, gate-level simulation, equivalence, top | pass | pass (LVS traced to the cells' pins; the kit has no LVS deck) | top-signoff-16 |
+| static IR drop | 0.5% in a slice, 2.0% in the top | slice 0.338% VSS, 0.231% VDD; top 1.43% VDD, 0.94% VSS | slice-signoff-16, top-signoff-16 |
+| DRC, routing markers, slice | none | no router marker, DRC clean on the 36 of 117 windows drawn | slice-signoff-16 |
+| sustained read beats per 1000 cycles | at least 900 | 969 | top-signoff-16 |
+| bench runs | all pass | 12 of 12 | top-signoff-16 |
+| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30, 20 of 20 (the survivor is unreachable, see runs/bench-mutants.rst); slice 26 of 30, 20 of 20, with four survivors listed below | top-signoff-16, slice-signoff-16 |
+| line and branch coverage | 90% | top 99.4% lines, 98.3% branches; slice 100% and 100% | top-signoff-16, slice-signoff-16 |
+| scan shift through every chain | every chain shifts | 4 of 4 slice chains, 21 of 21 block chains, on the netlists of the sign-off runs | scan-shift-12 |
+| four-state run | no unknown control output after reset | none (1,637 core cycles) | four-state-9 |
+| register port across a core reset, timed gate-level run of the routed top | one of the two outcomes of doc/interface.rst, section Resets, for every phase of the fall | 601 of 601 points pass at TT, SS and FF (fall of `rst_n` swept from 100 ps after to 500 ps before the acknowledging edge in 1 ps steps) | regport-gls-2 |
 | Murphi models | no error | read protocol 5,634,994 states, mask cache 957,861 states, no error | model |
 
 Nothing is open in [signoff/pending](signoff/pending).
@@ -124,7 +127,7 @@ Nothing is open in [signoff/pending](signoff/pending).
 These weaknesses are not judged by sign-off, or are judged passing, and are listed here:
 
 - Sign-off's electrical check judges cell pins, not ports. On sign-off's SS extraction of
-  top-build-11 (`make port-slew`), eleven scan outputs carry more than 320 ps into the constraints' 10 fF load, up to
+  top-build-12 (`make port-slew`), eleven scan outputs carry more than 320 ps into the constraints' 10 fF load, up to
   413.7 ps at `scan_out[8]`. On top-build-6 such a net ran about 130 um from its buffer in the band
   down the S1-S2 channel on M3 (runs/rebuild-7.rst).
 - The margins are small: the slice's setup +6.4 ps at the output `done_group[1]` and hold +3.7 ps at
@@ -141,6 +144,9 @@ These weaknesses are not judged by sign-off, or are judged passing, and are list
   27) appear undetectable by a functional bench (a reset that loads 0 anyway, a half-cycle-early
   clock on one metadata gate, a test enable seen only in test mode, and an input that the one-hot
   head select holds at 0). That reading has not been proved (runs/bench-mutants.rst).
+- The bench run `test=error_count` reads the error count only while the block is idle, so it
+  never reads 0xFFFE itself, and it saturates the count with slice-read errors alone. It does not
+  put a COUNTER_CLEAR in the cycle of an error (runs/bench-mutants.rst).
 - Sign-off's DRC runs its deck on windows drawn at random (36 of 117 in the slice, 162 of 810 in
   the top), so DRC outside those windows is not checked.
 
