@@ -1568,7 +1568,9 @@ nineteenth, of commit d7c535b (the records of top-signoff-13), passed in 11 min 
 environment and HOME and nothing else running. A twentieth, of commit 2251ab5 (the register port on one gated
 ``reg_clk``, top-build-11 and its records, ``make regport-gls``), passed in 9 min 28 s with an empty
 environment and HOME and nothing else running. A twenty-first, of commit 01022a0 (the bench run ``test=error_count``),
-passed in 11 min 14 s with an empty environment and HOME on a new machine, beside the slice's build.
+passed in 11 min 14 s with an empty environment and HOME on a new machine, beside the slice's build. A
+twenty-second, of commit c616c82 (the records of top-signoff-16), passed in 9 min 41 s with an
+empty environment and HOME and nothing else running.
 
 Whole signoff run of the slice
 ------------------------------
